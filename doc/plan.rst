@@ -1,0 +1,389 @@
+Equuleus-STAP implementation plan
+=================================
+
+Equuleus-STAP (``stap``) is a hard macro in IHP SG13G2 that blanks DME and
+TACAN pulses ahead of the correlators and combines four antenna elements with
+a space-time adaptive beamformer. Each element delivers complex 12-bit samples
+at 22.92 Msps, one every six cycles of ``core_clk`` (137.5 MHz, 7.2727 ns).
+The chip places two instances end to end in a strip between the front-end
+decimators and the correlator bank, one for L1/E1 (``u_l1``, west) and one for
+L5/E5a (``u_l5``, east). We sign off the macro and the abutted pair
+(``stap_pair``) as two levels.
+
+This document is the specification. The ports, registers and the
+configuration chain are specified in ``doc/interface.rst``, and the bit-exact
+reference model in ``model/`` follows both documents.
+
+Data flow
+---------
+
+Each element has a lane, placed above its own delay-line SRAM:
+
+- an input register at the north pins, loaded every cycle;
+- a pulse detector (power, noise-floor tracker, threshold, post-guard and
+  freeze timers, pulse counter);
+- a delay line of 256 x 32 bits that gives L samples of look-ahead
+  (32 to 255, default 128);
+- a history of TAPS + 2 entered samples, each with its power and flags;
+- TAPS complex weights, one shared complex multiplier and one shared squarer.
+
+The centre, above the mask SRAM, holds the slot control, the mask line (the
+detection, blank and freeze bits of every element for the last 256 samples),
+the look-ahead blanking, the combiner, the NLMS solver and the configuration
+chain.
+
+Output sample n is formed from the delayed samples x(n-L), x(n-L-1), ...,
+x(n-L-TAPS+1) of every element. A sample that is blanked enters the combiner
+as zero. Because detection runs on the undelayed input, blanking can cover the
+leading edge of a pulse up to the pre-guard before the first sample over
+threshold.
+
+Numbering
+---------
+
+Samples are numbered n = 0, 1, 2, ... in the order in which they are taken
+after reset. A sample is *taken* at the rising edge at which ``smp_valid`` is
+sampled high and accepted (``doc/interface.rst`` gives the acceptance rule).
+We call that edge t(n). The cycles that follow are the cycles of slot n:
+cycle c of slot n is the cycle that ends at edge t(n) + c + 1, so a register
+"loaded in cycle c" takes its new value at edge t(n) + c + 1.
+
+Samples are at least six cycles apart, so cycles 0 to 5 of consecutive slots
+never overlap. Work that runs past cycle 5 (cycles 6 to 11) overlaps the next
+slot and is placed in cycles that the next slot leaves free.
+
+Sizing parameter
+----------------
+
+``TAPS`` is the number of taps per element. It is 2, 3 or 4; the build uses 3.
+The reference tap is tap c0 = floor((TAPS-1)/2) of element 0.
+
+Arithmetic
+----------
+
+All values are two's complement integers unless marked unsigned.
+
+Rounding right shift
+  ``rshift(v, s)`` for s >= 1 is v / 2^s rounded to the nearest integer, ties
+  to the even integer. For s = 0 it is v.
+
+Saturation
+  ``sat(v, w)`` clamps v to the range of a signed w-bit integer.
+
+Every narrowing in the datapath is a ``rshift`` followed by ``sat``.
+
+.. list-table:: Number formats
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Scale
+   * - Input sample x (I and Q)
+     - 12 signed
+     - integer
+   * - Power p = I^2 + Q^2
+     - 24 unsigned
+     - integer
+   * - Noise floor F
+     - 32 unsigned
+     - 8 fraction bits
+   * - Threshold T
+     - 8 unsigned
+     - 4 fraction bits
+   * - Weight w (I and Q)
+     - 16 signed
+     - 14 fraction bits
+   * - Weight accumulator A (I and Q)
+     - 26 signed
+     - 24 fraction bits (10 more than the weight)
+   * - Product of weight and sample
+     - 29 signed
+     - 14 fraction bits
+   * - Lane partial sum
+     - 31 signed
+     - 14 fraction bits
+   * - Combined sum
+     - 33 signed
+     - 14 fraction bits
+   * - Output y (I and Q)
+     - 16 signed
+     - 2 fraction bits
+   * - Energy E
+     - 28 unsigned
+     - integer
+
+Complex products use the four real products:
+(a + jb)(c + jd) = (ac - bd) + j(ad + bc), and
+(a + jb)(c - jd) = (ac + bd) + j(bc - ad) for a conjugate.
+
+Pulse detector
+--------------
+
+The detector of element e runs once per slot on the undelayed sample x(n).
+
+- Power: p(n) = I^2 + Q^2.
+- Detection: det(n) = 1 when p(n) * 2^12 > F * T, where F is the floor before
+  this sample's update. Both sides carry 12 fraction bits.
+- Post-guard: blank(n) = det(n) or P != 0. P is loaded with the post-guard
+  setting on a detection and otherwise counts down to zero.
+- Freeze guard: freeze(n) = det(n) or Z != 0. Z is loaded with the
+  freeze-guard setting on a detection and otherwise counts down to zero.
+- Floor: while the element fills, or when blank(n) = 0,
+  F <- F + rshift(p(n) * 2^8 - F, s), with s = 2 while filling and
+  s = FLOOR_SHIFT + 1 otherwise. Otherwise F is kept. The difference is signed
+  (33 bits) and the new floor always lies between the old one and
+  p(n) * 2^8, so it needs no saturation.
+- Pulse counter: counts the rising edges of det (det(n) = 1 and
+  det(n-1) = 0), saturating at 65535.
+
+With post-guard G the G samples after the last detection are blanked; the
+freeze guard works alike. The floor restarts at zero after reset, so the fast
+shift during the fill brings it near the noise power before the first sample
+of the element enters the combiner.
+
+The detector's three bits for sample n (det, blank, freeze) are written to the
+mask line in cycle 5 of slot n, so the write ends at edge t(n) + 6, six cycles
+after the sample is in the input register.
+
+Delay and mask lines
+--------------------
+
+Each element's delay line holds sample n at address n mod 256, with I in bits
+23:12 and Q in bits 11:0. Bits 31:24 are not written (bit mask zero). The mask
+line holds at address n mod 256 the bits of every element: bit 3e is det,
+bit 3e+1 blank, bit 3e+2 freeze. Bits 15:12 are written as zero. The word of
+a disabled element is written as zero.
+
+.. list-table:: SRAM accesses in slot n
+   :header-rows: 1
+
+   * - Cycle
+     - Delay line (each enabled element)
+     - Mask line
+   * - 0
+     -
+     - read the stored word at (n - L) mod 256
+   * - 1
+     - read x(n - L) at (n - L) mod 256
+     - read the look-ahead word at (n - L + Pe) mod 256
+   * - 2
+     - write x(n) at n mod 256
+     -
+   * - 5
+     -
+     - write the bits of sample n at n mod 256
+
+Pe is the effective pre-guard, min(PRE_GUARD, L - 1). Because Pe <= L - 1, the
+look-ahead word belongs to a sample no later than n - 1, whose write ended at
+edge t(n-1) + 6 <= t(n). The pointers count taken samples, so they stay aligned
+whatever the gaps in the stream.
+
+The SRAM read data are registered in flip-flops at the macro pins in the cycle
+after the read, because the macro's clock-to-output at the slow corner leaves
+little of the period.
+
+Blanking
+--------
+
+For each element e and slot n the centre derives:
+
+- ``fill(n)``: the element is filling (see below);
+- ``la(n)``: det of element e in the look-ahead word, ignored (taken as 0)
+  while the element fills or is disabled;
+- the pre-guard counter R: R <- Pe when la(n) = 1, otherwise R counts down to
+  zero. R is updated in every slot;
+- ``b(n)`` = fill(n) or the stored blank bit of sample n - L or R != 0;
+- ``s(n)`` = b(n) or the stored freeze bit of sample n - L.
+
+The entered sample is u(n) = 0 when b(n) = 1, and x(n - L) otherwise. Its
+power q(n) = |u(n)|^2 is kept with it. The look-ahead rule blanks the Pe
+samples before each detection, because a detection at sample m is seen by the
+look-ahead read of slot m - Pe + L and R then covers delayed samples m - Pe to
+m - 1. Sample m itself carries its own stored blank bit.
+
+Fill
+----
+
+Each element has a fill counter. It is cleared at the slot boundary that
+follows a reset, the element's enable going from 0 to 1, or any write to
+LOOKAHEAD. In every slot in which the element is enabled it counts the sample
+written, saturating at L + TAPS, so after a clear it reads 1 in the first slot.
+The element fills while the counter is below L + TAPS. A filling element:
+
+- enters its samples as zero with b = 1, so ``out_blank`` is set and the
+  solver is frozen;
+- contributes zero to the combined sum (its partial sum is dropped, because
+  its history may still hold samples from before it was disabled);
+- is ignored by the look-ahead;
+- runs its detector with the fast floor shift.
+
+SRAM contents are random at power-up and stale after a change of L, which the
+fill covers: a sample enters only once all L + TAPS words behind it have been
+written since the clear.
+
+Combiner
+--------
+
+For every slot n:
+
+  y(n) = sat(rshift(sum over e of P_e(n), 12), 16), for I and Q alike,
+
+  P_e(n) = sum over k = 0 .. TAPS-1 of w_e,k * u_e(n-k),
+
+where the sum over e takes only elements that are enabled and not filling in
+slot n, and w_e,k are the weights in force during slot n. ``out_blank`` of
+output n is 1 when an enabled element has b = 1 for any of u(n) to
+u(n-TAPS+1). A disabled element is left out of the sum and of ``out_blank``.
+
+Each output n is presented once, with ``out_valid`` high for one cycle. The
+output register is loaded at edge t(n) + K with K = 10, for every TAPS value
+and every setting. With samples every six cycles, the input of x(n-L) and the
+output that carries it as its newest tap are 6L + K cycles apart.
+
+Solver
+------
+
+The solver minimizes the output power with normalized LMS. The error of sample
+n is the output itself, e(n) = y(n). Updates are computed from even samples
+only (n mod 2 = 0).
+
+For even m, with the energy
+
+  E(m) = sum over enabled, non-filling elements e and k < TAPS of q_e(m-k),
+
+and lg = floor(log2 E), or 0 when E = 0, the step exponent is
+
+  r = max(MU_SHIFT + lg - 22, -8).
+
+For each element and tap the gradient g = y(m) * conj(u_e(m-k)) (29 bits,
+I and Q) gives the accumulator step
+
+  D = sat(rshift(g, r), 26) for r >= 0, and sat(g * 2^-r, 26) for r < 0.
+
+The weight then moves by 2^-MU_SHIFT * y * conj(u) / 2^lg in weight units,
+because y carries 2 fraction bits and A carries 24: 24 - 2 - MU_SHIFT - lg
+= 22 - MU_SHIFT - lg.
+
+The update from m is skipped when any of these holds:
+
+- m is odd;
+- the solver is disabled in slot m;
+- an element enabled in slot m has s = 1 for any of u(m) to u(m-TAPS+1).
+
+Otherwise it is committed to element e at the end of cycle 4 of slot m + 4,
+provided element e and the solver were enabled in every slot from m to m + 4:
+
+  A_e,k <- sat(A_e,k - D_e,k, 26),   w_e,k = sat(rshift(A_e,k, 10), 16).
+
+All taps of all elements commit at the same edge, t(m+4) + 5, so outputs
+n <= m + 4 use the weights before the update and outputs n >= m + 5 use them
+after it. The reference tap keeps A = 2^24 (w = 1.0, 16384) and is never
+updated. After reset every other accumulator is zero.
+
+The commit needs slot m + 4 to exist: when the stream stops, a pending update
+waits for the samples that follow.
+
+Enables and clock gating
+------------------------
+
+Every setting that a slot uses is copied into an active register at the
+slot's first edge, t(n) + 1, so a setting never changes inside a slot.
+
+A disabled element has its lane clock stopped and its SRAM idle (``A_MEN``
+low). Its samples enter as zero, it is left out of ``out_blank``, the freeze
+and the energy, and its weights and detector state are held. Its mask bits are
+written as zero. Element 0 carries the reference tap and cannot be disabled.
+
+The lane clock runs while the programmed or the active enable is set, so the
+slot that enables a lane sees its first edge, and the slot that disables it
+completes the work of the slot before. The solver's clock is gated in the same
+way by the solver enable. Each consumer of a gated unit is qualified by the
+enable on its own clock: the centre drops the partial sum, energy and flags of
+a disabled lane, the mask bits are written as zero, and the commit needs the
+enable history above, so a stopped register never feeds a running one.
+
+The gate cell is ``sg13g2_slgcp_1``, which the kit marks dont_use, so the gate
+wrapper instantiates it by hand with ``scan_en`` on its test enable.
+
+Slot schedule
+-------------
+
+Lane, slot n (cycle numbers as above; "reg" is the register loaded at the end
+of the cycle):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Lane
+     - Centre
+   * - 0
+     - sample register <- input register; addresses and active settings
+     - accept; read stored mask word; active settings
+   * - 1
+     - delay-line read; squarer on I of x(n)
+     - read look-ahead word; stored word reg
+   * - 2
+     - delay-line write; squarer on Q of x(n)
+     - look-ahead word reg
+   * - 3
+     - p(n) reg; delayed sample reg read; squarer on I of the delayed
+       sample; multiplier operand for tap 0
+     - b, s and fill of every element reg
+   * - 4
+     - det, blank and freeze reg; squarer on Q of the delayed sample;
+       b, s and fill reg from the centre; commit (slot m + 4)
+     -
+   * - 5
+     - tap-0 product enters the partial sum, gated by b; history shift;
+       floor update; partial sum and window flags reg
+     - mask write
+   * - 6
+     - lane energy reg
+     - partial sums reg
+   * - 7 to 9
+     -
+     - two adder stages, then rounding and saturation into the output
+       register at edge t(n) + 10
+
+The multiplier is pipelined in three stages (operands, four real products,
+combination and accumulation). The combiner's products for taps TAPS-1 down to
+0 take operand cycles 4-TAPS to 3, so the partial sum is complete at the end
+of cycle 5 for every TAPS value. Operand cycles 4 and 5 are free in every slot
+and carry the update products: taps 0 and 1 of even sample m in slot m + 2,
+taps 2 and 3 in slot m + 3. At that point the history has shifted, so
+u(m-k) is history entry k + 1 in slot m + 2 and entry k + 2 in slot m + 3.
+The history therefore holds TAPS + 2 entries.
+
+The error y(m) and the step exponent r reach the lanes before slot m + 2
+starts and are copied into working registers at its first edge. The skip
+decision is formed in the centre from the lanes' window flags in slot m, and
+the commit flag of each lane is sent to it early in slot m + 4.
+
+Reset
+-----
+
+``core_rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer, so there is one reset domain. ``test_mode`` bypasses the
+synchronizer so that the tester controls the reset during scan. The first
+edge that takes a sample or a chain byte after the release is given in
+``doc/interface.rst``.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Output per sample
+     - one, six cycles apart at the full rate
+   * - K (take of sample n to output register of output n)
+     - 10 cycles
+   * - Input pins to output pins, regular stream
+     - 6L + 10 cycles
+   * - Sample in the input register to its mask bits written
+     - 6 cycles
+   * - Update from sample m in force
+     - from output m + 5

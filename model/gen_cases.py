@@ -1,0 +1,774 @@
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import stap_model as model  # noqa: E402
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+CASES = os.path.join(ROOT, "tests", "cases")
+
+RATE = 22.92e6
+PULSE_WIDTH = 3.5e-6 * RATE        # half-amplitude width in samples
+PAIR_SPACING = round(12e-6 * RATE)
+FULL_SCALE = 2047
+OUTPUT_SEEN = 11
+
+WRITE = 1
+READ = 2
+BROADCAST = 15
+
+INFO = 0x00
+CONTROL = 0x01
+ELEM_EN = 0x02
+LOOKAHEAD = 0x03
+PRE_GUARD = 0x04
+MU_SHIFT = 0x05
+STATUS = 0x06
+SAMPLE_COUNT = 0x07
+
+
+def element_register(e, offset):
+    return 0x10 * (e + 1) + offset
+
+
+THRESH, POST_GUARD, FREEZE_GUARD, FLOOR_SHIFT = 0, 1, 2, 3
+PULSE_COUNT, FLOOR_HI, FLOOR_LO = 4, 5, 6
+
+
+def weight_register(e, k, part):
+    return 0x80 + 0x10 * e + 2 * k + part
+
+
+# SIGNAL SCENES
+
+class Scene:
+    """Four-element baseband signal, indexed by stream position."""
+
+    def __init__(self, seed, noise=150.0):
+        self.rng = random.Random(seed)
+        self.noise_rng = random.Random(seed + 1)
+        self.noise = noise
+        self.tones = []
+        self.pulses = []
+        self.spikes = {}
+        self.cache = []
+
+    def tone(self, amplitude, frequency, start=0, stop=None, phases=None):
+        if phases is None:
+            phases = [self.rng.uniform(0, 2 * math.pi) for _ in range(4)]
+        self.tones.append((amplitude, frequency, phases, start, stop))
+
+    def pulse(self, centre, amplitude, width=PULSE_WIDTH, frequency=None,
+              offsets=(0, 0, 0, 0), gains=(1.0, 1.0, 1.0, 1.0)):
+        if frequency is None:
+            frequency = self.rng.uniform(-0.04, 0.04)
+        phases = [self.rng.uniform(0, 2 * math.pi) for _ in range(4)]
+        sigma = width / (2 * math.sqrt(2 * math.log(2)))
+        self.pulses.append((centre, amplitude, sigma, frequency, phases,
+                            offsets, gains))
+
+    def spike(self, k, e, value):
+        assert not self.cache
+        self.spikes[k, e] = value
+
+    def pulse_pair(self, centre, amplitude, **options):
+        self.pulse(centre, amplitude, **options)
+        self.pulse(centre + PAIR_SPACING, amplitude, **options)
+
+    def pulse_train(self, first, last, count, low=1200, high=2600, **options):
+        spacing = (last - first) / max(count, 1)
+        for index in range(count):
+            centre = int(first + index * spacing
+                         + self.rng.uniform(0, spacing * 0.4))
+            offsets = tuple(self.rng.randint(0, 6) for _ in range(4))
+            self.pulse_pair(centre, self.rng.uniform(low, high),
+                            offsets=offsets, **options)
+
+    def value(self, k):
+        while len(self.cache) <= k:
+            self.cache.append(self.compute(len(self.cache)))
+        return self.cache[k]
+
+    def compute(self, k):
+        values = []
+        for e in range(4):
+            total = complex(self.noise_rng.gauss(0, self.noise),
+                            self.noise_rng.gauss(0, self.noise))
+            for amplitude, frequency, phases, start, stop in self.tones:
+                if k >= start and (stop is None or k < stop):
+                    total += amplitude * cmath.exp(
+                        1j * (2 * math.pi * frequency * k + phases[e]))
+            for centre, amplitude, sigma, frequency, phases, offsets, gains \
+                    in self.pulses:
+                distance = k - centre - offsets[e]
+                if abs(distance) > 6 * sigma:
+                    continue
+                envelope = amplitude * gains[e] * math.exp(
+                    -distance * distance / (2 * sigma * sigma))
+                total += envelope * cmath.exp(
+                    1j * (2 * math.pi * frequency * k + phases[e]))
+            values.append(self.spikes.get((k, e),
+                                          (clip(total.real), clip(total.imag))))
+        return values
+
+
+def clip(value):
+    return max(-FULL_SCALE - 1, min(FULL_SCALE, int(round(value))))
+
+
+# CASE BUILDER
+
+class Case:
+    def __init__(self, name, pair=False):
+        self.name = name
+        self.pair = pair
+        self.events = []
+        self.byte_edges = set()
+        self.sample_edges = {model.KIND_SAMPLE: set(),
+                             model.KIND_SAMPLE_L5: set()}
+
+    def reset(self, edge, length=4):
+        self.events.append((edge, model.KIND_RESET, length))
+        return edge + length
+
+    def sample(self, edge, values, kind=model.KIND_SAMPLE):
+        assert edge not in self.sample_edges[kind]
+        self.sample_edges[kind].add(edge)
+        smp_i = 0
+        smp_q = 0
+        for e, (i, q) in enumerate(values):
+            smp_i |= (i & 0xFFF) << (12 * e)
+            smp_q |= (q & 0xFFF) << (12 * e)
+        self.events.append((edge, kind, smp_i << 48 | smp_q))
+
+    def stream(self, scene, first_edge, count, start=0, spacing=6,
+               kind=model.KIND_SAMPLE):
+        """Regular stream; returns the edge after the last sample."""
+        edge = first_edge
+        for k in range(count):
+            self.sample(edge, scene.value(start + k), kind)
+            edge += spacing
+        return edge
+
+    def stream_edges(self, scene, edges, start=0, kind=model.KIND_SAMPLE):
+        for k, edge in enumerate(edges):
+            self.sample(edge, scene.value(start + k), kind)
+
+    def byte(self, edge, start, data):
+        assert edge not in self.byte_edges, (self.name, edge)
+        self.byte_edges.add(edge)
+        self.events.append((edge, model.KIND_BYTE, start << 8 | data))
+
+    def packet(self, edge, ident, op, address, value=0, gaps=(1, 1, 1)):
+        """Four bytes from edge on; returns the edge of byte 3."""
+        data = (ident << 4 | op, address, value >> 8 & 0xFF, value & 0xFF)
+        self.byte(edge, 1, data[0])
+        for index in range(1, 4):
+            edge += gaps[index - 1]
+            self.byte(edge, 0, data[index])
+        return edge
+
+    def write(self, edge, address, value, ident=1, gaps=(1, 1, 1)):
+        return self.packet(edge, ident, WRITE, address, value, gaps)
+
+    def read(self, edge, address, ident=1, gaps=(1, 1, 1)):
+        return self.packet(edge, ident, READ, address, 0, gaps)
+
+    def write_at(self, byte3_edge, address, value, ident=1):
+        """Write packet whose byte 3 is taken at byte3_edge."""
+        return self.write(byte3_edge - 3, address, value, ident)
+
+    def read_at(self, byte2_edge, address, ident=1):
+        """Read packet placed so that its byte 2 is taken at byte2_edge."""
+        self.read(byte2_edge - 2, address, ident)
+        return byte2_edge + 1
+
+    def bytes_after(self, edge, values):
+        """Non-start bytes on consecutive edges; returns the next edge."""
+        for value in values:
+            self.byte(edge, 0, value)
+            edge += 1
+        return edge
+
+    def reads(self, edge, addresses, ident=1):
+        for address in addresses:
+            edge = self.read(edge, address, ident) + 1
+        return edge
+
+    # output
+
+    def finish(self, taps=3, root=CASES, margin=8):
+        self.events.sort(key=lambda event: (event[0], event[1]))
+        last = max(edge for edge, _, _ in self.events)
+        end = last + 14 + margin
+        self.events.append((end, model.KIND_END, 0))
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        stim = os.path.join(folder, "stim.hex")
+        write_text(stim, format_stim(self.events))
+
+        # the expected files come from the stimulus as the bench reads it
+        events = model.parse_stim(stim)
+        if self.pair:
+            west, east, chain = model.run_pair(events, taps)
+            records = west + east
+            write_text(os.path.join(folder, "out_l1.hex"),
+                       model.format_outputs(west))
+            write_text(os.path.join(folder, "out_l5.hex"),
+                       model.format_outputs(east))
+        else:
+            records, chain = model.run_single(events, taps)
+            write_text(os.path.join(folder, "out.hex"),
+                       model.format_outputs(records))
+        write_text(os.path.join(folder, "chain.hex"), model.format_chain(chain))
+        seen = [r[0] + OUTPUT_SEEN for r in records] + [c[0] for c in chain]
+        assert max(seen, default=0) <= end, (self.name, max(seen), end)
+        return {"name": self.name, "edges": end + 1, "outputs": len(records),
+                "bytes": len(chain)}
+
+
+def format_stim(events):
+    lines = []
+    for edge, kind, payload in events:
+        lines.append(f"{(edge << 160 | kind << 152 | payload):048X}")
+    lines.append("F" * 48)
+    return "\n".join(lines) + "\n"
+
+
+def write_text(path, text):
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+# CASES
+
+WEIGHTS = [weight_register(e, k, part)
+           for e in range(4) for k in range(4) for part in (0, 1)]
+DETECTOR = [element_register(e, offset) for e in range(4)
+            for offset in (PULSE_COUNT, FLOOR_HI, FLOOR_LO)]
+
+
+def configure(case, edge, settings, ident=1):
+    """Back-to-back writes; returns the first edge whose sample sees all."""
+    for address, value in settings:
+        edge = case.write(edge, address, value, ident) + 1
+    return edge + 1
+
+
+def every_element(offset, value):
+    return [(element_register(e, offset), value) for e in range(4)]
+
+
+def case_smoke():
+    case = Case("smoke")
+    scene = Scene(11, noise=120)
+    scene.tone(250, 0.013)
+    scene.pulse_pair(200, 2400, offsets=(0, 2, 3, 5))
+    edge = case.reset(0) + 2
+    edge = case.stream(scene, edge, 300)
+    addresses = [INFO, LOOKAHEAD, STATUS, SAMPLE_COUNT]
+    addresses += [element_register(e, PULSE_COUNT) for e in range(4)]
+    case.reads(edge + 20, addresses)
+    return case
+
+
+def case_workload():
+    case = Case("workload")
+    scene = Scene(101, noise=110)
+    scene.tone(320, 0.0131)
+    scene.tone(220, -0.0712)
+    scene.tone(160, 0.173)
+    scene.pulse_train(400, 5600, 10, low=1500, high=2900)
+    edge = case.reset(0) + 2
+    first = configure(case, edge, every_element(FLOOR_SHIFT, 7))
+    edge = case.stream(scene, first, 6000)
+    case.reads(edge + 6, WEIGHTS + DETECTOR + [SAMPLE_COUNT, STATUS])
+    return case
+
+
+def case_lookahead_32():
+    case = Case("lookahead_32")
+    scene = Scene(202, noise=120)
+    scene.tone(300, 0.021)
+    scene.tone(200, -0.052)
+    scene.pulse_train(150, 2300, 4, low=1400, high=2800)
+    edge = case.reset(0) + 2
+    first = configure(case, edge, [(LOOKAHEAD, 32), (PRE_GUARD, 20)]
+                      + every_element(FLOOR_SHIFT, 7)
+                      + every_element(THRESH, 0x60))
+    edge = case.stream(scene, first, 2400)
+    case.reads(edge + 6, WEIGHTS + DETECTOR + [LOOKAHEAD, PRE_GUARD])
+    return case
+
+
+def case_lookahead_255():
+    case = Case("lookahead_255")
+    scene = Scene(255, noise=130)
+    scene.tone(280, -0.0237)
+    scene.tone(240, 0.0811)
+    scene.pulse_train(350, 2000, 4, low=1600, high=2600)
+    edge = case.reset(0) + 2
+    first = configure(case, edge, [(LOOKAHEAD, 255), (PRE_GUARD, 60)]
+                      + every_element(FLOOR_SHIFT, 7))
+    edge = case.stream(scene, first, 2200)
+    case.reads(edge + 6, WEIGHTS + DETECTOR + [LOOKAHEAD, PRE_GUARD])
+    return case
+
+
+def case_staggered_lookahead():
+    case = Case("staggered_lookahead")
+    scene = Scene(303, noise=120)
+    scene.tone(200, 0.031)
+    narrow = {"width": 2.5}
+    scene.pulse(300, 2000, offsets=(0, 3, 7, 12), **narrow)
+    scene.pulse(400, 2000, offsets=(12, 7, 3, 0), **narrow)
+    scene.pulse(500, 2000, gains=(0, 0, 1, 0), **narrow)
+    scene.pulse(580, 2000, gains=(0, 1, 0, 1), offsets=(0, 0, 0, 5), **narrow)
+    scene.pulse(660, 2000, offsets=(0, 11, 22, 33), **narrow)
+    scene.pulse(780, 1800, offsets=(0, 1, 2, 3), width=6)
+    for k, e, value in [(1000, 0, (1900, -1500)), (1001, 0, (-1700, 1300)),
+                        (1003, 1, (1800, 1200)), (1003, 2, (-1600, -1600)),
+                        (1003, 3, (200, 2000)), (1004, 1, (-1500, 1500)),
+                        (1004, 2, (1900, 300)), (1004, 3, (1200, -1700))]:
+        scene.spike(k, e, value)
+    for index in range(8):
+        offsets = tuple(scene.rng.randint(0, 16) for _ in range(4))
+        scene.pulse(1200 + 70 * index, scene.rng.uniform(1400, 2400),
+                    offsets=offsets, **narrow)
+    edge = case.reset(0) + 2
+    first = configure(case, edge, every_element(FLOOR_SHIFT, 7))
+
+    def t(k):
+        return first + 6 * k
+
+    case.stream(scene, first, 1800)
+    case.reads(t(1150), WEIGHTS[:24])
+    case.reads(t(1800) + 6, WEIGHTS + DETECTOR)
+    return case
+
+
+def case_disable_element():
+    case = Case("disable_element")
+    scene = Scene(404, noise=120)
+    scene.tone(300, 0.017)
+    scene.tone(200, -0.043)
+    scene.pulse_pair(820, 2300, offsets=(0, 1, 2, 3))
+    scene.pulse_pair(1030, 2300, offsets=(3, 2, 1, 0))
+    scene.pulse_pair(1800, 2200, offsets=(0, 2, 4, 6))
+    edge = case.reset(0) + 2
+    first = configure(case, edge, [(LOOKAHEAD, 64)]
+                      + every_element(FLOOR_SHIFT, 7)
+                      + every_element(THRESH, 0x60))
+
+    def t(k):
+        return first + 6 * k
+
+    case.stream(scene, first, 2600)
+    case.write_at(t(600) - 2, ELEM_EN, 0x7)
+    case.write_at(t(650) - 2, ELEM_EN, 0x6)
+    case.read_at(t(660), STATUS)
+    case.write_at(t(670), STATUS, 0x0002)
+    case.read_at(t(671), STATUS)
+    held = [weight_register(3, k, part) for k in range(3) for part in (0, 1)]
+    held += [element_register(3, offset)
+             for offset in (PULSE_COUNT, FLOOR_HI, FLOOR_LO)]
+    case.reads(t(700), held + [ELEM_EN])
+    case.reads(t(950), held)
+    case.write_at(t(1000) - 2, ELEM_EN, 0xF)
+    case.read_at(t(1010), STATUS)
+    case.read_at(t(1066) + 1, STATUS)
+    case.read_at(t(1068), STATUS)
+    case.write_at(t(1500) - 2, ELEM_EN, 0x5)
+    case.write_at(t(1600) - 2, ELEM_EN, 0xF)
+    case.reads(t(2600) + 6, WEIGHTS + DETECTOR + [ELEM_EN, STATUS])
+    return case
+
+
+def case_gating_toggle():
+    case = Case("gating_toggle")
+    scene = Scene(505, noise=110)
+    scene.tone(350, 0.0093)
+    scene.tone(250, -0.061)
+    scene.pulse_pair(300, 2400, offsets=(2, 0, 1, 3))
+    scene.pulse_pair(820, 2200, offsets=(0, 2, 1, 3))
+    edge = case.reset(0) + 2
+    first = configure(case, edge, [(LOOKAHEAD, 48), (MU_SHIFT, 3)]
+                      + every_element(FLOOR_SHIFT, 7)
+                      + every_element(THRESH, 0x60))
+
+    def t(k):
+        return first + 6 * k
+
+    case.stream(scene, first, 2600)
+    toggles = [
+        (500, 2, CONTROL, 0), (503, 2, CONTROL, 1),
+        (800, 1, CONTROL, 0), (1000, 1, CONTROL, 1),
+        (1201, 2, ELEM_EN, 0xD), (1203, 2, ELEM_EN, 0xF),
+        (1401, 2, ELEM_EN, 0xB), (1402, 2, ELEM_EN, 0xF),
+        (1600, 2, ELEM_EN, 0x7), (1700, 1, ELEM_EN, 0xF),
+        (1803, 2, ELEM_EN, 0xB), (1804, 2, ELEM_EN, 0xF),
+        (2000, 2, ELEM_EN, 0x1), (2001, 2, ELEM_EN, 0xF),
+        (2200, 2, CONTROL, 0), (2201, 2, CONTROL, 1),
+        (2402, 2, CONTROL, 0), (2402, 8, ELEM_EN, 0x9),
+        (2410, 2, CONTROL, 1), (2410, 8, ELEM_EN, 0xF),
+    ]
+    for k, lead, address, value in toggles:
+        case.write_at(t(k) - lead, address, value)
+    case.reads(t(1100), WEIGHTS[:24])
+    case.reads(t(2600) + 6, WEIGHTS + [CONTROL, ELEM_EN])
+    return case
+
+
+def case_fill_and_l_change():
+    case = Case("fill_and_l_change")
+    scene = Scene(707, noise=120)
+    scene.tone(300, 0.027)
+    scene.tone(180, -0.0133)
+    scene.pulse_train(300, 2600, 6, low=1500, high=2600)
+    edge = case.reset(0) + 2
+    first = configure(case, edge, every_element(FLOOR_SHIFT, 7)
+                      + every_element(THRESH, 0x60) + [(ELEM_EN, 0x7)])
+
+    def t(k):
+        return first + 6 * k
+
+    case.stream(scene, first, 2800)
+    case.write_at(t(200) - 2, ELEM_EN, 0x3)
+    case.write_at(t(400) - 6, ELEM_EN, 0x7)
+    case.write_at(t(400) - 2, LOOKAHEAD, 96)
+    case.write_at(t(450) - 2, LOOKAHEAD, 96)
+    case.write_at(t(700) - 2, LOOKAHEAD, 40)
+    case.write_at(t(701) - 2, ELEM_EN, 0x5)
+    case.write_at(t(900) - 2, ELEM_EN, 0x7)
+    case.write_at(t(1000) - 2, ELEM_EN, 0xF)
+    case.read_at(t(1010), STATUS)
+    case.read_at(t(1042) + 2, STATUS)
+    case.write_at(t(1100) - 2, LOOKAHEAD, 200)
+    case.read_at(t(1140), STATUS)
+    case.write_at(t(1150) - 2, ELEM_EN, 0xB)
+    case.write_at(t(1160) - 2, ELEM_EN, 0xF)
+    case.read_at(t(1302) + 2, STATUS)
+    case.read_at(t(1340), STATUS)
+    case.write_at(t(1400) - 1, LOOKAHEAD, 64)
+    case.read_at(t(1401) + 1, LOOKAHEAD)
+    case.write_at(t(1490) - 2, ELEM_EN, 0xB)
+    case.write_at(t(1500) - 8, ELEM_EN, 0xF)
+    case.write_at(t(1500) - 2, LOOKAHEAD, 10)
+    case.read_at(t(1510), LOOKAHEAD)
+    case.read_at(t(1510) + 6, STATUS)
+    case.write_at(t(2000) - 2, ELEM_EN, 0x3)
+    case.write_at(t(2030) - 2, ELEM_EN, 0x7)
+    case.write_at(t(2060) - 2, ELEM_EN, 0xF)
+    case.reads(t(2800) + 6, WEIGHTS + [LOOKAHEAD, STATUS])
+    return case
+
+
+def case_preguard_limits():
+    case = Case("preguard_limits")
+    scene = Scene(808, noise=120)
+    scene.tone(220, -0.019)
+    narrow = {"width": 2.0}
+    for index in range(27):
+        offsets = tuple(scene.rng.randint(0, 4) for _ in range(4))
+        scene.pulse(100 + 90 * index, scene.rng.uniform(1600, 2400),
+                    offsets=offsets, **narrow)
+    scene.pulse(1961, 2200, **narrow)
+    edge = case.reset(0) + 2
+    first = configure(case, edge, [(LOOKAHEAD, 32), (PRE_GUARD, 31)]
+                      + every_element(POST_GUARD, 2))
+
+    def t(k):
+        return first + 6 * k
+
+    case.stream(scene, first, 2600)
+    case.write_at(t(700) - 2, PRE_GUARD, 32)
+    case.write_at(t(1100) - 2, PRE_GUARD, 33)
+    case.write_at(t(1400) - 2, PRE_GUARD, 0)
+    case.write_at(t(1550) - 2, PRE_GUARD, 1)
+    case.write_at(t(1700) - 6, LOOKAHEAD, 128)
+    case.write_at(t(1700) - 2, PRE_GUARD, 40)
+    case.write_at(t(2049) - 2, LOOKAHEAD, 32)
+    case.read_at(t(2100), PRE_GUARD)
+    case.reads(t(2600) + 6, WEIGHTS + [LOOKAHEAD, PRE_GUARD])
+    return case
+
+
+def case_adaptation_readback():
+    case = Case("adaptation_readback")
+    scene = Scene(606, noise=90)
+    scene.tone(500, 0.0123)
+    scene.tone(400, -0.0571)
+    scene.tone(300, 0.1377)
+    scene.tone(250, 0.31)
+    edge = case.reset(0) + 2
+    first = configure(case, edge, [(LOOKAHEAD, 32), (MU_SHIFT, 3)]
+                      + every_element(THRESH, 0xC0))
+
+    def t(k):
+        return first + 6 * k
+
+    case.stream(scene, first, 5000)
+    for k in range(500, 5000, 500):
+        case.reads(t(k), WEIGHTS)
+    for k in (700, 1700, 2700, 3700, 4700):
+        case.read_at(t(k) + 5, weight_register(1, 0, 0))
+        case.read_at(t(k + 2) + 6, weight_register(1, 0, 0))
+        case.read_at(t(k + 6) + 5, weight_register(3, 2, 1))
+        case.read_at(t(k + 8) + 6, weight_register(3, 2, 1))
+    case.write_at(t(2500) - 2, MU_SHIFT, 6)
+    case.write_at(t(3500) - 2, MU_SHIFT, 1)
+    case.write_at(t(4200) - 2, MU_SHIFT, 4)
+    case.reads(t(5000) + 6, WEIGHTS + [MU_SHIFT])
+    return case
+
+
+def case_reset_midtraffic():
+    case = Case("reset_midtraffic")
+    scene = Scene(909, noise=120)
+    scene.tone(300, 0.015)
+    scene.pulse_train(100, 1300, 3, low=1800, high=2600)
+    edge = case.reset(0) + 2
+    first = configure(case, edge, [(LOOKAHEAD, 64), (PRE_GUARD, 10),
+                                   (MU_SHIFT, 3)])
+
+    # first run, cut by a reset just after a sample is taken
+    count = 500
+    case.stream(scene, first, count)
+    last = first + 6 * (count - 1)
+    reset_edge = last + 1
+    case.read(last - 20, SAMPLE_COUNT)
+    case.write(last - 4, THRESH + 0x10, 0x0060)
+    case.byte(reset_edge + 1, 1, 0x12)
+    case.sample(reset_edge + 2, scene.value(count))
+    released = case.reset(reset_edge, 5)
+    case.byte(released, 0, 0x33)
+    case.byte(released + 1, 1, 0x12)
+    case.sample(released + 1, scene.value(count + 1))
+
+    # second run from the first accepting edge
+    second = released + 2
+    case.read(second, LOOKAHEAD)
+    case.bytes_after(second + 4, [0x44, 0x55])
+    case.reads(second + 10, [STATUS, SAMPLE_COUNT, THRESH + 0x10, PRE_GUARD])
+    count2 = 400
+    case.stream(scene, second, count2, start=count + 2)
+    last = second + 6 * (count2 - 1)
+
+    # third run, reset with bytes 2 and 3 of a packet still to come
+    case.write(last - 3, LOOKAHEAD, 0x0030, gaps=(1, 11, 1))
+    reset_edge = last + 3
+    released = case.reset(reset_edge, 4)
+    third = released + 2
+    case.reads(third + 2, [LOOKAHEAD, SAMPLE_COUNT])
+    case.stream(scene, third + 3, 300, start=count + 2 + count2)
+    case.reads(third + 3 + 6 * 300, [SAMPLE_COUNT, STATUS] + WEIGHTS[:6])
+    return case
+
+
+def case_chain_corners():
+    case = Case("chain_corners")
+    scene = Scene(1111, noise=100)
+    scene.tone(150, 0.011)
+    edge = case.reset(0) + 2
+
+    # read-back after reset and corner packets before any sample
+    edge = case.reads(edge, [INFO, CONTROL, ELEM_EN, LOOKAHEAD, PRE_GUARD,
+                             MU_SHIFT, STATUS, SAMPLE_COUNT])
+    edge = case.reads(edge, [weight_register(0, k, part) for k in range(4)
+                             for part in (0, 1)])
+    edge = case.reads(edge, [element_register(1, offset)
+                             for offset in range(8)])
+    edge = case.write(edge, LOOKAHEAD, 5) + 1
+    edge = case.read(edge, LOOKAHEAD) + 1
+    edge = case.write(edge, INFO, 0x1234) + 1
+    edge = case.write(edge, SAMPLE_COUNT, 0x1234) + 1
+    edge = case.write(edge, element_register(0, FLOOR_LO), 0x1234) + 1
+    edge = case.write(edge, weight_register(1, 0, 0), 0x1234) + 1
+    edge = case.write(edge, 0x08, 0x1234) + 1
+    edge = case.write(edge, 0x17, 0x1234) + 1
+    edge = case.write(edge, 0x50, 0x1234) + 1
+    edge = case.write(edge, 0xFF, 0x1234) + 1
+    edge = case.reads(edge, [INFO, SAMPLE_COUNT, element_register(0, FLOOR_LO),
+                             weight_register(1, 0, 0), 0x08, 0x17, 0x50, 0xFF,
+                             0xC0, 0x87, 0xB6])
+    edge = case.write(edge, CONTROL, 0xFFFE) + 1
+    edge = case.write(edge, MU_SHIFT, 0xFFF5) + 1
+    edge = case.write(edge, element_register(2, FLOOR_SHIFT), 0x00FF) + 1
+    edge = case.write(edge, element_register(2, THRESH), 0x1290) + 1
+    edge = case.reads(edge, [CONTROL, MU_SHIFT, element_register(2, FLOOR_SHIFT),
+                             element_register(2, THRESH)])
+    edge = case.write(edge, CONTROL, 1) + 1
+    edge = case.write(edge, MU_SHIFT, 4) + 1
+
+    # other IDs, operations and broadcast
+    edge = case.packet(edge, 2, WRITE, PRE_GUARD, 0x0021) + 1
+    edge = case.packet(edge, 0, WRITE, PRE_GUARD, 0x0022) + 1
+    edge = case.packet(edge, 2, READ, PRE_GUARD, 0xA5C3) + 1
+    edge = case.packet(edge, BROADCAST, READ, PRE_GUARD, 0x5AC3) + 1
+    edge = case.packet(edge, 1, 0, PRE_GUARD, 0x0023) + 1
+    edge = case.packet(edge, 1, 3, PRE_GUARD, 0x0024) + 1
+    edge = case.packet(edge, 1, 0xF, PRE_GUARD, 0x0025) + 1
+    edge = case.read(edge, PRE_GUARD) + 1
+    edge = case.packet(edge, BROADCAST, WRITE, PRE_GUARD, 0x0006) + 1
+    edge = case.read(edge, PRE_GUARD, gaps=(3, 1, 5)) + 1
+
+    # cut-short packets and stray bytes
+    case.byte(edge, 1, 0x11)
+    case.byte(edge + 1, 0, POST_GUARD + 0x10)
+    case.byte(edge + 2, 0, 0x00)
+    edge = case.write(edge + 3, POST_GUARD + 0x10, 0x0003) + 1
+    case.byte(edge, 1, 0x11)
+    case.byte(edge + 1, 0, POST_GUARD + 0x20)
+    edge = case.read(edge + 2, POST_GUARD + 0x10) + 1
+    edge = case.bytes_after(edge, [0x11, PRE_GUARD, 0x00, 0x09])
+    edge = case.reads(edge + 1, [POST_GUARD + 0x10, POST_GUARD + 0x20,
+                                 POST_GUARD + 0x30, PRE_GUARD])
+    edge = case.write(edge, LOOKAHEAD, 32, gaps=(2, 7, 3)) + 1
+
+    # irregular stream with early smp_valid, status and pulse-count races
+    edge += 3
+    spikes = {}
+    edges = []
+    k = 0
+    while len(edges) < 700:
+        gap = 6 if k % 5 else (7, 8, 13, 6, 30)[(k // 5) % 5]
+        edge += gap
+        edges.append(edge)
+        k += 1
+    for index in (200, 260, 320, 380, 440):
+        spikes[index] = edges[index]
+        scene.spike(index, 1, (1900, -1500))
+    case.stream_edges(scene, edges)
+
+    case.sample(edges[100] + 3, scene.value(0))
+    case.sample(edges[101] + 5, scene.value(1))
+    case.read_at(edges[102] + 3, STATUS)
+    case.write_at(edges[104], STATUS, 0x0001)
+    case.read_at(edges[106] + 3, STATUS)
+    case.sample(edges[110] + 1, scene.value(2))
+    case.write_at(edges[110], STATUS, 0x0001)
+    case.read_at(edges[112] + 2, STATUS)
+    case.write_at(edges[114] - 4, STATUS, 0x0001)
+    case.read_at(edges[116], STATUS)
+    case.read_at(edges[120] + 1, SAMPLE_COUNT)
+    case.read_at(edges[122] + 2, SAMPLE_COUNT)
+    case.read_at(edges[130] + 6, element_register(2, FLOOR_LO))
+    case.read_at(edges[131] + 7, element_register(2, FLOOR_LO))
+    case.read_at(edges[132] + 6, element_register(2, FLOOR_HI))
+
+    pulse = element_register(1, PULSE_COUNT)
+    case.write_at(spikes[200] + 3, pulse, 0)
+    case.read_at(spikes[200] + 8, pulse)
+    case.write_at(spikes[260] + 2, pulse, 0)
+    case.read_at(spikes[260] + 8, pulse)
+    case.write_at(spikes[320] + 4, pulse, 0)
+    case.read_at(spikes[320] + 8, pulse)
+    case.read_at(spikes[380] + 5, pulse)
+    case.read_at(spikes[440] + 6, pulse)
+    case.write_at(edges[500], ELEM_EN, 0x000E)
+    case.read_at(edges[500] + 3, STATUS)
+    case.write_at(edges[502], STATUS, 0x0003)
+    case.read_at(edges[504], STATUS)
+    case.reads(edges[-1] + 6, [STATUS, SAMPLE_COUNT, ELEM_EN]
+               + [element_register(e, PULSE_COUNT) for e in range(4)])
+    return case
+
+
+def case_pair_chain():
+    case = Case("pair_chain", pair=True)
+    west = Scene(1212, noise=120)
+    west.tone(300, 0.021)
+    west.pulse_train(100, 800, 2, low=1800, high=2500)
+    east = Scene(1313, noise=140)
+    east.tone(250, -0.034)
+    east.pulse_train(200, 800, 2, low=1800, high=2500)
+    edge = case.reset(0) + 2
+    edge = case.write(edge, LOOKAHEAD, 40, ident=1) + 1
+    edge = case.write(edge, LOOKAHEAD, 50, ident=2) + 1
+    edge = case.packet(edge, BROADCAST, WRITE, PRE_GUARD, 12) + 1
+    edge = case.packet(edge, 3, WRITE, PRE_GUARD, 20) + 1
+    first = edge + 1
+    case.stream(west, first, 900)
+    case.stream(east, first + 3, 900, kind=model.KIND_SAMPLE_L5)
+
+    def t(k):
+        return first + 6 * k
+
+    edge = t(10)
+    for ident in (1, 2, 3, BROADCAST, 0):
+        edge = case.reads(edge, [INFO, LOOKAHEAD, PRE_GUARD, SAMPLE_COUNT],
+                          ident=ident)
+    case.write_at(t(300) - 2, element_register(1, THRESH), 0x0070, ident=2)
+    case.write_at(t(310) - 2, MU_SHIFT, 3, ident=1)
+    case.write_at(t(320) - 2, MU_SHIFT, 5, ident=BROADCAST)
+    case.write_at(t(330) - 2, ELEM_EN, 0x0B, ident=2)
+    case.write_at(t(500) - 2, ELEM_EN, 0x0F, ident=2)
+    edge = t(900) + 6
+    for ident in (1, 2):
+        edge = case.reads(edge, WEIGHTS[:24] + DETECTOR
+                          + [element_register(1, THRESH), MU_SHIFT, STATUS],
+                          ident=ident)
+    return case
+
+
+def case_pair_reset():
+    case = Case("pair_reset", pair=True)
+    west = Scene(1414, noise=110)
+    west.tone(200, 0.05)
+    east = Scene(1515, noise=110)
+    east.tone(260, -0.02)
+    edge = case.reset(0) + 2
+    edge = case.write(edge, LOOKAHEAD, 32, ident=BROADCAST) + 1
+    first = edge + 1
+    case.stream(west, first, 200)
+    case.stream(east, first + 1, 200, kind=model.KIND_SAMPLE_L5)
+    last = first + 6 * 199
+    case.reads(first + 6 * 100, [SAMPLE_COUNT], ident=1)
+    case.reads(first + 6 * 101, [SAMPLE_COUNT], ident=2)
+    case.write(last - 2, PRE_GUARD, 3, ident=2)
+    released = case.reset(last + 3, 6)
+    case.byte(released, 0, 0x00)
+    second = released + 2
+    case.read(second, LOOKAHEAD, ident=2)
+    case.reads(second + 5, [LOOKAHEAD, PRE_GUARD, STATUS], ident=1)
+    case.stream(west, second, 200, start=200)
+    case.stream(east, second, 200, start=200, kind=model.KIND_SAMPLE_L5)
+    case.reads(second + 6 * 200, [SAMPLE_COUNT, STATUS], ident=2)
+    return case
+
+
+CASE_BUILDERS = [case_smoke, case_workload, case_lookahead_32,
+                 case_lookahead_255, case_staggered_lookahead,
+                 case_disable_element, case_gating_toggle,
+                 case_fill_and_l_change, case_preguard_limits,
+                 case_adaptation_readback, case_reset_midtraffic,
+                 case_chain_corners, case_pair_chain, case_pair_reset]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--taps", type=int, default=3)
+    parser.add_argument("--out", default=CASES)
+    args = parser.parse_args()
+    total = 0
+    for builder in CASE_BUILDERS:
+        name = builder.__name__[len("case_"):]
+        if args.names and name not in args.names:
+            continue
+        summary = builder().finish(args.taps, args.out)
+        if not summary["name"].startswith("pair_"):
+            total += summary["edges"]
+        print(f"{summary['name']:24s} edges {summary['edges']:7d} "
+              f"outputs {summary['outputs']:6d} bytes {summary['bytes']:4d}")
+    print(f"{'stap total':24s} edges {total:7d}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

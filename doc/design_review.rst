@@ -1,0 +1,137 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work started by reviewers who
+had no part in it and were given only the requirements and the plan. Each
+finding below came with a worked failing case. The plan and then the
+specification (``doc/plan.rst``, ``doc/interface.rst``) were changed as the
+table says. A cover names the bench run (``+case=NAME``, vectors in
+``tests/cases/NAME``) or the flow run that exercises the fix.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 22 22
+
+   * - ID
+     - Failing case
+     - Fix
+     - Cover
+   * - R1
+     - TAPS 3, L 128, pre-guard 8. Element 0 detects at sample 1000 and
+       elements 1 to 3 at 1003. The update from sample 994 has clean stored
+       bits but element 0's window is zeroed by the look-ahead, so the solver
+       learns to cancel elements 1 to 3 on every pulse.
+     - Every tap keeps its blank (b) and skip (s) bit; s includes the
+       look-ahead blank. An update is skipped when any tap of an enabled
+       element in its window has s set.
+     - ``staggered_lookahead`` (output and weight read-back, bit-exact)
+   * - R2
+     - Element 3 disabled: its samples counted as blanked, so ``out_blank``
+       was set on every output and the solver never ran. With element 0
+       disabled, the reference tap multiplies zero and the solver drives the
+       output to zero.
+     - A disabled element enters as zero and is left out of ``out_blank``,
+       the freeze and the energy; its weights are held. A write that would
+       disable element 0 is ignored and sets STATUS bit 1.
+     - ``disable_element``
+   * - R3
+     - Element 3 enabled at sample 1000 reads a delay line that was never
+       written, so random data enter the update and spread to every weight.
+       The first fill rule also ended TAPS samples early.
+     - A fill counter per element, cleared by reset, enable and a write of
+       LOOKAHEAD, counts L + TAPS written samples. While it runs the element
+       enters as zero with b set, is dropped from the sum, ignored by the
+       look-ahead, and freezes the solver.
+     - ``fill_and_l_change``; gate-level runs from random and all-ones starts
+       in sign-off
+   * - R4
+     - With the solver gated its error and step registers hold while lanes
+       keep committing. With a lane gated its held partial sum is added to
+       every output and its SRAM keeps its strobes.
+     - Each consumer of a gated unit is qualified by the enable on its own
+       clock (partial sum, energy, flags, mask bits, ``A_MEN``). A commit
+       needs the lane and the solver enabled in every slot from m to m + 4.
+       Gates change at slot boundaries.
+     - ``gating_toggle``; assertion on ``A_MEN`` in the delay-line wrapper
+   * - R5
+     - L 32 with pre-guard 40 reads a look-ahead word 8 ahead of the write
+       pointer, so real pulses are missed and stale ones blank clean samples.
+       A pre-guard equal to L reads a word before its write.
+     - The effective pre-guard is min(PRE_GUARD, L - 1), applied where it is
+       used. The look-ahead read is in cycle 1, after the previous sample's
+       mask write.
+     - ``preguard_limits`` (L 32 with pre-guards 31, 32 and 33, and L 128 to
+       32 with pre-guard 40)
+   * - R6
+     - At TAPS 4 the combiner (8 products) and the update (4 products) fill
+       all 12 multiplier cycles of a sample pair, leaving no product for the
+       energy.
+     - A 12 x 12 squarer per lane, shared with the detector, and q kept with
+       each history entry.
+     - synthesis at TAPS 2, 3 and 4 (``runs/``)
+   * - R7
+     - TAPS 3. The error of sample n returns to the lane after x(n+1) has
+       shifted in, so the update pairs e(n) with the wrong window.
+     - A history of TAPS + 2 entries. Taps 0 and 1 are updated in slot m + 2
+       from entries k + 1, taps 2 and 3 in slot m + 3 from entries k + 2.
+     - ``adaptation_readback`` (every weight read back, bit-exact)
+   * - R8
+     - Each side of the chain and epoch path may use 7.27 - 2.6 - 0.22 ns, so
+       the path between the two instances' registers can take 8.9 ns.
+     - Each side's inside path is at most 2.4 ns from the mean clock arrival.
+       The constraints set 4.65 ns at the chain and epoch ports.
+     - ``stap_pair`` timing at every corner from the models, and flat timing
+       of the pair
+   * - R9
+     - With 60 um channels the centre column is 297 um by 381 um, and its
+       5,600 cells fill it to 79%.
+     - Element registers live in the lanes, and the channels beside the mask
+       SRAM are about 100 um wide.
+     - first placement's density map and global-route congestion (``runs/``)
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20
+
+   * - Finding
+     - Fix
+     - Cover
+   * - An early ``smp_valid`` had no defined outcome.
+     - It is ignored and sets STATUS bit 0.
+     - ``chain_corners``
+   * - A write of L in mid-slot reached the lanes and the centre two cycles
+       apart.
+     - Every slot setting is copied at the slot's first edge.
+     - ``fill_and_l_change``
+   * - A read to the broadcast ID had both instances replacing the same bytes.
+     - A read to ID 15 is forwarded unchanged.
+     - ``pair_chain``
+   * - The first accepting edge after an asynchronous release was not stated.
+     - The interface states R + 2.
+     - ``reset_midtraffic``
+   * - The single-port SRAMs have no ``B_DLY``.
+     - Only ``A_DLY`` is tied to 1.
+     - RTL wrappers
+   * - The size estimate left out the squarers and the history.
+     - Re-estimated, then set by the first synthesis.
+     - ``runs/``
+   * - SRAM input hold at the slow corner (0.85 to 0.94 ns) exceeds the
+       flip-flop clock-to-output (0.34 ns).
+     - The SRAM clock pins lead the flip-flops by about 0.75 ns; skew is
+       measured over flip-flops.
+     - clock tree stage (not yet run)
+   * - The port budgets left out variation on the clock insertion.
+     - About 0.1 ns is taken off each port budget.
+     - constraints
+   * - ``sg13g2_slgcp_1`` is dont_use in the kit.
+     - The gate wrapper instantiates it by hand.
+     - RTL wrapper
+   * - log2 of a zero energy was undefined.
+     - It is taken as 0.
+     - model and RTL

@@ -1,0 +1,39 @@
+include = "signoff/stap_pair.limits.toml"
+design = "designs/stap_pair.json"
+
+[files]
+synth = "build/stap_pair/synth/stap_pair.v"
+def = "build/stap_pair/final/stap_pair.def"
+gds = "build/stap_pair/final/stap_pair.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "stap"
+lef = "build/stap/views/stap.lef"
+gds = "build/stap/final/stap.gds"
+lib = { slow = "build/stap/views/stap_slow.lib", typical = "build/stap/views/stap_typ.lib", fast = "build/stap/views/stap_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stap_pair_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stap_pair_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["l1_scan_in*", "l1_scan_out*", "l5_scan_in*", "l5_scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched inside each macro"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, released through each macro's two-flop synchronizer"

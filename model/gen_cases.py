@@ -269,6 +269,11 @@ def case_smoke():
     scene = Scene(11, noise=120)
     scene.tone(250, 0.013)
     scene.pulse_pair(200, 2400, offsets=(0, 2, 3, 5))
+
+    # A detection at sample 0 and a stronger sample 1 count as one pulse,
+    # although the fill update of sample 0 lifts the floor above sample 0.
+    scene.spike(0, 2, (100, 0))
+    scene.spike(1, 2, (1500, 0))
     edge = case.reset(0) + 2
     edge = case.stream(scene, edge, 300)
     addresses = [INFO, LOOKAHEAD, STATUS, SAMPLE_COUNT]
@@ -520,9 +525,10 @@ def case_adaptation_readback():
         case.read_at(t(k + 2) + 6, weight_register(1, 0, 0))
         case.read_at(t(k + 6) + 5, weight_register(3, 2, 1))
         case.read_at(t(k + 8) + 6, weight_register(3, 2, 1))
-    case.write_at(t(2500) - 2, MU_SHIFT, 6)
-    case.write_at(t(3500) - 2, MU_SHIFT, 1)
-    case.write_at(t(4200) - 2, MU_SHIFT, 4)
+
+    # Exponents 9 and 0 reach the rounding and the saturation of the accumulators.
+    for k, mu in [(1800, 9), (2500, 6), (3500, 0), (3800, 1), (4200, 4)]:
+        case.write_at(t(k) - 2, MU_SHIFT, mu)
     case.reads(t(5000) + 6, WEIGHTS + [MU_SHIFT])
     return case
 
@@ -643,7 +649,13 @@ def case_chain_corners():
     for index in (200, 260, 320, 380, 440):
         spikes[index] = edges[index]
         scene.spike(index, 1, (1900, -1500))
+    for index in (600, 650):
+        scene.spike(index, 3, (1900, -1500))
     case.stream_edges(scene, edges)
+
+    # floor of element 0 during the fill, with its rounding shift of 2
+    for index in (12, 24, 33, 40):
+        case.read_at(edges[index] + 4, element_register(0, FLOOR_LO))
 
     case.sample(edges[100] + 3, scene.value(0))
     case.sample(edges[101] + 5, scene.value(1))
@@ -674,6 +686,16 @@ def case_chain_corners():
     case.read_at(edges[500] + 3, STATUS)
     case.write_at(edges[502], STATUS, 0x0003)
     case.read_at(edges[504], STATUS)
+
+    # threshold of element 1 written around a take edge, low for one slot
+    thresh = element_register(1, THRESH)
+    for index, offset in [(521, -1), (531, 0), (541, 1), (551, 2)]:
+        case.write_at(edges[index] + offset, thresh, 0x04)
+        case.write_at(edges[index + 1] + offset, thresh, 0x80)
+
+    # The clear is the last write, so its bus word stays in place while
+    # element 3 detects two pulses.
+    case.write_at(edges[570], element_register(3, PULSE_COUNT), 0)
     case.reads(edges[-1] + 6, [STATUS, SAMPLE_COUNT, ELEM_EN]
                + [element_register(e, PULSE_COUNT) for e in range(4)])
     return case

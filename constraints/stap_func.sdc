@@ -1,0 +1,57 @@
+# CLOCK
+create_clock -name core_clk -period 7.2727 [get_ports core_clk]
+set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# TEST CONTROLS
+set_case_analysis 0 [get_ports scan_en]    ;# held low in function
+set_case_analysis 0 [get_ports test_mode]  ;# reset through the synchronizers
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# SAMPLE INPUTS
+set_input_delay {*}$outside -max 2.9 [get_ports {smp_valid smp_i[*] smp_q[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {smp_valid smp_i[*] smp_q[*]}]
+
+# COMBINED OUTPUT
+set_output_delay {*}$outside -max 3.3 [get_ports {out_valid out_i[*] out_q[*] out_blank}]
+set_output_delay {*}$outside -min 0.0 [get_ports {out_valid out_i[*] out_q[*] out_blank}]
+
+# CHAIN AND EPOCH
+# These ports meet the neighbouring instance at the abutment, where both halves share one
+# period. 4.65 ns outside leaves each side 2.4 ns inside (7.2727 - 0.22 - 4.65), so the
+# two halves together fit the period with room for the skew between the two trees.
+set chain_inputs [get_ports {cfg_in_data[*] cfg_in_start cfg_in_valid epoch_in[*]}]
+set chain_outputs [get_ports {cfg_out_data[*] cfg_out_start cfg_out_valid epoch_out[*]}]
+set_input_delay {*}$outside -max 4.65 $chain_inputs
+set_input_delay {*}$outside -min 0.0 $chain_inputs
+set_output_delay {*}$outside -max 4.65 $chain_outputs
+set_output_delay {*}$outside -min 0.0 $chain_outputs
+
+# SCAN PORTS
+# In function the chain ends are plain register pins, so they take the sample and output budgets.
+set_input_delay {*}$outside -max 2.9 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 3.3 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# RESET
+# Asserted asynchronously and released through the synchronizer, so the raw pin only gets a
+# bound of half a period to the synchronizer and no hold check.
+set_max_delay 3.6 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]      ;# no hold check on the raw reset
+
+# INSTANCE ID
+# The strap is tied at the chip top and never changes while the block runs, so it has no
+# timing relation to the clock. A bound of one period keeps its wires short.
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports {cfg_id[*]}]
+set_false_path -hold -from [get_ports {cfg_id[*]}]    ;# no hold check on the strap

@@ -1,0 +1,36 @@
+# Equuleus-STAP build: reference cases, benches, layout stages and sign-off.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: help cases bench bench-sim model-test ci signoff-early
+
+help:
+	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make model-test  arithmetic self-test of the model"
+	@echo "make bench       every bench case in Verilator"
+	@echo "make bench-sim   every bench case in the event-driven simulator"
+	@echo "make synth floorplan place   layout stages of the macro (build/stap)"
+	@echo "make equiv       equivalence of the synthesized netlist with the RTL"
+	@echo "make ci          what CI runs"
+
+# REFERENCE MODEL AND CASES
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	cd model && python3 -m unittest -q test_arith
+
+# BENCHES
+bench:
+	tb/run.sh
+
+bench-sim:
+	tb/run.sh --sim tools/simulate.sh
+
+# CI
+ci:
+	bash scripts/ci.sh

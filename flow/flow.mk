@@ -1,0 +1,97 @@
+FLOW_TOP ?= stap
+FLOW_TAPS ?= 3
+FLOW_BUILD ?= build/$(FLOW_TOP)
+FLOW_SEED ?= 1
+FLOW_THREADS := 4
+FLOW_SDC := constraints/$(FLOW_TOP)_func.sdc
+
+# RTL files as the design's description lists them, else every file of rtl/ with packages first
+FLOW_DESIGN := designs/$(FLOW_TOP).json
+FLOW_RTL ?= $(or $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(FLOW_DESIGN) 2>/dev/null),$(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv) rtl/stap_pair.sv,$(wildcard rtl/*.sv)))
+
+FLOW_SETTINGS := flow/settings.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+.PHONY: synth equiv floorplan place check-floorplan pictures flow-clean FORCE
+FORCE:
+
+# A stage reruns only when the content of its inputs changes. Each keeps a stamp of its
+# inputs' checksums, which is rewritten only when it differs, so its date moves only then.
+# $(call flow_stamp,FILES,WORDS)
+define flow_stamp
+	@mkdir -p $(@D)
+	@new=$@.$$$$; { sha256sum $(1); printf '%s\n' $(2); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+# SYNTHESIS
+synth: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
+
+$(FLOW_BUILD)/synth/files.f: FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$; printf '%s\n' $(FLOW_RTL) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+synth_inputs := $(FLOW_BUILD)/synth/files.f $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
+$(FLOW_BUILD)/synth/inputs.sha256: $(synth_inputs) FORCE
+	$(call flow_stamp,$(synth_inputs),taps=$(FLOW_TAPS) threads=$(FLOW_THREADS) $(TOOL_VERSIONS))
+
+$(FLOW_BUILD)/synth/$(FLOW_TOP).v: $(FLOW_BUILD)/synth/inputs.sha256
+	$(call synth_run,$(FLOW_BUILD)/synth,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_SDC),$(FLOW_TAPS))
+
+equiv: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
+	$(call equiv_run,$(FLOW_BUILD)/synth,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_TAPS))
+
+# FLOORPLAN, SCAN FLOPS AND GRID
+floorplan: $(FLOW_BUILD)/pdn/pdn.odb
+
+floorplan_inputs := $(FLOW_BUILD)/synth/$(FLOW_TOP).v flow/floorplan.tcl $(FLOW_SDC) $(FLOW_SETTINGS)
+$(FLOW_BUILD)/floorplan/inputs.sha256: $(floorplan_inputs) FORCE
+	$(call flow_stamp,$(floorplan_inputs),$(TOOL_VERSIONS))
+
+floorplan_env := STAGE_OUT=$(FLOW_BUILD)/floorplan STAGE_NETLIST=$(FLOW_BUILD)/synth/$(FLOW_TOP).v \
+    STAGE_TOP=$(FLOW_TOP) STAGE_SDC=$(FLOW_SDC)
+$(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/floorplan/inputs.sha256
+	$(call pnr_run,flow/floorplan.tcl,$(@D),$(floorplan_env))
+
+scan_swap_inputs := $(FLOW_BUILD)/floorplan/floorplan.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/scan_swap/inputs.sha256: $(scan_swap_inputs) FORCE
+	$(call flow_stamp,$(scan_swap_inputs),$(TOOL_VERSIONS))
+
+scan_swap_env := STAGE_OUT=$(FLOW_BUILD)/scan_swap STAGE_IN=$(FLOW_BUILD)/floorplan/floorplan.odb
+$(FLOW_BUILD)/scan_swap/scan_swap.odb: $(FLOW_BUILD)/scan_swap/inputs.sha256
+	$(call pnr_run,flow/scan_swap.tcl,$(@D),$(scan_swap_env))
+
+pdn_inputs := $(FLOW_BUILD)/scan_swap/scan_swap.odb flow/pdn.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/pdn/inputs.sha256: $(pdn_inputs) FORCE
+	$(call flow_stamp,$(pdn_inputs),$(TOOL_VERSIONS))
+
+pdn_env := STAGE_OUT=$(FLOW_BUILD)/pdn STAGE_IN=$(FLOW_BUILD)/scan_swap/scan_swap.odb
+$(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_BUILD)/pdn/inputs.sha256
+	$(call pnr_run,flow/pdn.tcl,$(@D),$(pdn_env))
+
+# PLACEMENT
+place: $(FLOW_BUILD)/place/place.odb
+
+place_inputs := $(FLOW_BUILD)/pdn/pdn.odb flow/place.tcl flow/lane_columns.tcl flow/scan_stitch.tcl \
+    $(FLOW_SDC) $(FLOW_SETTINGS)
+$(FLOW_BUILD)/place/inputs.sha256: $(place_inputs) FORCE
+	$(call flow_stamp,$(place_inputs),seed=$(FLOW_SEED) $(TOOL_VERSIONS))
+
+place_env := STAGE_OUT=$(FLOW_BUILD)/place STAGE_IN=$(FLOW_BUILD)/pdn/pdn.odb STAGE_SDC=$(FLOW_SDC) \
+    STAGE_SEED=$(FLOW_SEED)
+$(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/place/inputs.sha256
+	$(call pnr_run,flow/place.tcl,$(@D),$(place_env))
+	@cat $(@D)/reports/summary.txt
+
+# CHECKS AND PICTURES
+check-floorplan: $(FLOW_BUILD)/place/place.odb
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	    --floorplan $(FLOW_BUILD)/floorplan/floorplan.def --placed $(FLOW_BUILD)/place/place.def
+
+pictures: $(FLOW_BUILD)/place/place.odb
+	PICTURE_DEF=$(FLOW_BUILD)/place/place.def PICTURE_OUT=$(FLOW_BUILD)/place PICTURE_ROUTE=1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/place/picture.log 2>&1
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/scan_swap $(FLOW_BUILD)/pdn $(FLOW_BUILD)/place

@@ -1,0 +1,73 @@
+source flow/settings.tcl
+set out $::env(STAGE_OUT)
+
+read_kit
+read_db $::env(STAGE_IN)
+read_timing $::env(STAGE_SDC)
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+foreach layer [array names layer_adjustment] {
+    set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -random_seed $::env(STAGE_SEED)
+source flow/lane_columns.tcl
+global_placement -incremental -timing_driven -density $place_density -random_seed $::env(STAGE_SEED)
+
+# SCAN
+source flow/scan_stitch.tcl
+
+# PORTS AND REPAIR
+# Ports under case analysis get no port buffer, so scan_en and test_mode have theirs put in
+# by hand: they switch between the modes.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+foreach name {scan_en test_mode} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+        -buffer_name ${name}_port -net_name ${name}_buffered
+}
+repair_tie_fanout -separation 1.0
+repair_design -case_ports
+repair_timing -setup
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+file mkdir $out/reports
+report_worst_slack -max -digits 3 > $out/reports/wns.txt
+report_tns -digits 3 > $out/reports/tns.txt
+report_checks -path_delay max -group_path_count 20 -format end > $out/reports/setup_ends.txt
+report_checks -path_delay max -path_group core_clk -group_path_count 20 -format summary > $out/reports/setup_worst.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/reports/setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -format end > $out/reports/hold_ends.txt
+report_checks -path_delay min -path_group core_clk -group_path_count 20 -format summary > $out/reports/hold_worst.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/electrical.txt
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    incr cells
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core [$block getCoreArea]
+set summary [open $out/reports/summary.txt w]
+puts $summary "cells $cells"
+puts $summary "cell_area_um2 [format %.0f $cell_area]"
+puts $summary "core_um [format {%.2f %.2f} [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]"
+puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
+puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+close $summary
+
+write_db $out/place.odb
+write_def $out/place.def

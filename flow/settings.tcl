@@ -1,0 +1,101 @@
+# KIT
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# The standard cells' views are the flow platform's, which sign-off reads too.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set ram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+set delay_ram RM_IHPSG13_1P_256x32_c2_bm_bist
+set mask_ram RM_IHPSG13_1P_256x16_c2_bm_bist
+set site CoreSite
+set corner slow
+set corner_libs(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach ram $ram_masters {
+    lappend corner_libs(slow) $kit/sg13g2_sram/lib/${ram}_slow_1p08V_125C.lib
+}
+
+set dont_use {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_dlh* sg13g2_dll*
+}
+
+proc read_kit {} {
+    foreach lef [list $::tech_lef $::cell_lef] { read_lef $lef }
+    foreach ram $::ram_masters { read_lef $::kit/sg13g2_sram/lef/$ram.lef }
+    foreach lib $::corner_libs($::corner) { read_liberty $lib }
+}
+
+proc read_timing {sdc} {
+    read_sdc $sdc
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use
+}
+
+# FLOORPLAN
+# Utilization counts the synthesized cells over the core less the SRAMs.
+set core_utilization 0.53
+set aspect_ratio 4.0
+set core_margin_x 4.8
+set core_margin_y 7.56
+set mask_channel 100.0
+set ram_halo_x 4.8
+set ram_halo_y 7.56
+
+# Column edges in database units, west to east: lane 0, lane 1, centre, lane 2, lane 3.
+# The centre column is the mask SRAM and a channel on each side; the lanes share the rest.
+proc column_edges {block} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::mask_ram} { set mask [$inst getBBox] }
+    }
+    set core [$block getCoreArea]
+    set channel [expr {round($::mask_channel * [$block getDbUnitsPerMicron])}]
+    set centre_left [expr {[$mask xMin] - $channel}]
+    set centre_right [expr {[$mask xMax] + $channel}]
+    set west [expr {($centre_left - [$core xMin]) / 2}]
+    set east [expr {([$core xMax] - $centre_right) / 2}]
+    list [$core xMin] [expr {[$core xMin] + $west}] $centre_left \
+        $centre_right [expr {$centre_right + $east}] [$core xMax]
+}
+
+# Routing tracks on the cells' own grid
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# PINS
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set pin_pitch 2.52
+set chain_pin_pitch 2.52
+
+# GRID
+set rail_width 0.44
+set ram_strap_width 2.2
+set ram_strap_pitch 12.0
+set top_strap_width 2.2
+set top_strap_pitch 50.4
+set top_strap_offset 12.6
+
+# SCAN
+set scan_chains 8
+set scan_exclude {{^u_rst_sync\.}}
+array set scan_twin {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# ROUTING
+# Metal1 carries only the rails and the cells' own pins.
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+array set layer_adjustment {
+    Metal2 0.65
+    Metal3 0.5
+    Metal4 0.15
+    Metal5 0.15
+}
+
+# PLACEMENT
+set place_density 0.62

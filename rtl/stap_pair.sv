@@ -1,7 +1,5 @@
 // Abutted L1 and L5 instances sharing the configuration chain and epoch bus.
-module stap_pair #(
-  parameter int TAPS = 3
-) (
+module stap_pair (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        scan_en,
@@ -44,9 +42,7 @@ module stap_pair #(
   logic [31:0] link_epoch;
 
   // WEST INSTANCE
-  stap #(
-    .TAPS (TAPS)
-  ) u_l1 (
+  stap u_l1 (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .smp_valid     (l1_smp_valid),
@@ -72,9 +68,7 @@ module stap_pair #(
   );
 
   // EAST INSTANCE
-  stap #(
-    .TAPS (TAPS)
-  ) u_l5 (
+  stap u_l5 (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .smp_valid     (l5_smp_valid),

@@ -25,7 +25,16 @@ set_thread_count $::env(SYNTH_THREADS)
 set fh [open $::env(SYNTH_FILE_LIST)]
 set files [lsearch -all -inline -not -regexp [split [read $fh] "\n"] {^\s*(#.*)?$}]
 close $fh
-read_rtl -top $top -parameter TAPS=$::env(SYNTH_TAPS) -language 1800-2017 $files
+# A hardened block below the top stays a black box, kept by its ports.
+set boxes {}
+foreach box [expr {[info exists ::env(SYNTH_BLACKBOX)] ? $::env(SYNTH_BLACKBOX) : ""}] {
+    lappend boxes -blackbox $box
+}
+set parameters {}
+if {$::env(SYNTH_TAPS) ne ""} {
+    lappend parameters -parameter TAPS=$::env(SYNTH_TAPS)
+}
+read_rtl -top $top {*}$parameters -language 1800-2017 {*}$boxes $files
 
 # REGISTERS
 # Registers keep their names and stored polarity, and none is dropped for being constant

@@ -37,3 +37,60 @@ reason = "asynchronous reset, released through the two-flop synchronizer"
 what = "unread_input"
 names = ["scan_in*"]
 reason = "scan inputs are read only once the chains are stitched in the layout"
+
+# In function the scan chain ends are plain register pins next to the sample and output pins.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.3]
+
+# In shift the tester reaches the chains through the chip's pads and test multiplexers,
+# which take up to 16 ns each way of the 40 ns shift period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+# The neighbouring blocks keep their function timing while this one shifts.
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "epoch_*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+[[crossing]]
+scheme = "static"
+from = ["cfg_id"]
+reason = "instance ID strap tied at the chip top and never changed while the block runs"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives the reset directly"

@@ -59,7 +59,8 @@ set ram_height [um [$delay_master getHeight]]
 set mask_width [um [[$mask_inst getMaster] getWidth]]
 set centre_width [expr {$mask_width + 2 * $mask_channel}]
 
-set core_area [expr {$cell_area / $core_utilization + $ram_area}]
+# Utilization counts the cells and the SRAMs over the core, as the plan sizes it.
+set core_area [expr {($cell_area + $ram_area) / $core_utilization}]
 set core_width [expr {sqrt($core_area * $aspect_ratio)}]
 
 # Each lane column must hold its delay line and the keep-out on both sides.
@@ -183,7 +184,7 @@ puts $report "die_um [format {%.2f %.2f} $die_width $die_height]"
 puts $report "core_um [format {%.2f %.2f} $core_width $core_height]"
 puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "ram_area_um2 [format %.1f $ram_area]"
-puts $report "utilization [format %.4f [expr {$cell_area / $placeable}]]"
+puts $report "utilization [format %.4f [expr {($cell_area + $ram_area) / ($core_width * $core_height)}]]"
 foreach column {0 1 centre 2 3} {
     puts $report "column $column [format {%.2f %.2f} $column_left($column) $column_right($column)]"
 }

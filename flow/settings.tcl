@@ -33,7 +33,7 @@ proc read_timing {sdc} {
 }
 
 # FLOORPLAN
-# Utilization counts the synthesized cells over the core less the SRAMs.
+# Utilization counts the synthesized cells and the SRAMs over the core.
 set core_utilization 0.53
 set aspect_ratio 4.0
 set core_margin_x 4.8

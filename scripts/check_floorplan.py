@@ -199,7 +199,7 @@ def check_outline(design, sizes, boxes, settings, checker):
             continue
         cell_width, cell_height = sizes[master]
         cell_area += cell_width * cell_height
-    utilization = cell_area / ((core[2] - core[0]) * (core[3] - core[1]) - ram_area)
+    utilization = (cell_area + ram_area) / ((core[2] - core[0]) * (core[3] - core[1]))
     checker.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                   f"starting utilization {UTILIZATION} within {UTILIZATION_TOLERANCE}, found {utilization:.3f}")
     edges = columns(design, boxes)

@@ -1,0 +1,83 @@
+Runs
+====
+
+Every run below was made on this machine with four threads. Setup and hold
+slack are at the slow corner (1.08 V, 125 C) with 5% derates and 0.22 ns
+setup uncertainty, with ideal clocks before the clock tree. Cell area excludes
+the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - r01 synthesis, TAPS 2
+     - 0eaa186
+     - synthesis
+     - +0.21 (estimate)
+     - 0
+     -
+     -
+     -
+     - 47,046
+     - 659,092
+   * - r01 synthesis, TAPS 3
+     - 0eaa186
+     - synthesis
+     - +0.16 (estimate)
+     - 0
+     -
+     -
+     -
+     - 51,523
+     - 732,246
+   * - r01 synthesis, TAPS 4
+     - 0eaa186
+     - synthesis
+     - +0.20 (estimate)
+     - 0
+     -
+     -
+     -
+     - 55,201
+     - 796,309
+   * - r02 first placement
+     - fac716c
+     - detailed placement
+     - +0.675
+     - 0
+     - -0.312
+     - none (95% peak estimate)
+     - not routed
+     - 55,501
+     - 850,446
+   * - r03 placement, SRAMs in the utilization
+     - 0eaa186
+     - detailed placement
+     - +0.602
+     - 0
+     - -0.202
+     - none (estimate)
+     - not routed
+     - 55,687
+     - 851,102
+
+Records:
+
+- ``r01_first_synthesis.rst``: cell counts at each TAPS value, and why TAPS
+  stays at 3.
+- ``r02_first_placement.rst``: lanes mixing across columns, and the column
+  assignment that followed.
+- ``r03_utilization.rst``: the core resized to count the SRAMs in the 53%.
+- ``r04_mutants.rst``: the first mutation run and the tests that followed.
+
+``stap_placed.png`` is the placed macro of r03, with each lane's cells in its
+own colour above its delay-line SRAM and the centre above the mask SRAM.

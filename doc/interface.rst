@@ -114,12 +114,14 @@ passes a two-flop synchronizer. Let R be the first rising edge at which
 first edge that takes a sample, a chain byte or an epoch word is R + 2. Before
 that edge:
 
-- ``smp_valid`` is ignored;
+- ``smp_valid`` is ignored and does not set STATUS bit 0;
 - chain bytes are dropped and not forwarded; a packet whose start byte came
   before R + 2 is dropped whole, its later bytes included;
 - ``epoch_out``, ``cfg_out_*``, ``out_*`` and ``scan_out`` are low.
 
-A reset in mid-traffic discards every sample, output and packet in flight.
+A reset in mid-traffic discards every sample, output and packet in flight. An
+output or forwarded byte that would have been loaded at or after the first edge
+of the reset is not presented.
 After it the block starts as from power-up: sample numbering restarts at 0,
 weights and settings return to their reset values and every element fills
 again. With ``test_mode`` high the synchronizer is bypassed and the reset

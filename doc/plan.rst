@@ -387,3 +387,113 @@ Latency and throughput
      - 6 cycles
    * - Update from sample m in force
      - from output m + 5
+
+Special cases
+-------------
+
+- The pre-guard counter R is not cleared when an element's fill restarts. After
+  L drops, R can still blank a few samples after the fill ends.
+- The look-ahead ignores an element while it fills, so a detection within Pe
+  samples after the first sample that enters gets no pre-guard blanking.
+- A disabled element keeps its detector state (floor, guard counters, last
+  detection) and resumes from it. Its registers can be written while it is
+  disabled, because they sit on the free-running clock.
+- An element is enabled when the active copy of its enable changes from 0 to 1,
+  so a 1-0-1 sequence of writes between two slots does nothing.
+
+Floorplan
+---------
+
+The first synthesis at TAPS 3 gives 51,523 cells with 732,246 um2 of cell area
+(``runs/r01_first_synthesis.rst``). With the SRAMs (four 416.64 x 118.78 um and
+one 236.8 x 118.78 um, 226,081 um2 together) at 53% utilization the core is
+
+  (732,246 + 226,081) / 0.53 = 1,808,164 um2,
+
+and a 4:1 outline gives 2689.4 x 672.8 um, rounded up to whole rows. The die
+adds a 4.8 um margin east and west and 7.56 um north and south.
+
+.. code-block:: text
+
+    north: smp e0      smp e1     clk valid id scan_in     smp e2      smp e3
+   +--------------------------------------------------------------------------+
+   |W lane 0         lane 1        centre: slot, mask    lane 2        lane 3 |E
+   |cfg_in           ...           line, combiner,       ...          cfg_out |
+   |epoch_in                       solver, chain                     epoch_out|
+   |  +---------+    +---------+     +------+     +---------+    +---------+  |
+   |  | dly0 MX |    | dly1 MX |     |mask MX|    | dly2 MX |    | dly3 MX |  |
+   +--------------------------------------------------------------------------+
+    south: scan_out in the SRAM channels, out_* in the channels beside the mask
+
+- The five SRAMs form one row along the south edge, mirrored about the x axis
+  so that their pins face north into the logic. The order west to east is
+  ``dly0``, ``dly1``, ``mask``, ``dly2``, ``dly3``.
+- The centre column is the mask SRAM with a 100 um channel on each side,
+  436.8 um wide. The rest of the width is shared equally by the four lane
+  columns (563.2 um each), and each delay line is centred in its column.
+- The SRAMs keep 4.8 um of halo at their sides and 7.56 um at the pin edge.
+- Pins are on Metal4 along the north and south edges and on Metal3 along the
+  west and east edges, at a pitch of 2.52 um. The chain and epoch pins take the
+  same heights on both edges, so two instances abut pin to pin.
+- Lanes are kept to their columns by a placement stage that labels each cell
+  with its lane and spreads the cells into the column.
+
+Power grid
+----------
+
+- Metal1 rails along every row.
+- Metal5 straps, 2.2 um wide every 12 um, over the SRAMs, where they cross
+  the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
+- TopMetal1 straps, 2.2 um wide every 50.4 um, which carry the block's supply
+  pins. TopMetal2 is left to the chip.
+- Signals use Metal2 to Metal5. Metal1 carries rails and cell pins.
+
+The static drop is budgeted at 2.0% in the macro and 1.0% in the pair, which
+add up to the 3% limit.
+
+Clocking
+--------
+
+``core_clk`` enters at the north centre. A trunk runs east and west to the
+lane clock gates and to the centre. Targets over the flip-flops are an
+insertion delay of at most 2.7 ns and a skew of at most 0.6 ns at every
+corner, which lets the chip feed both instances from one trunk.
+
+The SRAM clock pins are taken off the trunk about 0.75 ns early at the slow
+corner. Their input hold times are 0.85 to 0.94 ns against a flip-flop
+clock-to-output of about 0.34 ns, and the early clock also helps the read
+path, whose slow-corner clock-to-output is about 5.3 ns.
+
+Scan
+----
+
+Every flip-flop but the two reset synchronizer stages is a scan flop. Eight
+chains are stitched by location after global placement: one chain for each
+column, and the three remaining chains split the longest ones north and
+south. Chains are numbered west to east, and chain c ends at ``scan_out[c]``
+next to its column.
+
+Budgets
+-------
+
+At the slow corner, after 0.22 ns of setup uncertainty and about 0.1 ns of 5%
+variation on the clock insertion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Sample pin to input register
+     - 7.27 - 2.9 - 0.22 - 0.1 = 4.05 ns
+   * - Output register to pin
+     - 7.27 - 3.3 - 0.22 - 0.1 = 3.65 ns
+   * - Chain or epoch, each side of its register
+     - 7.27 - 4.65 - 0.22 = 2.4 ns
+   * - SRAM clock to read register
+     - 7.27 - 5.3 - 0.22 - 5% of 5.3 = 1.5 ns, plus the SRAM clock lead
+
+The chain and epoch ports are constrained at 4.65 ns, stricter than the
+specification's 2.6 ns. At the abutment one period covers the inside path of
+both instances, so each side may use at most 2.4 ns, less half the
+difference between the two trees.

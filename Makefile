@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/backend.mk
 
 .PHONY: help cases bench bench-sim model-test ci signoff-early
 

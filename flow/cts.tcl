@@ -1,0 +1,168 @@
+source flow/settings.tcl
+source flow/backend.tcl
+set out $::env(STAGE_OUT)
+set sdc $::env(STAGE_SDC)
+
+read_corners
+read_db $::env(STAGE_IN)
+read_timing $sdc
+read_corner_wire_values
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# LANE CLOCK GATES
+# Each lane gate moves to just above the clock pin of its lane's SRAM and is fixed there, since
+# the tree builder moves gates too. The SRAM then takes its clock from the gate's output, the
+# earliest point of the lane's clock, and the trunk carries the free clock out to the lanes.
+set lane_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {![regexp {lane\W*([0-3])\W} [$inst getName] -> lane]} continue
+    foreach ram [$block getInsts] {
+        if {[[$ram getMaster] getName] eq $delay_ram && [regexp "lane\\W*${lane}\\W" [$ram getName]]} {
+            set pin [[$ram findITerm A_CLK] getBBox]
+        }
+    }
+    set x [expr {([$pin xMin] + [$pin xMax] - [[$inst getMaster] getWidth]) / 2}]
+    set y [expr {[$pin yMax] + round($ram_halo_y * $dbu)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend lane_gates $inst
+}
+detailed_placement
+foreach inst $lane_gates { $inst setPlacementStatus FIRM }
+
+# SRAM CLOCK PINS
+# The SRAMs stay off the tree while it is built and are hung on it afterwards, at a point that
+# clocks them ahead of the flip-flops. Their inputs need up to 0.94 ns of hold at the slow
+# corner, and their outputs take most of the period, so an early clock helps both.
+set ram_taps {}
+foreach pin [ram_clock_pins] {
+    set net [get_nets -of_objects $pin]
+    dict set ram_taps [get_full_name $pin] [get_full_name $net]
+    disconnect_pin [get_full_name $net] $pin
+}
+
+# TREE
+# Liberty's fanout limit of 8 binds the leaves too. Sign-off holds the clock pins to 150 ps
+# of slew at the typical corner, which about 0.25 ns at the slow one keeps.
+set_max_transition -clock_path 0.25 [all_clocks]
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# HANG THE SRAMS
+# Candidate taps are the nets of the subtree that the SRAM had been on. Each is tried, through a
+# buffer beside the tap that drives the wire down to the SRAM, or wired straight where the tap
+# is near, and the one nearest the wanted lead is kept.
+proc subtree_nets {root} {
+    set nets [list $root]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {![string match sg13g2_buf_* [get_property $cell ref_name]]} continue
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                set next [get_full_name [get_nets -of_objects $output]]
+                lappend nets $next
+                lappend queue $next
+            }
+        }
+    }
+    return $nets
+}
+
+proc flop_arrivals {net} {
+    set times {}
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} { lappend times [get_property $pin arrival_max_rise] }
+    }
+    return $times
+}
+
+proc driver_of {net} {
+    get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"
+}
+
+proc location_of {pin} {
+    set box [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+    list [expr {[$box xMin] / $::dbu}] [expr {[$box yMin] / $::dbu}]
+}
+
+# Returns the buffer that it puts in, if any.
+proc hang {ram_pin net buffered name} {
+    connect_pin $net $ram_pin
+    if {!$buffered} { return {} }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $ram_pin -location [location_of [driver_of $net]] \
+        -buffer_name $name -net_name $name
+}
+
+proc unhang {ram_pin buffer} {
+    if {[llength $buffer]} { remove_buffers [list $buffer] }
+    disconnect_pin [get_full_name [get_nets -of_objects $ram_pin]] $ram_pin
+}
+
+set ram_clock_lead 0.75
+set ram_stub_delay 0.2
+set ram_tap_tries 4
+set near_tap 100.0
+set ram_count 0
+dict for {pin root} $ram_taps {
+    set nets [subtree_nets $root]
+    set leaf_times {}
+    foreach net $nets { lappend leaf_times {*}[flop_arrivals $net] }
+    set target [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times] - $ram_clock_lead}]
+    set ram_pin [get_pins $pin]
+    lassign [location_of $ram_pin] ram_x ram_y
+
+    set ranked {}
+    foreach net $nets {
+        set driver [driver_of $net]
+        if {[llength $driver] != 1} continue
+        set guess [expr {[get_property $driver arrival_max_rise] + $ram_stub_delay}]
+        lappend ranked [list [expr {abs($guess - $target)}] $net]
+    }
+    set best {}
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$ram_tap_tries - 1}]] {
+        set net [lindex $candidate 1]
+        lassign [location_of [driver_of $net]] x y
+        set ways [expr {abs($x - $ram_x) + abs($y - $ram_y) < $near_tap ? {0 1} : {1}}]
+        foreach buffered $ways {
+            set buffer [hang $ram_pin $net $buffered ram_clock_$ram_count]
+            estimate_parasitics -placement
+            set error [expr {abs([get_property $ram_pin arrival_max_rise] - $target)}]
+            if {![llength $best] || $error < [lindex $best 0]} { set best [list $error $net $buffered] }
+            unhang $ram_pin $buffer
+        }
+    }
+    lassign $best error net buffered
+    hang $ram_pin $net $buffered ram_clock_$ram_count
+    puts [format "SRAM clock: %s from %s%s, %.3f ns off the lead of %.2f ns" $pin $net \
+        [expr {$buffered ? " through a buffer" : ""}] $error $ram_clock_lead]
+    incr ram_count
+}
+detailed_placement
+
+# TIMING BEHIND THE TREE
+# Port budgets count from the mean arrival at the flip-flops, so the constraints are read again.
+set ::clock_tree_built 1
+read_timing $sdc
+read_corner_wire_values
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage $out
+report_cts -out_file $out/reports/cts.txt
+
+write_db $out/cts.odb
+write_def $out/cts.def

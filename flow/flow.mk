@@ -12,7 +12,15 @@ FLOW_RTL ?= $(or $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 
 FLOW_SETTINGS := flow/settings.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-.PHONY: synth equiv floorplan place check-floorplan pictures flow-clean FORCE
+# The pair is synthesized with the macro as a black box, kept by its ports.
+PAIR_TOP := stap_pair
+PAIR_BUILD ?= build/$(PAIR_TOP)
+PAIR_SDC := constraints/$(PAIR_TOP)_func.sdc
+PAIR_BLACKBOX := $(FLOW_TOP)
+PAIR_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    designs/$(PAIR_TOP).json)
+
+.PHONY: synth synth-pair equiv equiv-place floorplan place check-floorplan pictures flow-clean FORCE
 FORCE:
 
 # A stage reruns only when the content of its inputs changes. Each keeps a stamp of its
@@ -24,13 +32,18 @@ define flow_stamp
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@D) changed"; fi
 endef
 
+# $(call flow_list,FILES)
+define flow_list
+	@mkdir -p $(@D)
+	@new=$@.$$$$; printf '%s\n' $(1) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+endef
+
 # SYNTHESIS
 synth: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 
 $(FLOW_BUILD)/synth/files.f: FORCE
-	@mkdir -p $(@D)
-	@new=$@.$$$$; printf '%s\n' $(FLOW_RTL) > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+	$(call flow_list,$(FLOW_RTL))
 
 synth_inputs := $(FLOW_BUILD)/synth/files.f $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
 $(FLOW_BUILD)/synth/inputs.sha256: $(synth_inputs) FORCE
@@ -39,8 +52,26 @@ $(FLOW_BUILD)/synth/inputs.sha256: $(synth_inputs) FORCE
 $(FLOW_BUILD)/synth/$(FLOW_TOP).v: $(FLOW_BUILD)/synth/inputs.sha256
 	$(call synth_run,$(FLOW_BUILD)/synth,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_SDC),$(FLOW_TAPS))
 
+# Synthesis of the pair
+synth-pair: $(PAIR_BUILD)/synth/$(PAIR_TOP).v
+
+$(PAIR_BUILD)/synth/files.f: FORCE
+	$(call flow_list,$(PAIR_RTL))
+
+pair_synth_inputs := $(PAIR_BUILD)/synth/files.f $(PAIR_RTL) $(PAIR_SDC) tools/synth.tcl tools/tools.mk
+$(PAIR_BUILD)/synth/inputs.sha256: $(pair_synth_inputs) FORCE
+	$(call flow_stamp,$(pair_synth_inputs),black_box=$(PAIR_BLACKBOX) threads=$(FLOW_THREADS) $(TOOL_VERSIONS))
+
+$(PAIR_BUILD)/synth/$(PAIR_TOP).v: $(PAIR_BUILD)/synth/inputs.sha256
+	$(call synth_run,$(PAIR_BUILD)/synth,$(PAIR_TOP),$(PAIR_BUILD)/synth/files.f,$(PAIR_SDC),,$(PAIR_BLACKBOX))
+
+# EQUIVALENCE
+# The synthesized netlist, and the last one of placement with its scan chains stitched
 equiv: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
-	$(call equiv_run,$(FLOW_BUILD)/synth,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_TAPS))
+	$(call equiv_run,$(FLOW_BUILD)/synth/equiv,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_TAPS),$<,$(FLOW_BUILD)/synth/stages,$(FLOW_TOP),)
+
+equiv-place: $(FLOW_BUILD)/place/$(FLOW_TOP).v
+	$(call equiv_run,$(FLOW_BUILD)/place/equiv,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_TAPS),$<,$(FLOW_BUILD)/synth/stages,$(FLOW_TOP)_place,scan_out)
 
 # FLOORPLAN, SCAN FLOPS AND GRID
 floorplan: $(FLOW_BUILD)/pdn/pdn.odb
@@ -84,6 +115,8 @@ $(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/place/inputs.sha256
 	$(call pnr_run,flow/place.tcl,$(@D),$(place_env))
 	@cat $(@D)/reports/summary.txt
 
+$(FLOW_BUILD)/place/$(FLOW_TOP).v: $(FLOW_BUILD)/place/place.odb ;
+
 # CHECKS AND PICTURES
 check-floorplan: $(FLOW_BUILD)/place/place.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
@@ -94,4 +127,5 @@ pictures: $(FLOW_BUILD)/place/place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/place/picture.log 2>&1
 
 flow-clean:
-	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/scan_swap $(FLOW_BUILD)/pdn $(FLOW_BUILD)/place
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/scan_swap $(FLOW_BUILD)/pdn $(FLOW_BUILD)/place \
+	    $(PAIR_BUILD)/synth

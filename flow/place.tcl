@@ -3,7 +3,14 @@ set out $::env(STAGE_OUT)
 
 read_kit
 read_db $::env(STAGE_IN)
-read_timing $::env(STAGE_SDC)
+
+# CONSTRAINTS
+# A name that matches nothing is only a warning while the constraints are read, so any
+# warning there stops the stage.
+tee -variable sdc_messages "read_timing $::env(STAGE_SDC)"
+if {[regexp -line {^(\[WARNING|\[ERROR|Warning:|Error:).*$} $sdc_messages message]} {
+    error "constraints: $message"
+}
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 foreach layer [array names layer_adjustment] {
@@ -35,7 +42,6 @@ repair_timing -setup
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
-check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
@@ -69,5 +75,70 @@ puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
 puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
 close $summary
 
+# CHECKS
+# Every fault is listed, and the stage ends before it writes its results.
+set problems {}
+if {[catch {check_placement -verbose}]} {
+    lappend problems "placement is not legal"
+}
+
+# Inputs without a delay are allowed only where an exception bounds their paths.
+tee -variable setup_messages {check_setup -verbose}
+set warning ""
+foreach line [split $setup_messages "\n"] {
+    if {[string match {\[INFO *} $line]} continue
+    if {[regexp {^\S} $line]} {
+        set warning $line
+        if {![string match "*missing set_input_delay*" $warning]} { lappend problems "constraints: $warning" }
+    } elseif {[string match "*missing set_input_delay*" $warning] && [string trim $line] ne ""} {
+        set port [string trim $line]
+        if {![llength [find_timing_paths -from [get_ports $port] -path_delay max]]} {
+            lappend problems "constraints: input $port has neither a delay nor a bound"
+        }
+    }
+}
+
+# SRAMs fixed, inside the core and on the rows' grid
+set site [[lindex [$block getRows] 0] getSite]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {![$inst isFixed]} { lappend problems "macro $name is not fixed" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend problems "macro $name lies outside the core"
+    }
+    if {($x - [$core xMin]) % [$site getWidth] || ($y - [$core yMin]) % [$site getHeight] || $x % $grid || $y % $grid} {
+        lappend problems "macro $name at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um is off the grid of sites and rows"
+    }
+}
+
+# Supply pins of every cell and SRAM on the supply nets
+set unsupplied {}
+foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+        set type [$pin getSigType]
+        if {$type ne "POWER" && $type ne "GROUND"} continue
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            lappend unsupplied "[$inst getName]/[[$pin getMTerm] getName]"
+        }
+    }
+}
+if {[llength $unsupplied]} {
+    lappend problems "[llength $unsupplied] supply pins unconnected, such as [lrange $unsupplied 0 4]"
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net}]} { lappend problems "supply net $net is not connected throughout" }
+}
+
+foreach problem $problems { puts "Check failed: $problem" }
+if {[llength $problems]} {
+    error "[llength $problems] checks of the placement failed"
+}
+
 write_db $out/place.odb
 write_def $out/place.def
+write_verilog $out/[$block getName].v

@@ -16,6 +16,9 @@ help:
 	@echo "make bench-sim   every bench case in the event-driven simulator"
 	@echo "make synth floorplan place   layout stages of the macro (build/stap)"
 	@echo "make equiv       equivalence of the synthesized netlist with the RTL"
+	@echo "make synth-pair  synthesis of the pair with the macro as a black box"
+	@echo "make equiv-place equivalence of the placed netlist with the RTL"
+	@echo "make cts route finish gds   back-end stages of the macro"
 	@echo "make ci          what CI runs"
 
 # REFERENCE MODEL AND CASES

@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+steps=0
+step() {
+    echo "== $*"
+    steps=$((steps + 1))
+}
+
+# REFERENCE MODEL
+step "model arithmetic self-test"
+make model-test
+
+# The committed vectors must be what the generator writes today.
+step "generated cases match the generator"
+rm -rf build/ci/cases
+python3 model/gen_cases.py --out build/ci/cases > build/ci/cases.log
+diff -r -q tests/cases build/ci/cases --exclude README.rst
+
+# FUNCTION CHECKS
+# A run with --only ends partial at best; a failed check ends it with exit 1.
+function_checks() {
+    local log=$3.log
+    signoff run "$1" --only "$2" -j 8 --out "$3" 2>&1 | tee "$log"
+    if ! grep '^SIGNOFF ' "$log" | tail -1 | grep -q '^SIGNOFF PARTIAL'; then
+        echo "function checks of $1 did not end partial"
+        exit 1
+    fi
+}
+step "function checks of stap"
+function_checks signoff/stap.toml lock,design,bench,coverage,mutants build/ci/stap_function
+step "function checks of stap_pair"
+function_checks signoff/stap_pair.toml lock,design,bench build/ci/pair_function
+
+# LAYOUT THROUGH PLACEMENT
+step "flow through detailed placement"
+make place
+step "floorplan and scan check"
+make check-floorplan
+
+# The floorplan check must refuse an SRAM turned by 90 degrees.
+step "floorplan check refuses a turned SRAM"
+rotated=build/ci/rotated_sram.def
+sed -E '/^ *- u_mask\.u_sram RM_/ s/\) FS ;/) W ;/' build/stap/floorplan/floorplan.def > $rotated
+if cmp -s build/stap/floorplan/floorplan.def $rotated; then
+    echo "no SRAM turned in $rotated"
+    exit 1
+fi
+if python3 scripts/check_floorplan.py --floorplan $rotated > build/ci/rotated_sram.log 2>&1; then
+    echo "the floorplan check passed a turned SRAM"
+    exit 1
+fi
+if ! grep -q '^FAIL ' build/ci/rotated_sram.log || grep -q '^Traceback' build/ci/rotated_sram.log; then
+    cat build/ci/rotated_sram.log
+    echo "the floorplan check ended on a turned SRAM without naming a fault"
+    exit 1
+fi
+grep '^FAIL ' build/ci/rotated_sram.log
+
+# EQUIVALENCE OF THE PLACED NETLIST
+step "placed netlist equals the RTL"
+make equiv-place
+
+# PAIR
+step "synthesis of the pair"
+make synth-pair
+
+# EARLY SIGN-OFF
+# An early run can reach no more than a partial verdict, so that is the pass.
+early() {
+    local log=$3.log
+    signoff run "$1" --early "$2" --out "$3" 2>&1 | tee "$log"
+    if ! grep '^SIGNOFF ' "$log" | tail -1 | grep -q '^SIGNOFF PARTIAL'; then
+        echo "early sign-off of $1 did not end partial"
+        exit 1
+    fi
+}
+step "early sign-off of stap"
+early signoff/stap.toml build/stap/place/place.def build/ci/stap_early
+step "early sign-off of stap_pair"
+early signoff/stap_pair.toml build/stap_pair/synth/stap_pair.v build/ci/pair_early
+
+echo "$steps passed, 0 failed"

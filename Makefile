@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/checks.mk
 
 .PHONY: help cases bench bench-sim model-test ci signoff-early
 
@@ -19,6 +20,8 @@ help:
 	@echo "make synth-pair  synthesis of the pair with the macro as a black box"
 	@echo "make equiv-place equivalence of the placed netlist with the RTL"
 	@echo "make cts route finish gds   back-end stages of the macro"
+	@echo "make scan-flush  shift a pattern through every scan chain of the final netlist"
+	@echo "make reset-x     four-state reset simulation of the RTL and the netlist"
 	@echo "make ci          what CI runs"
 
 # REFERENCE MODEL AND CASES

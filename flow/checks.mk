@@ -1,0 +1,16 @@
+CHECKS_BUILD ?= build/dft
+
+.PHONY: scan-flush reset-x reset-x-rtl
+
+# SCAN CHAINS
+# Every chain of the final netlist is flushed, with the lengths that the stitch wrote.
+scan-flush: $(FLOW_BUILD)/final/$(FLOW_TOP).def
+	python3 scripts/scan_flush.py --netlist $(FLOW_BUILD)/final/$(FLOW_TOP).v \
+	    --chains $(FLOW_BUILD)/place/scan_chains.rpt --out $(CHECKS_BUILD)/scan_flush
+
+# RESET FROM UNKNOWN
+reset-x-rtl:
+	scripts/reset_x.sh --out $(CHECKS_BUILD)/reset_x_rtl
+
+reset-x: reset-x-rtl $(FLOW_BUILD)/synth/$(FLOW_TOP).v
+	scripts/reset_x.sh --netlist $(FLOW_BUILD)/synth/$(FLOW_TOP).v --out $(CHECKS_BUILD)/reset_x_synth

@@ -1,0 +1,232 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CELL_MODELS = "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+SCAN_CELL = re.compile(r"sg13g2_sdfrbpq_\d+$")
+BUFFER_CELL = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
+INVERTER_CELL = re.compile(r"sg13g2_inv_\d+$")
+FILL_CELL = re.compile(r"^[ \t]*sg13g2_(fill|decap)_\w+[ \t]+\S+[ \t]*\(\);[ \t]*\n", re.M)
+INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)[ \t]*\((.*?)\);[ \t]*$", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)")
+
+# The kit's flop models have no delay from the clock to Q. Where two neighbours in a
+# chain sit behind clock branches of different depth, the later one could then take
+# the new value of the earlier one, so the copy of the models gives Q 0.1 ns.
+Q_DELAY = ("buf (Q, int_fwire_IQ);", "buf #(0.1) (Q, int_fwire_IQ);")
+
+
+def net_name(text):
+    text = text.strip()
+    return text[1:] if text.startswith("\\") else text
+
+
+# NETLIST
+class Netlist:
+    def __init__(self, text):
+        self.text = text
+        self.instances = {}
+        self.loads = {}
+        self.driver = {}
+        for match in INSTANCE.finditer(text):
+            cell, name = match.group(1), net_name(match.group(2))
+            if cell in ("module", "assign"):
+                continue
+            pins = {}
+            for pin in PIN.finditer(match.group(3)):
+                if not pin.group(2).startswith("{"):
+                    pins[pin.group(1)] = net_name(pin.group(2))
+            self.instances[name] = (cell, pins, match.span(3))
+            for pin, net in pins.items():
+                if pin in ("Q", "X", "Y"):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    def next_stops(self, net):
+        """Scan inputs and scan_out ports behind net, through buffers and inverters."""
+        stops = []
+        pending = [(net, 0)]
+        visited = set()
+        while pending:
+            current, inversions = pending.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            if re.fullmatch(r"scan_out\[\d+\]", current):
+                stops.append(("port", current, inversions))
+            for name, pin in self.loads.get(current, []):
+                cell, pins, _ = self.instances[name]
+                if SCAN_CELL.match(cell) and pin == "SCD":
+                    stops.append(("flop", name, inversions))
+                elif BUFFER_CELL.match(cell) and pin == "A" and "X" in pins:
+                    pending.append((pins["X"], inversions))
+                elif INVERTER_CELL.match(cell) and pin == "A" and "Y" in pins:
+                    pending.append((pins["Y"], inversions + 1))
+        return stops
+
+    def trace(self, chain):
+        """Flops of the chain from scan_in[chain], and the port it ends on, or a fault."""
+        flops = []
+        net = f"scan_in[{chain}]"
+        inversions = 0
+        while True:
+            stops = self.next_stops(net)
+            flop_stops = [stop for stop in stops if stop[0] == "flop"]
+            port_stops = [stop for stop in stops if stop[0] == "port"]
+            if len(flop_stops) > 1:
+                return flops, None, f"{net} feeds {len(flop_stops)} scan inputs"
+            if flop_stops:
+                _, name, step = flop_stops[0]
+                if name in flops:
+                    return flops, None, f"loop at {name}"
+                flops.append(name)
+                inversions += step
+                net = self.instances[name][1].get("Q")
+                if net is None:
+                    return flops, None, f"{name} has no Q net"
+                continue
+            if len(port_stops) != 1:
+                return flops, None, f"{net} reaches no scan input and {len(port_stops)} scan_out ports"
+            inversions += port_stops[0][2]
+            if inversions % 2:
+                return flops, None, "odd number of inversions"
+            return flops, port_stops[0][1], None
+
+    def reconnect(self, edits):
+        """Text of the netlist with pins moved to other nets: {(instance, pin): net}."""
+        pieces = []
+        last = 0
+        spans = sorted((self.instances[name][2], name, pin, net) for (name, pin), net in edits.items())
+        for (begin, end), name, pin, net in spans:
+            body = self.text[begin:end]
+            target = net if re.fullmatch(r"[\w\[\]]+", net) else "\\" + net + " "
+            body, count = re.subn(r"\." + pin + r"\(\s*(\\\S+\s|[^()\s]+)\s*\)",
+                                  lambda _: f".{pin}({target})", body)
+            if count != 1:
+                sys.exit(f"scan_flush: cannot reconnect {name}/{pin}")
+            pieces += [self.text[last:begin], body]
+            last = end
+        pieces.append(self.text[last:])
+        return "".join(pieces)
+
+
+# STITCH REPORT
+def read_report(path):
+    chains = []
+    with open(path) as report:
+        for line in report:
+            words = line.split()
+            if len(words) == 6 and words[0] == "chain":
+                chains.append({"number": int(words[1]), "region": words[2], "length": int(words[3]),
+                               "head": words[4].replace("\\", ""), "tail": words[5].replace("\\", "")})
+    return sorted(chains, key=lambda chain: chain["number"])
+
+
+# FAULTS
+def fault_edits(netlist, traced, fault):
+    """Pin moves for a fault: cut:C:I opens the scan input of flop I of chain C, and
+    swap:C:I:D:J exchanges the scan inputs of flop I of chain C and flop J of chain D."""
+    words = fault.split(":")
+    scd = lambda chain, index: netlist.instances[traced[chain][index]][1]["SCD"]
+    if words[0] == "cut" and len(words) == 3:
+        chain, index = int(words[1]), int(words[2])
+        return {(traced[chain][index], "SCD"): "scan_flush_cut"}
+    if words[0] == "swap" and len(words) == 5:
+        first, index, second, other = (int(word) for word in words[1:])
+        return {(traced[first][index], "SCD"): scd(second, other),
+                (traced[second][other], "SCD"): scd(first, index)}
+    sys.exit(f"scan_flush: unknown fault {fault}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Flush every scan chain of a layout netlist.")
+    parser.add_argument("--netlist", default="build/stap/final/stap.v")
+    parser.add_argument("--chains", default="build/stap/place/scan_chains.rpt",
+                        help="stitch report with the chain lengths")
+    parser.add_argument("--out", default="build/dft/scan_flush")
+    parser.add_argument("--margin", type=int, default=64, help="edges after the longest chain")
+    parser.add_argument("--sim", default="tools/gate_sim.sh", help="gate-level simulator hook")
+    parser.add_argument("--fault", help="cut:C:I or swap:C:I:D:J, for a run that must fail")
+    args = parser.parse_args()
+    os.chdir(ROOT)
+    os.makedirs(args.out, exist_ok=True)
+    started = time.time()
+
+    # REPORT AND NETLIST
+    chains = read_report(args.chains)
+    if [chain["number"] for chain in chains] != list(range(len(chains))) or not chains:
+        sys.exit(f"scan_flush: {args.chains} does not list chains 0 to N-1")
+    with open(args.netlist) as source:
+        netlist = Netlist(source.read())
+    if args.fault:
+        traced = {chain["number"]: netlist.trace(chain["number"])[0] for chain in chains}
+        netlist = Netlist(netlist.reconnect(fault_edits(netlist, traced, args.fault)))
+        print(f"fault {args.fault} put into the copy of the netlist")
+
+    # TRACE
+    mismatched = []
+    for chain in chains:
+        number = chain["number"]
+        flops, port, problem = netlist.trace(number)
+        if problem is None and port != f"scan_out[{number}]":
+            problem = f"ends on {port}"
+        if problem is None and len(flops) != chain["length"]:
+            problem = f"{len(flops)} flops, the report says {chain['length']}"
+        if problem is None and (flops[0] != chain["head"] or flops[-1] != chain["tail"]):
+            problem = "head or tail differs from the report"
+        state = "traced" if problem is None else f"MISMATCH {problem}"
+        print(f"chain {number} {chain['region']:<6} {chain['length']:5d}  {state}")
+        if problem:
+            mismatched.append(number)
+
+    # SIMULATION INPUTS
+    text, fills = FILL_CELL.subn("", netlist.text)
+    with open(os.path.join(args.out, "stap.v"), "w") as copy:
+        copy.write(text)
+
+    with open(os.path.join(os.environ["PDK_ROOT"], CELL_MODELS)) as source:
+        models = source.read().replace(*Q_DELAY)
+    if Q_DELAY[1] not in models:
+        sys.exit("scan_flush: no flop output found in the cell models")
+    cells = os.path.join(args.out, "sg13g2_stdcell.v")
+    with open(cells, "w") as copy:
+        copy.write(models)
+
+    file_list = os.path.join(args.out, "files.f")
+    with open(file_list, "w") as listing:
+        listing.write(f"-f tb/scan_flush.f\n-v {cells}\n{os.path.join(args.out, 'stap.v')}\n")
+
+    # SIMULATION
+    plusargs = [f"+length{chain['number']}={chain['length']}" for chain in chains]
+    plusargs.append(f"+margin={args.margin}")
+    log_path = os.path.join(args.out, "scan_flush.log")
+    with open(log_path, "w") as log:
+        status = subprocess.call([args.sim, file_list, "scan_flush_tb", args.out] + plusargs,
+                                 stdout=log, stderr=subprocess.STDOUT)
+    with open(log_path) as log:
+        lines = log.read().splitlines()
+    for line in lines:
+        if line.startswith(("chain ", "ERROR", "  scan_out")):
+            print(line)
+    passed = status == 0 and "SCAN FLUSH PASS" in lines and "SCAN FLUSH FAIL" not in lines
+
+    seconds = time.time() - started
+    longest = max(chain["length"] for chain in chains)
+    print(f"{len(chains)} chains, longest {longest}, {longest + args.margin} shift edges, "
+          f"{fills} fill cells left out, {seconds:.0f} s")
+    if mismatched:
+        print(f"netlist trace disagrees with {args.chains} on chains {mismatched}")
+    if not passed:
+        print(f"scan flush failed, see {log_path}")
+    print("SCAN FLUSH " + ("PASS" if passed and not mismatched else "FAIL"))
+    return 0 if passed and not mismatched else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

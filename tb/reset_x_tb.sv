@@ -1,0 +1,151 @@
+`timescale 1ns / 1ps
+
+module reset_x_tb;
+
+  // TIMING
+  localparam real PERIOD_NS = 7.2727;
+  localparam int POWER_EDGES = 4;     // clock running before the reset
+  localparam int RESET_EDGES = 4;
+  localparam int AFTER_EDGES = 64;    // checked after the release
+  localparam int DETAIL_LIMIT = 10;
+
+  // DUT PINS
+  // Inputs that the bench never drives stay unknown for the whole run.
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        smp_valid;
+  logic [47:0] smp_i;
+  logic [47:0] smp_q;
+  logic [7:0]  cfg_in_data;
+  logic        cfg_in_start;
+  logic        cfg_in_valid;
+  logic [3:0]  cfg_id;
+  logic [31:0] epoch_in;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+
+  wire         out_valid;
+  wire [15:0]  out_i;
+  wire [15:0]  out_q;
+  wire         out_blank;
+  wire [7:0]   cfg_out_data;
+  wire         cfg_out_start;
+  wire         cfg_out_valid;
+  wire [31:0]  epoch_out;
+  wire [7:0]   scan_out;
+
+  stap dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .smp_valid     (smp_valid),
+    .smp_i         (smp_i),
+    .smp_q         (smp_q),
+    .out_valid     (out_valid),
+    .out_i         (out_i),
+    .out_q         (out_q),
+    .out_blank     (out_blank),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_start  (cfg_in_start),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_out_data  (cfg_out_data),
+    .cfg_out_start (cfg_out_start),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_id        (cfg_id),
+    .epoch_in      (epoch_in),
+    .epoch_out     (epoch_out),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // CLOCK
+  initial begin
+    core_clk = 1'b0;
+    forever begin
+      #(PERIOD_NS / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // CHECK
+  // With no valid input the held outputs must stay at their reset value of
+  // zero. The chain byte and the epoch word follow unknown inputs, so they are
+  // checked only up to edge R + 1.
+  int errors;
+  int checks;
+
+  task automatic expect_low(string name, logic [31:0] value, string when);
+    checks++;
+    if (value !== '0) begin
+      errors++;
+      if (errors <= DETAIL_LIMIT) begin
+        $display("ERROR %s: %s is %s (%h)", when, name,
+                 $isunknown(value) ? "unknown" : "high", value);
+      end
+    end
+  endtask
+
+  task automatic check(string when, bit in_reset);
+    expect_low("out_valid", 32'(out_valid), when);
+    expect_low("cfg_out_valid", 32'(cfg_out_valid), when);
+    expect_low("cfg_out_start", 32'(cfg_out_start), when);
+    expect_low("out_blank", 32'(out_blank), when);
+    expect_low("out_i", 32'(out_i), when);
+    expect_low("out_q", 32'(out_q), when);
+    expect_low("scan_out", 32'(scan_out), when);
+    if (in_reset) begin
+      expect_low("cfg_out_data", 32'(cfg_out_data), when);
+      expect_low("epoch_out", epoch_out, when);
+    end
+  endtask
+
+  // SEQUENCE
+  // The reset is asserted between edges, and R is the first rising edge
+  // after the release. The design's assertions are off until the reset
+  // holds, because an unknown reset does not disable them.
+  initial begin
+    bit started_unknown;
+    errors = 0;
+    checks = 0;
+    $assertoff(0, dut);
+
+    repeat (POWER_EDGES) @(negedge core_clk);
+    started_unknown = $isunknown({out_valid, cfg_out_valid, cfg_out_start});
+
+    core_rst_n = 1'b0;
+    smp_valid = 1'b0;
+    cfg_in_valid = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    #1;
+    $asserton(0, dut);
+    check("just after the assertion", 1'b1);
+    for (int k = 1; k <= RESET_EDGES; k++) begin
+      @(negedge core_clk);
+      check($sformatf("edge %0d of the reset", k), 1'b1);
+    end
+
+    core_rst_n = 1'b1;
+    for (int k = 0; k <= AFTER_EDGES; k++) begin
+      @(negedge core_clk);
+      check($sformatf("after edge R + %0d", k), k <= 1);
+    end
+
+    // REPORT
+    if (!started_unknown) begin
+      errors++;
+      $display("ERROR the control outputs were known before the reset, so the run did not start from X");
+    end
+    $display("%0d checks, %0d errors", checks, errors);
+    if (errors == 0) begin
+      $display("RESET X PASS");
+    end else begin
+      $error("outputs unknown or high around the reset");
+      $display("RESET X FAIL");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,227 @@
+`timescale 1ns / 1ps
+
+module scan_flush_tb;
+
+  // LIMITS
+  localparam int CHAINS = 8;
+  localparam int MAX_EDGES = 1 << 14;
+  localparam real PERIOD_NS = 40.0;    // 25 MHz shift clock
+  localparam int DETAIL_LIMIT = 4;
+
+  // DUT PINS
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        smp_valid;
+  logic [47:0] smp_i;
+  logic [47:0] smp_q;
+  logic [7:0]  cfg_in_data;
+  logic        cfg_in_start;
+  logic        cfg_in_valid;
+  logic [3:0]  cfg_id;
+  logic [31:0] epoch_in;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+
+  wire         out_valid;
+  wire [15:0]  out_i;
+  wire [15:0]  out_q;
+  wire         out_blank;
+  wire [7:0]   cfg_out_data;
+  wire         cfg_out_start;
+  wire         cfg_out_valid;
+  wire [31:0]  epoch_out;
+  wire [7:0]   scan_out;
+
+  stap dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .smp_valid     (smp_valid),
+    .smp_i         (smp_i),
+    .smp_q         (smp_q),
+    .out_valid     (out_valid),
+    .out_i         (out_i),
+    .out_q         (out_q),
+    .out_blank     (out_blank),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_start  (cfg_in_start),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_out_data  (cfg_out_data),
+    .cfg_out_start (cfg_out_start),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_id        (cfg_id),
+    .epoch_in      (epoch_in),
+    .epoch_out     (epoch_out),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // SETTINGS
+  int length [CHAINS];
+  int margin;
+  int edges;
+
+  initial begin
+    margin = 64;
+    void'($value$plusargs("margin=%d", margin));
+    edges = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      int value;
+      if (!$value$plusargs($sformatf("length%0d=%%d", c), value)) begin
+        $fatal(1, "ERROR no +length%0d", c);
+      end
+      length[c] = value;
+      if (length[c] < 1 || length[c] + margin >= MAX_EDGES) begin
+        $fatal(1, "ERROR chain %0d length %0d out of range", c, length[c]);
+      end
+      if (length[c] + margin > edges) begin
+        edges = length[c] + margin;
+      end
+    end
+  end
+
+  // PATTERNS
+  // Each chain gets its own pseudo-random stream, so a chain whose output is
+  // swapped with another of equal length still fails.
+  bit   pattern [CHAINS][MAX_EDGES];
+  logic seen [CHAINS][MAX_EDGES];
+
+  initial begin
+    for (int c = 0; c < CHAINS; c++) begin
+      logic [31:0] state;
+      state = 32'h9E37_79B9 ^ (32'(c + 1) * 32'h0101_0101);
+      for (int k = 0; k < MAX_EDGES; k++) begin
+        state = state ^ (state << 13);
+        state = state ^ (state >> 17);
+        state = state ^ (state << 5);
+        pattern[c][k] = state[0];
+      end
+    end
+  end
+
+  // CLOCK
+  initial begin
+    core_clk = 1'b0;
+    forever begin
+      #(PERIOD_NS / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // SHIFT
+  // Inputs change at the falling edge, and the outputs are read there too,
+  // half a period after the rising edge that loaded them.
+  initial begin
+    core_rst_n = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_in = '0;
+    smp_valid = 1'b0;
+    smp_i = '0;
+    smp_q = '0;
+    cfg_in_data = '0;
+    cfg_in_start = 1'b0;
+    cfg_in_valid = 1'b0;
+    cfg_id = 4'd1;
+    epoch_in = '0;
+
+    repeat (3) @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    // edge k takes the bit driven before it, pattern index k - 1
+    for (int k = 1; k <= edges; k++) begin
+      for (int c = 0; c < CHAINS; c++) begin
+        scan_in[c] = pattern[c][k - 1];
+      end
+      @(negedge core_clk);
+      for (int c = 0; c < CHAINS; c++) begin
+        seen[c][k] = scan_out[c];
+      end
+    end
+    report();
+    $finish;
+  end
+
+  // CHECK
+  // Every chain must show its own stream from edge length[c] on, delayed by
+  // exactly length[c] edges. Before that it shows the flops that the reset
+  // cleared, which must all be low.
+  task automatic report();
+    int failed;
+    failed = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      int early;
+      int wrong;
+      int unknown;
+      int first;
+      early = 0;
+      wrong = 0;
+      unknown = 0;
+      first = -1;
+      for (int k = 1; k < length[c]; k++) begin
+        if (seen[c][k] !== 1'b0) early++;
+      end
+      for (int k = length[c]; k <= edges; k++) begin
+        if (seen[c][k] !== logic'(pattern[c][k - length[c]])) begin
+          wrong++;
+          if ($isunknown(seen[c][k])) unknown++;
+          if (first < 0) first = k;
+        end
+      end
+
+      if (early == 0 && wrong == 0) begin
+        $display("chain %0d length %0d flushed, %0d bits compared", c, length[c],
+                 edges - length[c] + 1);
+        continue;
+      end
+      failed++;
+      if (early > 0) begin
+        $display("ERROR chain %0d: %0d of the %0d bits shifted out after the reset are not low",
+                 c, early, length[c] - 1);
+      end
+      if (wrong > 0) begin
+        $display("ERROR chain %0d length %0d: %0d of %0d bits wrong, %0d unknown, first at edge %0d (seen %b, expected %b)",
+                 c, length[c], wrong, edges - length[c] + 1, unknown, first, seen[c][first],
+                 pattern[c][first - length[c]]);
+        diagnose(c);
+      end
+    end
+
+    if (failed == 0) begin
+      $display("SCAN FLUSH PASS");
+    end else begin
+      $error("%0d of %0d chains failed", failed, CHAINS);
+      $display("SCAN FLUSH FAIL");
+    end
+  endtask
+
+  // DIAGNOSIS
+  // Looks for the stream of any chain at any delay up to the last edge less
+  // the margin, which names a wrong length or a crossed chain.
+  function automatic bit carries(int chain, int source, int delay);
+    for (int k = delay; k <= edges; k++) begin
+      if (seen[chain][k] !== logic'(pattern[source][k - delay])) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic diagnose(int chain);
+    int found;
+    found = 0;
+    for (int source = 0; source < CHAINS; source++) begin
+      for (int delay = 1; delay <= edges - margin; delay++) begin
+        if (found < DETAIL_LIMIT && carries(chain, source, delay)) begin
+          $display("  scan_out[%0d] carries the stream of scan_in[%0d] after %0d edges",
+                   chain, source, delay);
+          found++;
+        end
+      end
+    end
+    if (found == 0) begin
+      $display("  scan_out[%0d] carries no input stream at any delay", chain);
+    end
+  endtask
+
+endmodule

@@ -33,11 +33,6 @@ from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset, released through the two-flop synchronizer"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_in*"]
-reason = "scan inputs are read only once the chains are stitched in the layout"
-
 # In function the scan chain ends are plain register pins next to the sample and output pins.
 [[timing.port]]
 name = "scan_in*"
@@ -94,3 +89,6 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, so the tester drives the reset directly"
+
+[decks]
+extra_rules = false

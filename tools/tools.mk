@@ -79,3 +79,17 @@ define gds_merge
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(dir $(3))gds.log 2>&1 \
 	    || { tail -20 $(dir $(3))gds.log; exit 1; }
 endef
+
+# VIEWS
+# Timing sessions for the hand-off views, their check and flat timing, with a given number of
+# threads so that corners can run side by side.
+# $(call timing_run,SCRIPT,LOG,ENVIRONMENT,THREADS)
+define timing_run
+	$(3) $(PNR_EXE) -exit -no_splash -threads $(4) $(1) > $(2) 2>&1 || { grep -v '^read ' $(2) | tail -20; exit 1; }
+endef
+
+# The check runs one session each for the netlist and the model at every corner, three at a time.
+# $(call check_views_run,ARGUMENTS)
+define check_views_run
+	python3 scripts/check_views.py --timer "$(PNR_EXE) -exit -no_splash -threads 1" --jobs 3 $(1)
+endef

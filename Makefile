@@ -7,6 +7,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/views.mk
+include flow/pair.mk
 
 .PHONY: help cases bench bench-sim model-test ci signoff-early
 
@@ -17,7 +19,11 @@ help:
 	@echo "make bench-sim   every bench case in the event-driven simulator"
 	@echo "make synth floorplan place   layout stages of the macro (build/stap)"
 	@echo "make equiv       equivalence of the synthesized netlist with the RTL"
+	@echo "make views       abstract, netlist, parasitics and timing models of the macro (build/stap/views)"
+	@echo "make check-views timing models against the extracted netlist at every corner"
+	@echo "make flat-pair   flat timing of the pair from the macro's netlist and parasitics"
 	@echo "make synth-pair  synthesis of the pair with the macro as a black box"
+	@echo "make pair-gds    layout of the pair from its synthesis to GDS (build/stap_pair)"
 	@echo "make equiv-place equivalence of the placed netlist with the RTL"
 	@echo "make cts route finish gds   back-end stages of the macro"
 	@echo "make scan-flush  shift a pattern through every scan chain of the final netlist"

@@ -1,0 +1,58 @@
+VIEWS_BUILD ?= $(FLOW_BUILD)/views
+VIEWS_CORNERS := slow typ fast
+VIEWS_SDC := constraints/$(FLOW_TOP)_views.sdc
+VIEWS_DATABASE := $(FLOW_BUILD)/final/$(FLOW_TOP).odb
+VIEWS_LIMIT_NS := 0.050
+
+FLAT_PAIR_BUILD ?= build/handoff/flat_pair
+FLAT_PAIR_NETLIST ?= $(PAIR_BUILD)/synth/$(PAIR_TOP).v
+FLAT_PAIR_INSTANCES := u_l1 u_l5
+FLAT_PAIR_WEST := u_l1
+FLAT_PAIR_CORNERS := slow fast
+
+.PHONY: views check-views check-views-fault flat-pair $(addprefix flat-pair-,$(FLAT_PAIR_CORNERS))
+
+# HAND-OFF VIEWS
+# The final database is taken as it stands. It has no rule here, so that the views never start
+# the macro's own stages: 'make finish' brings it up to date first.
+views: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/$(FLOW_TOP)_$(corner).lib)
+
+views_inputs := $(VIEWS_DATABASE) flow/views.tcl $(VIEWS_SDC) $(FLOW_SDC) flow/backend.tcl $(FLOW_SETTINGS)
+$(VIEWS_BUILD)/inputs.sha256: $(views_inputs) FORCE
+	$(call flow_stamp,$(views_inputs),$(TOOL_VERSIONS))
+
+# One session a corner. The slow one also writes the abstract, the netlist and the constraints.
+views_env = STAGE_OUT=$(VIEWS_BUILD) STAGE_IN=$(VIEWS_DATABASE) STAGE_TOP=$(FLOW_TOP) STAGE_CORNER=$* \
+    STAGE_SDC=$(VIEWS_SDC) STAGE_FUNC_SDC=$(FLOW_SDC)
+$(VIEWS_BUILD)/$(FLOW_TOP)_%.lib: $(VIEWS_BUILD)/inputs.sha256
+	$(call timing_run,flow/views.tcl,$(VIEWS_BUILD)/views_$*.log,$(views_env),1)
+
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/$(FLOW_TOP)_$(corner).spef): \
+    $(VIEWS_BUILD)/$(FLOW_TOP)_%.spef: $(VIEWS_BUILD)/$(FLOW_TOP)_%.lib ;
+$(addprefix $(VIEWS_BUILD)/$(FLOW_TOP),.lef .v .sdc): $(VIEWS_BUILD)/$(FLOW_TOP)_slow.lib ;
+
+# MODELS AGAINST THE EXTRACTED NETLIST
+check-views: views
+	$(call check_views_run,--views $(VIEWS_BUILD) --top $(FLOW_TOP) --sdc $(VIEWS_SDC) \
+	    --limit $(VIEWS_LIMIT_NS) --out $(VIEWS_BUILD)/check)
+
+# The check's own test: a copy of the typical model with one setup arc 80 ps late must fail.
+check-views-fault: views
+	status=0; $(call check_views_run,--views $(VIEWS_BUILD) --top $(FLOW_TOP) --sdc $(VIEWS_SDC) \
+	    --limit $(VIEWS_LIMIT_NS) --out $(VIEWS_BUILD)/check_fault --corners typ \
+	    --shift 'epoch_in[5]' setup_rising 0.080) || status=$$?; \
+	test $$status -eq 1 && echo "the moved arc was caught"
+
+# FLAT TIMING OF THE PAIR
+# Both instances from the block's netlist and parasitics, with the block's own clock trees. The
+# pair's netlist comes from 'make synth-pair', which is left to the pair's layout.
+flat-pair: $(addprefix flat-pair-,$(FLAT_PAIR_CORNERS))
+
+flat_pair_env = FLAT_CORNER=$* FLAT_VIEWS=$(VIEWS_BUILD) FLAT_BLOCK=$(FLOW_TOP) FLAT_OUT=$(FLAT_PAIR_BUILD) \
+    FLAT_NETLIST=$(FLAT_PAIR_NETLIST) FLAT_TOP=$(PAIR_TOP) FLAT_SDC=$(PAIR_SDC) \
+    FLAT_INSTANCES="$(FLAT_PAIR_INSTANCES)" FLAT_WEST=$(FLAT_PAIR_WEST)
+$(addprefix flat-pair-,$(FLAT_PAIR_CORNERS)): flat-pair-%: $(VIEWS_BUILD)/$(FLOW_TOP).v $(VIEWS_BUILD)/$(FLOW_TOP)_%.spef
+	@test -f $(FLAT_PAIR_NETLIST) || { echo "$(FLAT_PAIR_NETLIST) is missing: make synth-pair"; exit 1; }
+	@mkdir -p $(FLAT_PAIR_BUILD)
+	$(call timing_run,scripts/flat_pair_timing.tcl,$(FLAT_PAIR_BUILD)/flat_$*.log,$(flat_pair_env),2)
+	@cat $(FLAT_PAIR_BUILD)/summary_$*.txt

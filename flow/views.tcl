@@ -1,0 +1,55 @@
+source flow/settings.tcl
+source flow/backend.tcl
+set out $::env(STAGE_OUT)
+set top $::env(STAGE_TOP)
+set corner $::env(STAGE_CORNER)
+
+# CORNER
+# One corner a session: with several loaded, every model takes the slow corner's clock-to-output.
+set corner_libs(typ) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach ram $ram_masters {
+    lappend corner_libs(typ) $kit/sg13g2_sram/lib/${ram}_typ_1p20V_25C.lib
+}
+foreach lib $corner_libs($corner) { read_liberty $lib }
+read_db $::env(STAGE_IN)
+
+# PARASITICS
+# Extracted as sign-off does it, with the platform's rules and the vias' resistance of the
+# technology LEF. The stages sourced setRC.tcl, which left a tenth of that in the database.
+set lef [read_file $tech_lef]
+regsub -all -line {#.*$} $lef {} lef
+foreach chunk [lrange [split [string map {"\nLAYER " \x01} $lef] \x01] 1 end] {
+    if {[regexp {^(\w+)\s+TYPE\s+CUT\s*;.*?\mRESISTANCE\s+([0-9.]+)} $chunk -> layer ohms]} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out/${top}_$corner.raw
+
+# The rules are nominal, so the slow and fast corners take the capacitance as sign-off scales it.
+set scale [dict get [dict merge {typ 1.0} $corner_capacitance] $corner]
+set text [read_file $out/${top}_$corner.raw]
+file delete $out/${top}_$corner.raw
+set channel [open $out/${top}_$corner.spef w]
+puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+close $channel
+unset text
+read_spef $out/${top}_$corner.spef
+
+# TIMING MODEL
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
+
+# ABSTRACT, NETLIST AND CONSTRAINTS
+# Written once, from the slow session. The abstract blocks every layer that the block uses, pins
+# aside, and keeps the antenna values of the pins.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/$top.lef
+    write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $out/$top.v
+    read_sdc $::env(STAGE_FUNC_SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc $out/$top.sdc
+}

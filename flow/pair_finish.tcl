@@ -1,0 +1,40 @@
+source flow/pair_settings.tcl
+set out $::env(STAGE_OUT)
+set top $::env(STAGE_TOP)
+
+read_pair_views
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_timing $::env(STAGE_SDC)
+read_corner_wire_values
+set_propagated_clock [all_clocks]
+
+# FILL
+# Plain fill cells only: the decap cells break rule M1.b next to the rails.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# CHECKS
+file mkdir $out/reports
+drt::check_drc -output_file $out/reports/drc.rpt
+check_antennas -report_file $out/reports/antennas.rpt
+set wiring_faults [check_wiring]
+foreach net {VDD VSS} { check_power_grid -net $net }
+
+# OUTPUTS
+# The DEF is written ahead of extraction, which drops the router's patches.
+write_db $out/$top.odb
+write_def $out/$top.def
+write_verilog $out/$top.v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out/$top.spef
+read_corner_spef $out/$top.spef
+report_pair_stage $out
+set summary [open $out/reports/summary.txt a]
+puts $summary "drc_markers [llength [regexp -all -inline -line {^violation type} [read_file $out/reports/drc.rpt]]]"
+puts $summary "antenna_violations [ant::antenna_violation_count]"
+puts $summary "wiring_faults $wiring_faults"
+close $summary

@@ -21,6 +21,7 @@ help:
 	@echo "make equiv       equivalence of the synthesized netlist with the RTL"
 	@echo "make views       abstract, netlist, parasitics and timing models of the macro (build/stap/views)"
 	@echo "make check-views timing models against the extracted netlist at every corner"
+	@echo "make clock-report insertion delay, skew and SRAM clock lead at every corner"
 	@echo "make flat-pair   flat timing of the pair from the macro's netlist and parasitics"
 	@echo "make synth-pair  synthesis of the pair with the macro as a black box"
 	@echo "make pair-gds    layout of the pair from its synthesis to GDS (build/stap_pair)"
@@ -28,6 +29,7 @@ help:
 	@echo "make cts route finish gds   back-end stages of the macro"
 	@echo "make scan-flush  shift a pattern through every scan chain of the final netlist"
 	@echo "make reset-x     four-state reset simulation of the RTL and the netlist"
+	@echo "make signoff     every level to GDS, the own checks and the sign-off runs"
 	@echo "make ci          what CI runs"
 
 # REFERENCE MODEL AND CASES
@@ -47,3 +49,16 @@ bench-sim:
 # CI
 ci:
 	bash scripts/ci.sh
+
+# SIGN-OFF
+# Every level from its sources to GDS, the project's own checks, then the sign-off command,
+# the macro first because the pair's run needs the macro's pass.
+.PHONY: signoff own-checks
+own-checks: gds views
+	$(MAKE) scan-flush reset-x check-views check-views-fault clock-report
+	$(MAKE) pair-gds
+	$(MAKE) flat-pair
+
+signoff: own-checks
+	signoff run signoff/stap.toml -j 8 --out build/signoff/stap
+	signoff run signoff/stap_pair.toml -j 8 --out build/signoff/stap_pair

@@ -10,7 +10,12 @@ FLAT_PAIR_INSTANCES := u_l1 u_l5
 FLAT_PAIR_WEST := u_l1
 FLAT_PAIR_CORNERS := slow fast
 
-.PHONY: views check-views check-views-fault flat-pair $(addprefix flat-pair-,$(FLAT_PAIR_CORNERS))
+CLOCK_BUILD ?= $(FLOW_BUILD)/clock
+CLOCK_LATENCY_LIMIT_NS ?= 2.7
+CLOCK_SKEW_LIMIT_NS ?= 0.6
+
+.PHONY: views check-views check-views-fault flat-pair $(addprefix flat-pair-,$(FLAT_PAIR_CORNERS)) \
+    clock-report $(addprefix clock-report-,$(VIEWS_CORNERS))
 
 # HAND-OFF VIEWS
 # The final database is taken as it stands. It has no rule here, so that the views never start
@@ -42,6 +47,21 @@ check-views-fault: views
 	    --limit $(VIEWS_LIMIT_NS) --out $(VIEWS_BUILD)/check_fault --corners typ \
 	    --shift 'epoch_in[5]' setup_rising 0.080) || status=$$?; \
 	test $$status -eq 1 && echo "the moved arc was caught"
+
+# CLOCK TREE
+# Insertion delay and skew over the flip-flops, and the SRAMs' lead, from the extracted netlist.
+# Every corner is reported before the limits are checked.
+clock-report: $(addprefix clock-report-,$(VIEWS_CORNERS))
+	@cat $(foreach corner,$(VIEWS_CORNERS),$(CLOCK_BUILD)/$(corner).txt) > $(CLOCK_BUILD)/report.txt
+	@cat $(CLOCK_BUILD)/report.txt
+	@! grep -q 'result fail' $(CLOCK_BUILD)/report.txt
+
+clock_env = CLOCK_CORNER=$* CLOCK_TOP=$(FLOW_TOP) CLOCK_NETLIST=$(VIEWS_BUILD)/$(FLOW_TOP).v \
+    CLOCK_SPEF=$(VIEWS_BUILD)/$(FLOW_TOP)_$*.spef CLOCK_SDC=$(FLOW_SDC) CLOCK_OUT=$(CLOCK_BUILD) \
+    CLOCK_LATENCY_LIMIT_NS=$(CLOCK_LATENCY_LIMIT_NS) CLOCK_SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT_NS)
+$(addprefix clock-report-,$(VIEWS_CORNERS)): clock-report-%: $(VIEWS_BUILD)/$(FLOW_TOP).v $(VIEWS_BUILD)/$(FLOW_TOP)_%.spef
+	@mkdir -p $(CLOCK_BUILD)
+	$(call timing_run,scripts/clock_report.tcl,$(CLOCK_BUILD)/clock_$*.log,$(clock_env),1)
 
 # FLAT TIMING OF THE PAIR
 # Both instances from the block's netlist and parasitics, with the block's own clock trees. The

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every run below was made on this machine with four threads. Setup and hold
-slack are at the slow corner (1.08 V, 125 C) with 5% derates and 0.22 ns
-setup uncertainty, with ideal clocks before the clock tree. Cell area excludes
-the SRAMs.
+Every run below was made on this machine with four threads (eight for
+detailed routing and sign-off). Setup slack is at the slow corner (1.08 V,
+125 C) with 5% derates and 0.22 ns setup uncertainty, with ideal clocks before
+the clock tree. Hold is at the fast corner once the tree is built, and with
+ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +71,27 @@ the SRAMs.
      - 55,687
      - 851,102
 
+   * - r05 back end
+     - 00f6d74
+     - GDS
+     - +0.554
+     - 0
+     - +0.083
+     - 0
+     - 0 (router)
+     - 57,056
+     - 877,584
+   * - r06 sign-off of stap
+     - ba30fa2
+     - sign-off, SIGNOFF PASS
+     - +0.584
+     - 0
+     - +0.085
+     - 0
+     - 0 (kit deck)
+     - 57,056
+     - 877,584
+
 Records:
 
 - ``r01_first_synthesis.rst``: cell counts at each TAPS value, and why TAPS
@@ -78,6 +100,10 @@ Records:
   assignment that followed.
 - ``r03_utilization.rst``: the core resized to count the SRAMs in the 53%.
 - ``r04_mutants.rst``: the first mutation run and the tests that followed.
+- ``r05_back_end.rst``: SRAM clock lead, routing layers and the wire values
+  that sign-off's extraction called for.
+- ``r06_signoff.rst``: the first full sign-off runs of the macro.
 
-``stap_placed.png`` is the placed macro of r03, with each lane's cells in its
+``stap_routed.png`` is the routed macro of r06. ``stap_placed.png`` is the
+placed macro of r03, with each lane's cells in its
 own colour above its delay-line SRAM and the centre above the mask SRAM.

@@ -71,7 +71,8 @@ Serious findings
        energy.
      - A 12 x 12 squarer per lane, shared with the detector, and q kept with
        each history entry.
-     - synthesis at TAPS 2, 3 and 4 (``runs/``)
+     - synthesis at TAPS 2, 3 and 4 (``runs/r01_first_synthesis.rst``), and
+       ``make taps-bench``: every macro case against the model at TAPS 2 and 4
    * - R7
      - TAPS 3. The error of sample n returns to the lane after x(n+1) has
        shifted in, so the update pairs e(n) with the wrong window.
@@ -83,14 +84,16 @@ Serious findings
        the path between the two instances' registers can take 8.9 ns.
      - Each side's inside path is at most 2.4 ns from the mean clock arrival.
        The constraints set 4.65 ns at the chain and epoch ports.
-     - ``stap_pair`` timing at every corner from the models, and flat timing
-       of the pair
+     - the pair's sign-off from the macro's timing models at every corner
+       (``runs/r07_pair.rst``), and ``make flat-pair`` (abutment paths
+       +3.64 ns setup at slow, +0.61 ns hold at fast)
    * - R9
      - With 60 um channels the centre column is 297 um by 381 um, and its
        5,600 cells fill it to 79%.
      - Element registers live in the lanes, and the channels beside the mask
        SRAM are about 100 um wide.
-     - first placement's density map and global-route congestion (``runs/``)
+     - first placement's density map and congestion (``runs/r02_first_placement.rst``),
+       no global-route overflow (``runs/r05_back_end.rst``)
 
 Minor findings
 --------------
@@ -120,12 +123,13 @@ Minor findings
      - RTL wrappers
    * - The size estimate left out the squarers and the history.
      - Re-estimated, then set by the first synthesis.
-     - ``runs/``
+     - ``runs/r01_first_synthesis.rst``
    * - SRAM input hold at the slow corner (0.85 to 0.94 ns) exceeds the
        flip-flop clock-to-output (0.34 ns).
      - The SRAM clock pins lead the flip-flops by about 0.75 ns; skew is
        measured over flip-flops.
-     - clock tree stage (not yet run)
+     - ``make clock-report`` (SRAM lead 0.70 to 0.80 ns at slow) and hold at
+       both corners in sign-off (``runs/r06_signoff.rst``)
    * - The port budgets left out variation on the clock insertion.
      - About 0.1 ns is taken off each port budget.
      - constraints

@@ -77,6 +77,7 @@ module stap_tb;
   int out_count;
   int chain_count;
   int end_edge;
+  string cases_root;
   string case_name;
   real period_ns;
 
@@ -165,7 +166,7 @@ module stap_tb;
 
   task automatic load_case();
     string folder;
-    folder = {"tests/cases/", case_name, "/"};
+    folder = {cases_root, "/", case_name, "/"};
     if (!file_exists({folder, "stim.hex"}) || !file_exists({folder, "out.hex"}) ||
         !file_exists({folder, "chain.hex"})) begin
       mismatch(0, {"missing vector files in ", folder});
@@ -488,6 +489,8 @@ module stap_tb;
 
     period_ns = 7.2727;
     void'($value$plusargs("period_ns=%f", period_ns));
+    cases_root = "tests/cases";
+    void'($value$plusargs("cases=%s", cases_root));
     case_name = "";
     if (!$value$plusargs("case=%s", case_name))
       mismatch(0, "no +case=NAME given");

@@ -29,6 +29,7 @@ help:
 	@echo "make cts route finish gds   back-end stages of the macro"
 	@echo "make scan-flush  shift a pattern through every scan chain of the final netlist"
 	@echo "make reset-x     four-state reset simulation of the RTL and the netlist"
+	@echo "make taps-bench  every macro case against the model at TAPS 2 and 4"
 	@echo "make signoff     every level to GDS, the own checks and the sign-off runs"
 	@echo "make ci          what CI runs"
 
@@ -55,7 +56,7 @@ ci:
 # the macro first because the pair's run needs the macro's pass.
 .PHONY: signoff own-checks
 own-checks: gds views
-	$(MAKE) scan-flush reset-x check-views check-views-fault clock-report
+	$(MAKE) scan-flush reset-x taps-bench check-views check-views-fault clock-report
 	$(MAKE) pair-gds
 	$(MAKE) flat-pair
 

@@ -48,7 +48,9 @@ Placement and abutment
 - The chain and epoch inputs lie on the west edge and the outputs on the east
   edge, on Metal3, at the same heights. When ``u_l5`` abuts ``u_l1`` on the
   east, each output pin touches the input pin it drives, and no wire is
-  needed between them.
+  needed between them. The pair's route stage still draws a 0.72 um Metal3
+  segment inside each pair of touching pins, so that extraction annotates
+  those nets; it adds no metal outside the pins.
 - Sample pins and the scan inputs are on the north edge above the lane that
   takes them, on Metal4. The combined output lies on the south edge in the
   channels beside the mask SRAM, and each scan output in the SRAM channel of

@@ -44,5 +44,53 @@ set_thread_count $::env(STAGE_ROUTE_THREADS)
 detailed_route -output_drc $out/reports/route_drc.rpt -bottom_routing_layer $signal_layer_min \
     -top_routing_layer $signal_layer_max -verbose 1
 
+# ABUTMENT WIRES
+# The chain and epoch nets join an output pin of u_l1 to the input pin of u_l5 that it touches,
+# so the router leaves them without wire and extraction gives them no parasitics. Each gets a
+# wire on the pins' layer from one pin centre to the other, at the layer's width, which stays
+# inside the two pins and so adds no metal.
+set block [ord::get_db_block]
+set abutment_wires 0
+foreach net [$block getNets] {
+    set pins [$net getITerms]
+    if {[llength $pins] != 2 || [llength [$net getBTerms]] || [$net getWire] ne "NULL"} continue
+    if {![[[[lindex $pins 0] getInst] getMaster] isBlock] || ![[[[lindex $pins 1] getInst] getMaster] isBlock]} continue
+    if {![[[lindex $pins 0] getBBox] intersects [[lindex $pins 1] getBBox]]} continue
+    if {![[lindex $pins 0] isOutputSignal]} { set pins [lreverse $pins] }
+
+    set layers {}
+    foreach pin $pins {
+        foreach mpin [[$pin getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] { lappend layers [[$shape getTechLayer] getName] }
+        }
+    }
+    set layers [lsort -unique $layers]
+    if {[llength $layers] != 1} { error "[$net getName]: abutted pins on layers $layers" }
+    set layer [[ord::get_db_tech] findLayer $layers]
+    set width [$layer getWidth]
+
+    # in line, same height, touching
+    set boxes [lmap pin $pins { $pin getBBox }]
+    if {[[lindex $boxes 0] xMin] > [[lindex $boxes 1] xMin]} { set boxes [lreverse $boxes] }
+    lassign $boxes west east
+    if {[$west xMax] != [$east xMin] || [$west yMin] != [$east yMin] || [$west yMax] != [$east yMax]
+        || $width > [$west dy] || $width > [$west dx] || $width > [$east dx]} {
+        error "[$net getName]: a wire between its abutted pins would leave them"
+    }
+
+    set y [expr {([$west yMin] + [$west yMax]) / 2}]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath $layer ROUTED
+    foreach pin $pins {
+        set box [$pin getBBox]
+        $encoder addPoint [expr {([$box xMin] + [$box xMax]) / 2}] $y
+        $encoder addITerm $pin
+    }
+    $encoder end
+    incr abutment_wires
+}
+puts "Abutment wires: $abutment_wires"
+
 write_db $out/route.odb
 write_def $out/route.def

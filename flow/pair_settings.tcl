@@ -21,7 +21,7 @@ proc macro_clock_pins {} {
 # ANTENNA DIODES
 # The macros' abstracts hide their own wiring, so a diode goes beside every macro input that the
 # pair wires to and beside every cell that a macro output drives. Pins that meet at the abutment
-# carry no wire of the pair and get none, and nor do the tie cells' short nets.
+# are wired only inside the pins and get none, and nor do the tie cells' short nets.
 proc add_macro_diodes {nets prefix} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_antennanp]

@@ -33,10 +33,10 @@ stage = "layout"
 reason = "scan flops are swapped and stitched inside each macro"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset, released through each macro's two-flop synchronizer"
+reason = "the reset enters each macro at its pin and is released there by the macro's own two-flop synchronizer, which the macro's sign-off checks"
 
 # In function the scan chain ends are plain register pins next to the sample and output pins.
 [[timing.port]]

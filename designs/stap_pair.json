@@ -45,7 +45,17 @@
     "seconds": 10,
     "plusargs": [
       "+case=chain",
-      "+case=reset"
+      "+case=reset",
+      "+case=workload",
+      "+case=lookahead",
+      "+case=staggered_lookahead",
+      "+case=disable_element",
+      "+case=gating_toggle",
+      "+case=fill_and_l_change",
+      "+case=preguard_limits",
+      "+case=adaptation_readback",
+      "+case=chain_corners",
+      "+case=reset_midtraffic"
     ]
   },
   "spec": "doc/plan.rst",

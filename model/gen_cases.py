@@ -21,6 +21,7 @@ OUTPUT_SEEN = 11
 WRITE = 1
 READ = 2
 BROADCAST = 15
+VARIED_SEED = 5000
 
 INFO = 0x00
 CONTROL = 0x01
@@ -132,6 +133,9 @@ class Case:
         self.sample_edges = {model.KIND_SAMPLE: set(),
                              model.KIND_SAMPLE_L5: set()}
 
+    def scene(self, seed, noise=150.0):
+        return Scene(seed, noise)
+
     def reset(self, edge, length=4):
         self.events.append((edge, model.KIND_RESET, length))
         return edge + length
@@ -232,6 +236,98 @@ class Case:
                 "bytes": len(chain)}
 
 
+# MACRO CASES ON THE PAIR
+
+class Twin:
+    """Scenes of the two instances, one as in the macro case, one varied."""
+
+    def __init__(self, seed, noise, original_east):
+        self.original = Scene(seed, noise)
+        self.varied = Scene(seed + VARIED_SEED, noise)
+        self.original_east = original_east
+        self.rng = self.original.rng
+
+    def tone(self, amplitude, frequency, start=0, stop=None):
+        self.original.tone(amplitude, frequency, start, stop)
+        self.varied.tone(amplitude, -0.9 * frequency, start, stop)
+
+    def pulse(self, centre, amplitude, **options):
+        self.original.pulse(centre, amplitude, **options)
+        self.varied.pulse(centre, amplitude, **options)
+
+    def pulse_pair(self, centre, amplitude, **options):
+        self.original.pulse_pair(centre, amplitude, **options)
+        self.varied.pulse_pair(centre, amplitude, **options)
+
+    def pulse_train(self, first, last, count, **options):
+        self.original.pulse_train(first, last, count, **options)
+        self.varied.pulse_train(first, last, count, **options)
+
+    def spike(self, k, e, value):
+        self.original.spike(k, e, value)
+        self.varied.spike(k, e, value)
+
+    def value(self, k):
+        if self.original_east:
+            return self.varied.value(k), self.original.value(k)
+        return self.original.value(k), self.varied.value(k)
+
+
+class PairView(Case):
+    """A macro case played into both instances of a pair case.
+
+    ID 1 of the macro case stands for the focus instance. Its writes become
+    broadcasts, single reads go to the focus and bursts of reads are repeated
+    for the other instance. The u_l5 stream lags by one edge, as the chain
+    does, so a packet reaches both instances at the same point of their slots.
+    """
+
+    def __init__(self, case, base, focus):
+        self.case = case
+        self.base = base
+        self.focus = focus
+        self.other = 3 - focus if focus else None
+        self.repeat = False
+
+    def scene(self, seed, noise=150.0):
+        return Twin(seed, noise, self.focus == 2)
+
+    def reset(self, edge, length=4):
+        self.case.reset(self.base + edge, length)
+        return edge + length
+
+    def sample(self, edge, values, kind=None):
+        west, east = values
+        self.case.sample(self.base + edge, west, model.KIND_SAMPLE)
+        self.case.sample(self.base + edge + 1, east, model.KIND_SAMPLE_L5)
+
+    def byte(self, edge, start, data):
+        if start and self.focus and data >> 4 == 1:
+            if data & 0xF == WRITE:
+                ident = BROADCAST
+            else:
+                ident = self.other if self.repeat else self.focus
+            data = ident << 4 | data & 0xF
+        self.case.byte(self.base + edge, start, data)
+
+    def reads(self, edge, addresses, ident=1):
+        edge = super().reads(edge, addresses, ident)
+        if self.focus and ident == 1:
+            self.repeat = True
+            edge = super().reads(edge, addresses, ident)
+            self.repeat = False
+        return edge
+
+
+def in_phases(case, *phases):
+    """Cases one after another on both instances, each from its own reset."""
+    base = 0
+    for builder, focus in phases:
+        builder(PairView(case, base, focus))
+        base = max(edge for edge, _, _ in case.events) + 14 + 8
+    return case
+
+
 def format_stim(events):
     lines = []
     for edge, kind, payload in events:
@@ -264,9 +360,8 @@ def every_element(offset, value):
     return [(element_register(e, offset), value) for e in range(4)]
 
 
-def case_smoke():
-    case = Case("smoke")
-    scene = Scene(11, noise=120)
+def case_smoke(case):
+    scene = case.scene(11, noise=120)
     scene.tone(250, 0.013)
     scene.pulse_pair(200, 2400, offsets=(0, 2, 3, 5))
 
@@ -282,9 +377,8 @@ def case_smoke():
     return case
 
 
-def case_workload():
-    case = Case("workload")
-    scene = Scene(101, noise=110)
+def case_workload(case):
+    scene = case.scene(101, noise=110)
     scene.tone(320, 0.0131)
     scene.tone(220, -0.0712)
     scene.tone(160, 0.173)
@@ -296,9 +390,8 @@ def case_workload():
     return case
 
 
-def case_lookahead_32():
-    case = Case("lookahead_32")
-    scene = Scene(202, noise=120)
+def case_lookahead_32(case):
+    scene = case.scene(202, noise=120)
     scene.tone(300, 0.021)
     scene.tone(200, -0.052)
     scene.pulse_train(150, 2300, 4, low=1400, high=2800)
@@ -311,9 +404,8 @@ def case_lookahead_32():
     return case
 
 
-def case_lookahead_255():
-    case = Case("lookahead_255")
-    scene = Scene(255, noise=130)
+def case_lookahead_255(case):
+    scene = case.scene(255, noise=130)
     scene.tone(280, -0.0237)
     scene.tone(240, 0.0811)
     scene.pulse_train(350, 2000, 4, low=1600, high=2600)
@@ -325,9 +417,8 @@ def case_lookahead_255():
     return case
 
 
-def case_staggered_lookahead():
-    case = Case("staggered_lookahead")
-    scene = Scene(303, noise=120)
+def case_staggered_lookahead(case):
+    scene = case.scene(303, noise=120)
     scene.tone(200, 0.031)
     narrow = {"width": 2.5}
     scene.pulse(300, 2000, offsets=(0, 3, 7, 12), **narrow)
@@ -357,9 +448,8 @@ def case_staggered_lookahead():
     return case
 
 
-def case_disable_element():
-    case = Case("disable_element")
-    scene = Scene(404, noise=120)
+def case_disable_element(case):
+    scene = case.scene(404, noise=120)
     scene.tone(300, 0.017)
     scene.tone(200, -0.043)
     scene.pulse_pair(820, 2300, offsets=(0, 1, 2, 3))
@@ -394,9 +484,8 @@ def case_disable_element():
     return case
 
 
-def case_gating_toggle():
-    case = Case("gating_toggle")
-    scene = Scene(505, noise=110)
+def case_gating_toggle(case):
+    scene = case.scene(505, noise=110)
     scene.tone(350, 0.0093)
     scene.tone(250, -0.061)
     scene.pulse_pair(300, 2400, offsets=(2, 0, 1, 3))
@@ -429,9 +518,8 @@ def case_gating_toggle():
     return case
 
 
-def case_fill_and_l_change():
-    case = Case("fill_and_l_change")
-    scene = Scene(707, noise=120)
+def case_fill_and_l_change(case):
+    scene = case.scene(707, noise=120)
     scene.tone(300, 0.027)
     scene.tone(180, -0.0133)
     scene.pulse_train(300, 2600, 6, low=1500, high=2600)
@@ -473,9 +561,8 @@ def case_fill_and_l_change():
     return case
 
 
-def case_preguard_limits():
-    case = Case("preguard_limits")
-    scene = Scene(808, noise=120)
+def case_preguard_limits(case):
+    scene = case.scene(808, noise=120)
     scene.tone(220, -0.019)
     narrow = {"width": 2.0}
     for index in range(27):
@@ -503,9 +590,8 @@ def case_preguard_limits():
     return case
 
 
-def case_adaptation_readback():
-    case = Case("adaptation_readback")
-    scene = Scene(606, noise=90)
+def case_adaptation_readback(case):
+    scene = case.scene(606, noise=90)
     scene.tone(500, 0.0123)
     scene.tone(400, -0.0571)
     scene.tone(300, 0.1377)
@@ -533,9 +619,8 @@ def case_adaptation_readback():
     return case
 
 
-def case_reset_midtraffic():
-    case = Case("reset_midtraffic")
-    scene = Scene(909, noise=120)
+def case_reset_midtraffic(case):
+    scene = case.scene(909, noise=120)
     scene.tone(300, 0.015)
     scene.pulse_train(100, 1300, 3, low=1800, high=2600)
     edge = case.reset(0) + 2
@@ -576,9 +661,8 @@ def case_reset_midtraffic():
     return case
 
 
-def case_chain_corners():
-    case = Case("chain_corners")
-    scene = Scene(1111, noise=100)
+def case_chain_corners(case):
+    scene = case.scene(1111, noise=100)
     scene.tone(150, 0.011)
     edge = case.reset(0) + 2
 
@@ -701,8 +785,7 @@ def case_chain_corners():
     return case
 
 
-def case_pair_chain():
-    case = Case("pair_chain", pair=True)
+def case_pair_chain(case):
     west = Scene(1212, noise=120)
     west.tone(300, 0.021)
     west.pulse_train(100, 800, 2, low=1800, high=2500)
@@ -738,8 +821,7 @@ def case_pair_chain():
     return case
 
 
-def case_pair_reset():
-    case = Case("pair_reset", pair=True)
+def case_pair_reset(case):
     west = Scene(1414, noise=110)
     west.tone(200, 0.05)
     east = Scene(1515, noise=110)
@@ -764,12 +846,192 @@ def case_pair_reset():
     return case
 
 
+# PAIR CASES
+
+def quiet_adaptation(case):
+    scene = case.scene(1717, noise=5)
+    scene.tone(8, 0.0143)
+    scene.tone(30, -0.0527, start=800)
+    scene.tone(45, 0.131, start=1600, stop=3200)
+    scene.tone(14, 0.22, start=2400)
+    edge = case.reset(0) + 2
+    first = configure(case, edge, [(LOOKAHEAD, 32), (MU_SHIFT, 9)]
+                      + every_element(THRESH, 0xC0))
+
+    def t(k):
+        return first + 6 * k
+
+    case.stream(scene, first, 4000)
+
+    # Small samples keep the window energy below 2^16, so its low bits set
+    # the step exponent, which MU_SHIFT then moves through both signs.
+    for index, mu in enumerate([12, 3, 6, 0, 15, 2, 5, 8, 1, 4]):
+        case.write_at(t(200 + 400 * index) - 2, MU_SHIFT, mu)
+    for k in range(350, 4000, 400):
+        case.reads(t(k), WEIGHTS)
+    case.write_at(t(3060) - 2, ELEM_EN, 0xD)
+    case.write_at(t(3120) - 2, ELEM_EN, 0xF)
+    case.reads(t(4000) + 6, WEIGHTS + [MU_SHIFT, STATUS])
+    return case
+
+
+def slow_adaptation(case):
+    scene = case.scene(1919, noise=90)
+    scene.tone(500, 0.0123)
+    scene.tone(400, -0.0571)
+    scene.tone(300, 0.1377)
+    scene.tone(250, 0.31)
+    edge = case.reset(0) + 2
+    first = configure(case, edge, [(LOOKAHEAD, 32), (MU_SHIFT, 10)]
+                      + every_element(THRESH, 0xC0))
+
+    def t(k):
+        return first + 6 * k
+
+    # With large exponents a wrong rounding moves an accumulator by one step,
+    # so the outputs show it only after some hundred updates.
+    case.stream(scene, first, 6000)
+    for k, mu in [(1500, 13), (3000, 11), (4500, 15)]:
+        case.write_at(t(k) - 2, MU_SHIFT, mu)
+    case.reads(t(6000) + 6, WEIGHTS)
+    return case
+
+
+def guard_extremes(case):
+    scene = case.scene(1818, noise=100)
+    scene.tone(400, 0.0171)
+    scene.tone(300, -0.0433)
+    for index in range(64):
+        k = 150 + 40 * index + scene.rng.randint(0, 12)
+        scene.spike(k, scene.rng.randint(0, 3), (2047, -2048))
+    edge = case.reset(0) + 2
+    settings = [(LOOKAHEAD, 32), (PRE_GUARD, 0), (MU_SHIFT, 4)]
+    settings += every_element(FLOOR_SHIFT, 7)
+    for e, (post, freeze) in enumerate([(0, 0), (1, 2), (0, 40), (9, 0)]):
+        settings += [(element_register(e, POST_GUARD), post),
+                     (element_register(e, FREEZE_GUARD), freeze)]
+    first = configure(case, edge, settings)
+
+    def t(k):
+        return first + 6 * k
+
+    case.stream(scene, first, 2800)
+    case.reads(t(1300), WEIGHTS + DETECTOR)
+    for e, (post, freeze) in enumerate([(2, 1), (0, 0), (0, 0), (1, 200)]):
+        case.write_at(t(1400 + 2 * e) - 2, element_register(e, POST_GUARD), post)
+        case.write_at(t(1401 + 2 * e) - 2, element_register(e, FREEZE_GUARD),
+                      freeze)
+    case.reads(t(2800) + 6, WEIGHTS + DETECTOR)
+    return case
+
+
+def enable_offsets(case):
+    scene = case.scene(2020, noise=110)
+    scene.tone(350, 0.0211)
+    scene.tone(250, -0.047)
+    edge = case.reset(0) + 2
+    first = configure(case, edge, [(LOOKAHEAD, 32), (MU_SHIFT, 3)]
+                      + every_element(FLOOR_SHIFT, 7))
+
+    def t(k):
+        return first + 6 * k
+
+    # each lane off and on again with the write landing on every slot cycle
+    case.stream(scene, first, 900)
+    index = 0
+    for e in (1, 2, 3):
+        for offset in range(6):
+            k = 100 + 45 * index
+            case.write_at(t(k) + offset - 2, ELEM_EN, 0xF & ~(1 << e))
+            case.write_at(t(k + 2) + offset - 2, ELEM_EN, 0xF)
+            index += 1
+    case.reads(t(900) + 6, WEIGHTS + [ELEM_EN, STATUS])
+    return case
+
+
+def register_sweep(case):
+    element = list(range(0x10, 0x50))
+    every = list(range(0x10)) + element
+    edge = case.reset(0) + 2
+    for ident in (1, 2):
+        for address in element:
+            value = (address * 0x9E37 + ident * 0x3C5) & 0xFFFF
+            edge = case.write(edge, address, value, ident) + 1
+    for ident in (1, 2):
+        edge = case.reads(edge, every, ident)
+
+    # Descending this time, so that a stray write into a higher register is
+    # not covered by that register's own write.
+    for address in reversed(element):
+        value = (address * 0x4F1B + 0x2A) & 0xFFFF
+        edge = case.packet(edge, BROADCAST, WRITE, address, value) + 1
+    for ident in (2, 1):
+        edge = case.reads(edge, every, ident)
+    for ident, values in [(1, (0, 0xB, 0x1C3, 0x2D, 0x1E)),
+                          (2, (0x10, 0x17, 0x41, 0x7, 0x3))]:
+        for address, value in zip(range(CONTROL, STATUS), values):
+            edge = case.write(edge, address, value, ident) + 1
+    for ident in (1, 2):
+        edge = case.reads(edge, every[:8], ident)
+    return case
+
+
+def case_pair_workload(case):
+    return in_phases(case, (case_workload, 1), (quiet_adaptation, 2),
+                     (slow_adaptation, 1))
+
+
+def case_pair_lookahead(case):
+    return in_phases(case, (case_lookahead_32, 1), (case_lookahead_255, 2))
+
+
+def case_pair_staggered_lookahead(case):
+    return in_phases(case, (case_staggered_lookahead, 2), (case_smoke, 1))
+
+
+def case_pair_disable_element(case):
+    return in_phases(case, (case_disable_element, 1), (case_disable_element, 2))
+
+
+def case_pair_gating_toggle(case):
+    return in_phases(case, (case_gating_toggle, 2), (enable_offsets, 1))
+
+
+def case_pair_fill_and_l_change(case):
+    return in_phases(case, (case_fill_and_l_change, 1),
+                     (case_fill_and_l_change, 2))
+
+
+def case_pair_preguard_limits(case):
+    return in_phases(case, (case_preguard_limits, 1), (guard_extremes, 2))
+
+
+def case_pair_adaptation_readback(case):
+    return in_phases(case, (case_adaptation_readback, 2),
+                     (case_adaptation_readback, 1))
+
+
+def case_pair_chain_corners(case):
+    return in_phases(case, (case_chain_corners, 1), (case_chain_corners, 2),
+                     (register_sweep, None))
+
+
+def case_pair_reset_midtraffic(case):
+    return in_phases(case, (case_reset_midtraffic, 2),
+                     (case_reset_midtraffic, 1))
+
+
 CASE_BUILDERS = [case_smoke, case_workload, case_lookahead_32,
                  case_lookahead_255, case_staggered_lookahead,
                  case_disable_element, case_gating_toggle,
                  case_fill_and_l_change, case_preguard_limits,
                  case_adaptation_readback, case_reset_midtraffic,
-                 case_chain_corners, case_pair_chain, case_pair_reset]
+                 case_chain_corners, case_pair_chain, case_pair_reset,
+                 case_pair_workload, case_pair_lookahead,
+                 case_pair_staggered_lookahead, case_pair_disable_element,
+                 case_pair_gating_toggle, case_pair_fill_and_l_change,
+                 case_pair_preguard_limits, case_pair_adaptation_readback,
+                 case_pair_chain_corners, case_pair_reset_midtraffic]
 
 
 def main():
@@ -783,7 +1045,8 @@ def main():
         name = builder.__name__[len("case_"):]
         if args.names and name not in args.names:
             continue
-        summary = builder().finish(args.taps, args.out)
+        case = Case(name, pair=name.startswith("pair_"))
+        summary = builder(case).finish(args.taps, args.out)
         if not summary["name"].startswith("pair_"):
             total += summary["edges"]
         print(f"{summary['name']:24s} edges {summary['edges']:7d} "

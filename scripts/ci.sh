@@ -32,7 +32,7 @@ function_checks() {
 step "function checks of stap"
 function_checks signoff/stap.toml lock,design,bench,coverage,mutants build/ci/stap_function
 step "function checks of stap_pair"
-function_checks signoff/stap_pair.toml lock,design,bench build/ci/pair_function
+function_checks signoff/stap_pair.toml lock,design,bench,coverage,mutants build/ci/pair_function
 
 # LAYOUT THROUGH PLACEMENT
 step "flow through detailed placement"

@@ -91,6 +91,16 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 0 (kit deck)
      - 57,056
      - 877,584
+   * - r07 sign-off of stap_pair
+     - c2c6988
+     - sign-off, SIGNOFF PASS
+     - +0.254
+     - 0
+     - +0.232
+     - 0
+     - 0 (kit deck)
+     - 1,862 in the ring
+     - 21,965
 
 Records:
 
@@ -103,7 +113,10 @@ Records:
 - ``r05_back_end.rst``: SRAM clock lead, routing layers and the wire values
   that sign-off's extraction called for.
 - ``r06_signoff.rst``: the first full sign-off runs of the macro.
+- ``r07_pair.rst``: the abutted pair, its first sign-off failures and their
+  fixes.
 
-``stap_routed.png`` is the routed macro of r06. ``stap_placed.png`` is the
+``stap_routed.png`` is the routed macro of r06, ``stap_pair_routed.png`` the
+pair of r07 (TopMetal2 straps over both macros). ``stap_placed.png`` is the
 placed macro of r03, with each lane's cells in its
 own colour above its delay-line SRAM and the centre above the mask SRAM.

@@ -101,6 +101,16 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 0 (kit deck)
      - 1,862 in the ring
      - 21,965
+   * - r08 make signoff, clean checkout
+     - 974aedf
+     - both levels, SIGNOFF PASS
+     - +0.584 / +0.254
+     - 0
+     - +0.085 / +0.232
+     - 0
+     - 0 (kit deck)
+     - as r06 and r07
+     - as r06 and r07
 
 Records:
 
@@ -115,6 +125,8 @@ Records:
 - ``r06_signoff.rst``: the first full sign-off runs of the macro.
 - ``r07_pair.rst``: the abutted pair, its first sign-off failures and their
   fixes.
+- ``r08_make_signoff.rst``: both levels rebuilt and signed off from a clean
+  checkout with the project's own checks.
 
 ``stap_routed.png`` is the routed macro of r06, ``stap_pair_routed.png`` the
 pair of r07 (TopMetal2 straps over both macros). ``stap_placed.png`` is the

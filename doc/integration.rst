@@ -105,7 +105,8 @@ Timing budgets at the boundary
 Test
 ----
 
-Full scan with eight chains, about 6,350 scan flops. In shift mode
+Full scan with eight chains, about 6,350 scan flops, with a lockup latch
+wherever a chain passes from one clock branch to another. In shift mode
 ``scan_en`` and ``test_mode`` are high and ``core_clk`` runs at up to 25 MHz.
 ``test_mode`` also bypasses the reset synchronizer, so the tester controls the
 reset. The clock gates have ``scan_en`` on their test enable, so every

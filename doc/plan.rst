@@ -473,6 +473,13 @@ column, and the three remaining chains split the longest ones north and
 south. Chains are numbered west to east, and chain c ends at ``scan_out[c]``
 next to its column.
 
+Inside a chain the flops of one clock branch (the free-running tree, a lane's
+gate or the solver's gate) are kept together, so that a chain changes branch
+as seldom as its flops allow. At each change a lockup latch
+(``sg13g2_dllrq_1``, reset tied off) follows the last flop of the branch. It is
+clocked from that branch and open while its clock is low, so it adds no shift
+cycle and lets the next branch be late by up to half a period.
+
 Budgets
 -------
 

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend members([region_of $x]) [list $inst $x $y]
+    lappend members([region_of $x]) [list $inst $x $y [[$inst findITerm CLK] getNet]]
 }
 
 # CHAINS PER REGION
@@ -50,7 +50,27 @@ for {} {$allotted < $scan_chains} {incr allotted} {
 
 # ORDER
 # A region's flops are split into bands from north to south, one band a chain. Inside a
-# band the chain snakes along strips four rows high, from the north down.
+# band the flops of each clock branch stay together, the largest branch first, so that a
+# chain changes branch as seldom as it can. Each group snakes along strips four rows high,
+# southward and northward in turn, so that the next group starts near the last one's end.
+proc snake {flops strip southward} {
+    set rows {}
+    foreach flop $flops {
+        dict lappend rows [expr {-[lindex $flop 2] / $strip}] $flop
+    }
+    set keys [lsort -integer [dict keys $rows]]
+    if {!$southward} { set keys [lreverse $keys] }
+    set chain {}
+    set eastward 1
+    foreach key $keys {
+        set row [lsort -integer -index 1 [dict get $rows $key]]
+        if {!$eastward} { set row [lreverse $row] }
+        set eastward [expr {!$eastward}]
+        foreach flop $row { lappend chain [lindex $flop 0] }
+    }
+    return $chain
+}
+
 set strip [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set ordered {}
 for {set index 0} {$index < 5} {incr index} {
@@ -59,19 +79,25 @@ for {set index 0} {$index < 5} {incr index} {
     for {set band 0} {$band < $chains($index)} {incr band} {
         set first [expr {$band * $count / $chains($index)}]
         set last [expr {($band + 1) * $count / $chains($index) - 1}]
-        set rows {}
+        set groups {}
         foreach flop [lrange $flops $first $last] {
-            dict lappend rows [expr {-[lindex $flop 2] / $strip}] $flop
+            dict lappend groups [lindex $flop 3] $flop
         }
-        set chain {}
-        set eastward 1
-        foreach key [lsort -integer [dict keys $rows]] {
-            set row [lsort -integer -index 1 [dict get $rows $key]]
-            if {!$eastward} { set row [lreverse $row] }
-            set eastward [expr {!$eastward}]
-            foreach flop $row { lappend chain [lindex $flop 0] }
+        set sizes {}
+        dict for {clock group} $groups { lappend sizes [list $clock [llength $group]] }
+
+        # The chain ends in the south at its scan_out pin, so with an even number of groups
+        # the last one runs southward too.
+        set total [llength $sizes]
+        set segments {}
+        set position 0
+        foreach size [lsort -integer -decreasing -index 1 $sizes] {
+            set clock [lindex $size 0]
+            set southward [expr {$position % 2 == 0 || $position == $total - 1}]
+            lappend segments [list $clock [snake [dict get $groups $clock] $strip $southward]]
+            incr position
         }
-        lappend ordered [list $index $chain]
+        lappend ordered [list $index $segments]
     }
 }
 
@@ -117,15 +143,75 @@ proc drop_unread {net} {
     foreach input [lsort -unique $inputs] { drop_unread $input }
 }
 
+# The branch of a clock net, by the port or the clock gate that drives it
+proc branch_name {net} {
+    foreach port [$net getBTerms] { return [$port getName] }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { return [[$pin getInst] getName] }
+    }
+    return [$net getName]
+}
+
+# LOCKUP LATCHES
+# Where a chain passes from one clock branch to another, a latch after the last flop of the
+# first branch holds its bit for half a period. The latch is clocked from that flop's own
+# branch and open while the clock is low, so it adds no shift cycle and the next branch may
+# be late by up to half a period. Each gets its own tie cell, and placement legalizes both.
+set lockup_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set lockups 0
+
+proc lockup {flop data} {
+    set name scan_lockup_$::lockups
+    set latch [odb::dbInst_create $::block $::lockup_master $name]
+    set tie [odb::dbInst_create $::block $::tie_master scan_tiehi_$::lockups]
+    set high [odb::dbNet_create $::block scan_tiehi_$::lockups]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm D] connect $data
+    [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+    set output [odb::dbNet_create $::block ${name}_q]
+    [$latch findITerm Q] connect $output
+
+    set box [$flop getBBox]
+    set x [$box xMax]
+    foreach cell [list $latch $tie] {
+        $cell setLocation $x [$box yMin]
+        $cell setOrient [$flop getOrient]
+        $cell setPlacementStatus PLACED
+        incr x [[$cell getMaster] getWidth]
+    }
+    incr ::lockups
+    return $latch
+}
+
 # Chains are numbered from west to east, as their scan_out pins are along the south edge.
+# The report lists every chain's flops and latches in shift order, with their branches.
 set report [open $::env(STAGE_OUT)/scan_chains.rpt w]
 set number 0
 foreach item $ordered {
-    lassign $item index chain
+    lassign $item index segments
     set net [port_net "scan_in\[$number\]"]
-    foreach inst $chain {
-        [$inst findITerm SCD] connect $net
-        set net [output_net $inst]
+    set lines {}
+    set length 0
+    set latches 0
+    set previous {}
+    foreach segment $segments {
+        lassign $segment clock chain
+        if {$previous ne ""} {
+            set latch [lockup $previous $net]
+            set net [output_net $latch]
+            lappend lines "  lockup [$latch getName] [branch_name [[$previous findITerm CLK] getNet]]"
+            incr latches
+        }
+        set branch [branch_name $clock]
+        foreach inst $chain {
+            [$inst findITerm SCD] connect $net
+            set net [output_net $inst]
+            lappend lines "  flop [$inst getName] $branch"
+            incr length
+        }
+        set previous [lindex $chain end]
     }
 
     # The RTL ties scan_out low: hang the port on the last flop and drop the old driver.
@@ -137,10 +223,14 @@ foreach item $ordered {
     }
     $port connect $net
 
-    set head [[lindex $chain 0] getName]
-    set tail [[lindex $chain end] getName]
-    puts $report "chain $number [lindex $region_names $index] [llength $chain] $head $tail"
+    set head [[lindex $segments 0 1 0] getName]
+    set tail [[lindex $segments end 1 end] getName]
+    puts $report "chain $number [lindex $region_names $index] $length $latches $head $tail"
+    puts $report [join $lines "\n"]
     incr number
 }
 close $report
-puts "Scan: $number chains stitched"
+
+# The new latches and ties take the supply rules of the grid.
+global_connect
+puts "Scan: $number chains stitched, $lockups lockup latches"

@@ -21,6 +21,7 @@ SUPPLY_PIN_LAYER = "TopMetal1"
 DELAY_RAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 MASK_RAM = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 SCAN_FLOPS = {"sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2"}
+LOCKUP_LATCHES = {"sg13g2_dllrq_1"}
 REGIONS = ["lane0", "lane1", "centre", "lane2", "lane3"]
 # Legalization after the stitch may push a flop this far over a region's edge.
 REGION_TOLERANCE_UM = 15.0
@@ -326,9 +327,11 @@ def check_scan(design, sizes, boxes, checker):
 
     loads = defaultdict(list)
     output_net = {}
+    pin_nets = {}
     for net, members in design.nets.items():
         for inst, pin in members:
             loads[net].append((inst, pin))
+            pin_nets[(inst, pin)] = net
             if inst != "PIN" and pin in ("Q", "X", "Y"):
                 output_net[(inst, pin)] = net
 
@@ -338,7 +341,7 @@ def check_scan(design, sizes, boxes, checker):
         for inst, pin in loads[net]:
             if inst == "PIN":
                 stops.append(("PIN", pin, inverted))
-            elif pin == "SCD":
+            elif pin == "SCD" or (pin == "D" and design.components[inst][0] in LOCKUP_LATCHES):
                 stops.append((inst, pin, inverted))
             elif pin == "A" and inst not in seen:
                 master = design.components[inst][0]
@@ -356,6 +359,7 @@ def check_scan(design, sizes, boxes, checker):
                 pin_net[pin] = net
 
     chained = set()
+    lockups = set()
     problems = []
     for number in range(SCAN_CHAINS):
         start = f"scan_in[{number}]"
@@ -364,21 +368,42 @@ def check_scan(design, sizes, boxes, checker):
             continue
         net = pin_net[start]
         flops = []
+        latches = []
+        latched = False
         while True:
             stops = [stop for stop in next_stops(net, set()) if stop[0] != "PIN" or stop[1].startswith("scan_out")]
             if any(inverted for inst, pin, inverted in stops):
                 problems.append(f"chain {number} inverts after {len(flops)} flops")
-            scan_inputs = [inst for inst, pin, inverted in stops if pin == "SCD"]
+            scan_inputs = [(inst, pin) for inst, pin, inverted in stops if pin in ("SCD", "D")]
             ends = [pin for inst, pin, inverted in stops if inst == "PIN"]
             if len(scan_inputs) > 1:
                 problems.append(f"chain {number} forks after {len(flops)} flops")
                 break
             if scan_inputs:
-                inst = scan_inputs[0]
-                if inst in chained or inst in flops:
+                inst, pin = scan_inputs[0]
+                if inst in chained or inst in flops or inst in latches:
                     problems.append(f"chain {number} meets {inst} twice")
                     break
+
+                # A lockup latch follows a flop and takes that flop's clock branch.
+                if pin == "D":
+                    if not flops or latched:
+                        problems.append(f"chain {number} has lockup {inst} behind no flop")
+                    elif pin_nets.get((inst, "GATE_N")) != pin_nets.get((flops[-1], "CLK")):
+                        problems.append(f"chain {number} has lockup {inst} on another branch than {flops[-1]}")
+                    latches.append(inst)
+                    latched = True
+                    net = output_net.get((inst, "Q"))
+                    if net is None:
+                        problems.append(f"chain {number} stops at {inst}")
+                        break
+                    continue
+
+                # Each change of clock branch must pass a lockup latch.
+                if flops and not latched and pin_nets.get((inst, "CLK")) != pin_nets.get((flops[-1], "CLK")):
+                    problems.append(f"chain {number} changes branch at {inst} without a lockup")
                 flops.append(inst)
+                latched = False
                 net = output_net.get((inst, "Q"))
                 if net is None:
                     problems.append(f"chain {number} stops at {inst}")
@@ -388,6 +413,7 @@ def check_scan(design, sizes, boxes, checker):
                 problems.append(f"chain {number} ends at {ends or 'nothing'} after {len(flops)} flops")
             break
         chained.update(flops)
+        lockups.update(latches)
         places = defaultdict(int)
         for inst in flops:
             places[REGIONS[region(inst)]] += 1
@@ -396,10 +422,12 @@ def check_scan(design, sizes, boxes, checker):
         farthest = max((overshoot(inst, home) for inst in flops), default=0.0)
         checker.check(farthest <= REGION_TOLERANCE_UM,
                       f"chain {number} within {REGIONS[home]}, {farthest:.1f} um over its edge at most")
-        print(f"chain {number}: {len(flops)} flops, {found}, {farthest:.1f} um over at most")
+        print(f"chain {number}: {len(flops)} flops and {len(latches)} lockups, {found}, {farthest:.1f} um over at most")
     checker.check(not problems, f"eight whole chains from scan_in to scan_out, problems: {problems[:4]}")
     scan_flops = {name for name, (master, *_) in design.components.items() if master in SCAN_FLOPS}
     checker.check(scan_flops == chained, f"every scan flop on a chain, {len(scan_flops - chained)} left out")
+    latch_cells = {name for name, (master, *_) in design.components.items() if master in LOCKUP_LATCHES}
+    checker.check(latch_cells == lockups, f"every lockup latch on a chain, {len(latch_cells - lockups)} left out")
 
 
 def check_settings(settings, checker):

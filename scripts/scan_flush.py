@@ -9,6 +9,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CELL_MODELS = "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 SCAN_CELL = re.compile(r"sg13g2_sdfrbpq_\d+$")
+LOCKUP_CELL = re.compile(r"sg13g2_dllrq_\d+$")
 BUFFER_CELL = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER_CELL = re.compile(r"sg13g2_inv_\d+$")
 FILL_CELL = re.compile(r"^[ \t]*sg13g2_(fill|decap)_\w+[ \t]+\S+[ \t]*\(\);[ \t]*\n", re.M)
@@ -49,7 +50,7 @@ class Netlist:
                     self.loads.setdefault(net, []).append((name, pin))
 
     def next_stops(self, net):
-        """Scan inputs and scan_out ports behind net, through buffers and inverters."""
+        """Scan inputs, lockup latches and scan_out ports behind net, through buffers and inverters."""
         stops = []
         pending = [(net, 0)]
         visited = set()
@@ -64,6 +65,8 @@ class Netlist:
                 cell, pins, _ = self.instances[name]
                 if SCAN_CELL.match(cell) and pin == "SCD":
                     stops.append(("flop", name, inversions))
+                elif LOCKUP_CELL.match(cell) and pin == "D":
+                    stops.append(("lockup", name, inversions))
                 elif BUFFER_CELL.match(cell) and pin == "A" and "X" in pins:
                     pending.append((pins["X"], inversions))
                 elif INVERTER_CELL.match(cell) and pin == "A" and "Y" in pins:
@@ -71,32 +74,33 @@ class Netlist:
         return stops
 
     def trace(self, chain):
-        """Flops of the chain from scan_in[chain], and the port it ends on, or a fault."""
-        flops = []
+        """Flops and lockup latches of the chain from scan_in[chain], as (kind, name) in
+        shift order, and the port it ends on, or a fault."""
+        elements = []
         net = f"scan_in[{chain}]"
         inversions = 0
         while True:
             stops = self.next_stops(net)
-            flop_stops = [stop for stop in stops if stop[0] == "flop"]
+            inner_stops = [stop for stop in stops if stop[0] != "port"]
             port_stops = [stop for stop in stops if stop[0] == "port"]
-            if len(flop_stops) > 1:
-                return flops, None, f"{net} feeds {len(flop_stops)} scan inputs"
-            if flop_stops:
-                _, name, step = flop_stops[0]
-                if name in flops:
-                    return flops, None, f"loop at {name}"
-                flops.append(name)
+            if len(inner_stops) > 1:
+                return elements, None, f"{net} feeds {len(inner_stops)} scan inputs"
+            if inner_stops:
+                kind, name, step = inner_stops[0]
+                if (kind, name) in elements:
+                    return elements, None, f"loop at {name}"
+                elements.append((kind, name))
                 inversions += step
                 net = self.instances[name][1].get("Q")
                 if net is None:
-                    return flops, None, f"{name} has no Q net"
+                    return elements, None, f"{name} has no Q net"
                 continue
             if len(port_stops) != 1:
-                return flops, None, f"{net} reaches no scan input and {len(port_stops)} scan_out ports"
+                return elements, None, f"{net} reaches no scan input and {len(port_stops)} scan_out ports"
             inversions += port_stops[0][2]
             if inversions % 2:
-                return flops, None, "odd number of inversions"
-            return flops, port_stops[0][1], None
+                return elements, None, "odd number of inversions"
+            return elements, port_stops[0][1], None
 
     def reconnect(self, edits):
         """Text of the netlist with pins moved to other nets: {(instance, pin): net}."""
@@ -117,14 +121,19 @@ class Netlist:
 
 
 # STITCH REPORT
+# A line for each chain, with its flops and lockups, and below it a line for each of them
+# in shift order.
 def read_report(path):
     chains = []
     with open(path) as report:
         for line in report:
             words = line.split()
-            if len(words) == 6 and words[0] == "chain":
+            if len(words) == 7 and words[0] == "chain":
                 chains.append({"number": int(words[1]), "region": words[2], "length": int(words[3]),
-                               "head": words[4].replace("\\", ""), "tail": words[5].replace("\\", "")})
+                               "lockups": int(words[4]), "head": words[5].replace("\\", ""),
+                               "tail": words[6].replace("\\", ""), "elements": []})
+            elif len(words) == 3 and words[0] in ("flop", "lockup") and chains:
+                chains[-1]["elements"].append((words[0], words[1].replace("\\", "")))
     return sorted(chains, key=lambda chain: chain["number"])
 
 
@@ -133,6 +142,7 @@ def fault_edits(netlist, traced, fault):
     """Pin moves for a fault: cut:C:I opens the scan input of flop I of chain C, and
     swap:C:I:D:J exchanges the scan inputs of flop I of chain C and flop J of chain D."""
     words = fault.split(":")
+    traced = {chain: [name for kind, name in elements if kind == "flop"] for chain, elements in traced.items()}
     scd = lambda chain, index: netlist.instances[traced[chain][index]][1]["SCD"]
     if words[0] == "cut" and len(words) == 3:
         chain, index = int(words[1]), int(words[2])
@@ -148,7 +158,7 @@ def main():
     parser = argparse.ArgumentParser(description="Flush every scan chain of a layout netlist.")
     parser.add_argument("--netlist", default="build/stap/final/stap.v")
     parser.add_argument("--chains", default="build/stap/place/scan_chains.rpt",
-                        help="stitch report with the chain lengths")
+                        help="stitch report with the flops and lockups of every chain")
     parser.add_argument("--out", default="build/dft/scan_flush")
     parser.add_argument("--margin", type=int, default=64, help="edges after the longest chain")
     parser.add_argument("--sim", default="tools/gate_sim.sh", help="gate-level simulator hook")
@@ -173,15 +183,20 @@ def main():
     mismatched = []
     for chain in chains:
         number = chain["number"]
-        flops, port, problem = netlist.trace(number)
+        elements, port, problem = netlist.trace(number)
+        flops = [name for kind, name in elements if kind == "flop"]
+        lockups = len(elements) - len(flops)
         if problem is None and port != f"scan_out[{number}]":
             problem = f"ends on {port}"
-        if problem is None and len(flops) != chain["length"]:
-            problem = f"{len(flops)} flops, the report says {chain['length']}"
+        if problem is None and (len(flops), lockups) != (chain["length"], chain["lockups"]):
+            problem = f"{len(flops)} flops and {lockups} lockups, the report says {chain['length']} and {chain['lockups']}"
         if problem is None and (flops[0] != chain["head"] or flops[-1] != chain["tail"]):
             problem = "head or tail differs from the report"
+        if problem is None and elements != chain["elements"]:
+            first = next(index for index, pair in enumerate(zip(elements, chain["elements"])) if pair[0] != pair[1])
+            problem = f"element {first} is {elements[first][1]}, the report says {chain['elements'][first][1]}"
         state = "traced" if problem is None else f"MISMATCH {problem}"
-        print(f"chain {number} {chain['region']:<6} {chain['length']:5d}  {state}")
+        print(f"chain {number} {chain['region']:<6} {chain['length']:5d} {lockups:2d} lockups  {state}")
         if problem:
             mismatched.append(number)
 

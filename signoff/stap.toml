@@ -27,6 +27,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into eight chains in the layout"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to the next, open while the launching branch's clock is low"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]

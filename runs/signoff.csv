@@ -14,7 +14,7 @@ stap,power_mw,76.2578
 stap,setup_slack_ns,0.584112
 stap,synth_cells,51518
 stap,timed_endpoints,38615
-stap,wire_length_um,2.69714e+06
+stap,wire_length_um,2.84262e+06
 stap_pair,bench_latency_excess_clocks,10
 stap_pair,cell_area_um2,21965.1
 stap_pair,core_area_um2,3.99231e+06

@@ -111,6 +111,26 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 0 (kit deck)
      - as r06 and r07
      - as r06 and r07
+   * - r09 lockup latches (macro sign-off, record failed)
+     - 66f3286
+     - sign-off, all but record
+     - +0.554
+     - 0
+     - +0.093
+     - 0
+     - 0 (kit deck)
+     - 57,325
+     - 881,982
+   * - r10 make signoff, clean checkout
+     - 8d9e0c2
+     - stap SIGNOFF PASS, pair all but record
+     - +0.554 / +0.211
+     - 0
+     - +0.093 / +0.240
+     - 0
+     - 0 (kit deck)
+     - as r09
+     - as r09
 
 Records:
 
@@ -127,6 +147,9 @@ Records:
   fixes.
 - ``r08_make_signoff.rst``: both levels rebuilt and signed off from a clean
   checkout with the project's own checks.
+- ``r09_lockup_latches.rst``: scan chains grouped by clock branch with lockup
+  latches, and the wire length that the record check caught.
+- ``r10_make_signoff.rst``: the clean-checkout sign-off of the final layout.
 
 ``stap_routed.png`` is the routed macro of r06, ``stap_pair_routed.png`` the
 pair of r07 (TopMetal2 straps over both macros). ``stap_placed.png`` is the

@@ -16,7 +16,7 @@ stap,synth_cells,51518
 stap,timed_endpoints,38615
 stap,wire_length_um,2.84262e+06
 stap_pair,bench_latency_excess_clocks,10
-stap_pair,cell_area_um2,21965.1
+stap_pair,cell_area_um2,22759.8
 stap_pair,core_area_um2,3.99231e+06
 stap_pair,die_area_um2,4.03489e+06
 stap_pair,excepted_endpoints,16
@@ -28,4 +28,4 @@ stap_pair,power_mw,154.524
 stap_pair,setup_slack_ns,0.253732
 stap_pair,synth_cells,2
 stap_pair,timed_endpoints,848
-stap_pair,wire_length_um,41103.5
+stap_pair,wire_length_um,42474.8

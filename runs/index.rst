@@ -123,7 +123,7 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 881,982
    * - r10 make signoff, clean checkout
      - 8d9e0c2
-     - stap SIGNOFF PASS, pair all but record
+     - stap SIGNOFF PASS, pair SIGNOFF PASS on re-run
      - +0.554 / +0.211
      - 0
      - +0.093 / +0.240

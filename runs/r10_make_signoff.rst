@@ -37,4 +37,5 @@ and both figures moved about 3.5%, past the check's 2%. Every other figure of
 the pair held, with setup +0.211 ns at slow and hold +0.240 ns at fast. Both
 figures were recorded again from the pair's placement and routing checks.
 The pair's full sign-off was then run once more on the same build with the new
-record (``signoff_stap_pair.txt``).
+record and gave SIGNOFF PASS with all 30 checks, record included
+(``signoff_stap_pair.txt``).

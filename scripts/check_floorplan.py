@@ -393,17 +393,13 @@ def check_scan(design, sizes, boxes, checker):
                         problems.append(f"chain {number} has lockup {inst} on another branch than {flops[-1]}")
                     latches.append(inst)
                     latched = True
-                    net = output_net.get((inst, "Q"))
-                    if net is None:
-                        problems.append(f"chain {number} stops at {inst}")
-                        break
-                    continue
 
                 # Each change of clock branch must pass a lockup latch.
-                if flops and not latched and pin_nets.get((inst, "CLK")) != pin_nets.get((flops[-1], "CLK")):
-                    problems.append(f"chain {number} changes branch at {inst} without a lockup")
-                flops.append(inst)
-                latched = False
+                else:
+                    if flops and not latched and pin_nets.get((inst, "CLK")) != pin_nets.get((flops[-1], "CLK")):
+                        problems.append(f"chain {number} changes branch at {inst} without a lockup")
+                    flops.append(inst)
+                    latched = False
                 net = output_net.get((inst, "Q"))
                 if net is None:
                     problems.append(f"chain {number} stops at {inst}")

@@ -54,7 +54,11 @@
       "+case=preguard_limits",
       "+case=reset_midtraffic",
       "+case=smoke",
-      "+case=staggered_lookahead"
+      "+case=staggered_lookahead",
+      "+case=reference_latency",
+      "+case=preguard_elements",
+      "+case=fill_boundary",
+      "+case=disabled_writes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -139,16 +139,21 @@ Outputs
 -------
 
 For the sample taken at edge t(n) the output register is loaded at edge
-t(n) + 10 with ``out_valid`` = 1 and the values of output n. ``out_valid``
-returns to 0 at the next edge; ``out_i``, ``out_q`` and ``out_blank`` hold
-their values until the next output. Every taken sample produces exactly one
-output, in order, also while elements fill.
+t(n) + D with ``out_valid`` = 1 and the values of output n, where D = 10 for
+TAPS 3 and 4 and D = 16 for TAPS 2. ``out_valid`` returns to 0 at the next
+edge; ``out_i``, ``out_q`` and ``out_blank`` hold their values until the next
+output. Every taken sample produces exactly one output, in order, also while
+elements fill.
 
-An observer that samples the ports at rising edges sees ``smp_valid`` of
-sample n at t(n) and ``out_valid`` of output n at t(n) + 11. With a regular
-stream of one sample every six cycles, output n carries x(n-L) of each element
-as its newest tap, and x(n-L) was taken 6L cycles before x(n), so the pin to
-pin latency is 6L + 10 cycles.
+The latency that the correlators see is that of the reference tap, tap
+c0 = floor((TAPS-1)/2) of element 0, which stays at 1.0 while the solver
+adapts the other taps. Output n carries x(n - L - c0) in that tap. With a
+regular stream of one sample every six cycles that sample was taken
+6(L + c0) cycles before x(n), so a sample taken at edge t is in the output
+register from edge t + 6L + K, with K = D + 6 c0 = 16 for every TAPS value
+and setting. An observer that samples the ports at rising edges sees
+``smp_valid`` of sample n at t(n) and ``out_valid`` of output n at
+t(n) + D + 1.
 
 Configuration chain
 -------------------

@@ -16,7 +16,6 @@ RATE = 22.92e6
 PULSE_WIDTH = 3.5e-6 * RATE        # half-amplitude width in samples
 PAIR_SPACING = round(12e-6 * RATE)
 FULL_SCALE = 2047
-OUTPUT_SEEN = 11
 
 WRITE = 1
 READ = 2
@@ -230,7 +229,7 @@ class Case:
             write_text(os.path.join(folder, "out.hex"),
                        model.format_outputs(records))
         write_text(os.path.join(folder, "chain.hex"), model.format_chain(chain))
-        seen = [r[0] + OUTPUT_SEEN for r in records] + [c[0] for c in chain]
+        seen = [r[0] + model.output_delay(taps) + 1 for r in records] + [c[0] for c in chain]
         assert max(seen, default=0) <= end, (self.name, max(seen), end)
         return {"name": self.name, "edges": end + 1, "outputs": len(records),
                 "bytes": len(chain)}
@@ -846,6 +845,131 @@ def case_pair_reset(case):
     return case
 
 
+class MarkedStream:
+    """Constant element 0 with marker samples, other elements zero."""
+
+    def __init__(self, base, marker, positions):
+        self.base = base
+        self.marker = marker
+        self.positions = set(positions)
+
+    def value(self, k):
+        first = self.marker if k in self.positions else self.base
+        return [first, (0, 0), (0, 0), (0, 0)]
+
+
+LATENCY_MARKER = (300, -200)
+LATENCY_MARKERS = (300, 341, 520, 800, 833, 1200, 1263)
+
+
+def case_reference_latency(case):
+    # The solver is off and every weight but the reference tap is zero, so
+    # each marker reaches out_i and out_q as four times its value. The
+    # highest threshold keeps the markers below detection.
+    stream = MarkedStream((100, 0), LATENCY_MARKER, LATENCY_MARKERS)
+    edge = case.reset(0) + 2
+    first = configure(case, edge, [(CONTROL, 0)]
+                      + every_element(THRESH, 0xFF))
+
+    def t(k):
+        return first + 6 * k
+
+    case.stream(stream, first, 1600)
+    case.write_at(t(700) - 2, LOOKAHEAD, 40)
+    case.write_at(t(900) - 2, LOOKAHEAD, 255)
+    case.reads(t(1600) + 6, [LOOKAHEAD, STATUS]
+                            + [element_register(0, PULSE_COUNT)])
+    return case
+
+
+PREGUARD_SPIKES = ((300, 1), (400, 0), (500, 2), (507, 3), (600, 1),
+                   (610, 0), (800, 1), (805, 0), (900, 0), (900, 1),
+                   (900, 2), (900, 3))
+
+
+def case_preguard_elements(case):
+    # Single-sample detections on one element at a time, with their own
+    # post-guards, show the look-ahead blanking of each element apart.
+    scene = case.scene(1212, noise=60)
+    scene.tone(300, 0.0171)
+    for k, e in PREGUARD_SPIKES:
+        scene.spike(k, e, (2000, 1500))
+    edge = case.reset(0) + 2
+    first = configure(case, edge, [(LOOKAHEAD, 64), (PRE_GUARD, 20)]
+                      + every_element(THRESH, 0xC0)
+                      + every_element(FLOOR_SHIFT, 7)
+                      + [(element_register(e, POST_GUARD), guard)
+                         for e, guard in enumerate((2, 6, 0, 3))])
+
+    def t(k):
+        return first + 6 * k
+
+    case.stream(scene, first, 1000)
+    case.write_at(t(700) - 2, PRE_GUARD, 4)
+    case.reads(t(1000) + 6, WEIGHTS[:24] + DETECTOR + [PRE_GUARD])
+    return case
+
+
+def case_fill_boundary(case):
+    # A strong tone and a large step make any update from a window with
+    # fill zeros show in the weights read just after each fill.
+    scene = case.scene(1313, noise=100)
+    scene.tone(700, 0.0213)
+    scene.tone(400, -0.0877)
+    edge = case.reset(0) + 2
+    first = configure(case, edge, [(MU_SHIFT, 1)]
+                      + every_element(FLOOR_SHIFT, 7))
+
+    def t(k):
+        return first + 6 * k
+
+    case.stream(scene, first, 1000)
+    case.reads(t(134), WEIGHTS[:24])
+    case.reads(t(170), WEIGHTS[:24])
+    case.write_at(t(400) - 2, LOOKAHEAD, 50)
+    case.read_at(t(452), STATUS)
+    case.reads(t(456), WEIGHTS[:24])
+    case.write_at(t(600) - 2, ELEM_EN, 0xB)
+    case.write_at(t(700) - 2, ELEM_EN, 0xF)
+    case.read_at(t(754), STATUS)
+    case.reads(t(758), WEIGHTS[:24])
+    case.reads(t(1000) + 6, WEIGHTS + [STATUS])
+    return case
+
+
+DISABLED_WRITES = ((THRESH, 0x0040), (POST_GUARD, 10), (FREEZE_GUARD, 30),
+                   (FLOOR_SHIFT, 2), (PULSE_COUNT, 0))
+
+
+def case_disabled_writes(case):
+    # Element 2's registers are written while it is disabled. Its pulses
+    # after the enable lie between the old threshold (8.0) and the new one
+    # (4.0), so a lost write changes its blanking and pulse count.
+    scene = case.scene(1414, noise=100)
+    scene.tone(200, 0.0119)
+    scene.pulse(200, 2200, gains=(0, 0, 1, 0), width=2.0)
+    for k in (560, 640, 720, 800):
+        scene.spike(k, 2, (560, -240))
+    edge = case.reset(0) + 2
+    first = configure(case, edge, [(LOOKAHEAD, 64)]
+                      + every_element(FLOOR_SHIFT, 7))
+
+    def t(k):
+        return first + 6 * k
+
+    case.stream(scene, first, 900)
+    case.write_at(t(300) - 2, ELEM_EN, 0xB)
+    edge = t(320)
+    for offset, value in DISABLED_WRITES:
+        edge = case.write(edge, element_register(2, offset), value) + 1
+    case.reads(edge + 1, [element_register(2, offset)
+                          for offset in range(7)] + [ELEM_EN])
+    case.write_at(t(400) - 2, ELEM_EN, 0xF)
+    case.reads(t(900) + 6, [element_register(2, offset) for offset in range(7)]
+               + WEIGHTS[:24])
+    return case
+
+
 # PAIR CASES
 
 def quiet_adaptation(case):
@@ -1026,7 +1150,9 @@ CASE_BUILDERS = [case_smoke, case_workload, case_lookahead_32,
                  case_disable_element, case_gating_toggle,
                  case_fill_and_l_change, case_preguard_limits,
                  case_adaptation_readback, case_reset_midtraffic,
-                 case_chain_corners, case_pair_chain, case_pair_reset,
+                 case_chain_corners, case_reference_latency,
+                 case_preguard_elements, case_fill_boundary,
+                 case_disabled_writes, case_pair_chain, case_pair_reset,
                  case_pair_workload, case_pair_lookahead,
                  case_pair_staggered_lookahead, case_pair_disable_element,
                  case_pair_gating_toggle, case_pair_fill_and_l_change,

@@ -3,8 +3,8 @@ import os
 import sys
 
 DEPTH = 256
-OUTPUT_DELAY = 10
 SLOT_CYCLES = 6
+LATENCY_K = 16
 ALL_F = 0xFFFFFFFF
 
 KIND_SAMPLE = 0x01
@@ -41,6 +41,15 @@ def signed(value, width):
     return value - (1 << width) if value >> (width - 1) else value
 
 
+def reference_tap(taps):
+    return (taps - 1) // 2
+
+
+def output_delay(taps):
+    """Edges from the take of sample n to the load of output n."""
+    return LATENCY_K - SLOT_CYCLES * reference_tap(taps)
+
+
 class UnknownRead(Exception):
     """A visible result would depend on an SRAM word not written since reset."""
 
@@ -75,14 +84,15 @@ class Settings:
 
 
 class Entry:
-    __slots__ = ("i", "q", "power", "blank", "freeze")
+    __slots__ = ("i", "q", "power", "blank", "freeze", "written")
 
-    def __init__(self, i, q, power, blank, freeze):
+    def __init__(self, i, q, power, blank, freeze, written=None):
         self.i = i
         self.q = q
         self.power = power
         self.blank = blank
         self.freeze = freeze
+        self.written = written  # slot that wrote the delay-line word, traced only
 
 
 class Lane:
@@ -100,6 +110,7 @@ class Lane:
             self.acc[reference] = [1 << 24, 0]
             self.weight[reference] = [16384, 0]
         self.delay = [None] * DEPTH
+        self.written = [None] * DEPTH
 
 
 # INSTANCE
@@ -109,7 +120,8 @@ class Stap:
         assert 2 <= taps <= 4
         self.taps = taps
         self.ident = ident
-        self.reference = (taps - 1) // 2
+        self.reference = reference_tap(taps)
+        self.output_delay = output_delay(taps)
         self.outputs = []
         self.forwarded = []
         self.trace = None
@@ -265,6 +277,7 @@ class Stap:
             delayed.append(lane.delay[(n - lookahead) % DEPTH])
             if enable[e]:
                 lane.delay[n % DEPTH] = data[e]
+                lane.written[n % DEPTH] = n
 
         # look-ahead, blanking and history
         for e, lane in enumerate(self.lanes):
@@ -283,13 +296,14 @@ class Stap:
                     raise UnknownRead(f"stored mask word, sample {n}, element {e}")
                 b = stored[e][1] or lane.pre != 0
                 s = b or stored[e][2]
+                written = lane.written[(n - lookahead) % DEPTH]
                 if b:
-                    entry = Entry(0, 0, 0, True, s)
+                    entry = Entry(0, 0, 0, True, s, written)
                 else:
                     if delayed[e] is None:
                         raise UnknownRead(f"delay line, sample {n}, element {e}")
                     ui, uq = delayed[e]
-                    entry = Entry(ui, uq, ui * ui + uq * uq, False, s)
+                    entry = Entry(ui, uq, ui * ui + uq * uq, False, s, written)
             lane.history = [entry] + lane.history[:-1]
 
         # combiner
@@ -312,13 +326,13 @@ class Stap:
         yi = sat(rshift(total_i, 12), 16)
         yq = sat(rshift(total_q, 12), 16)
 
-        # output
-        start = n - lookahead
+        # output, timed from the sample in the reference tap
+        start = n - lookahead - self.reference
         if start >= 0 and start >= self.regular_from:
             older = self.takes[start]
         else:
             older = ALL_F
-        self.outputs.append((take + OUTPUT_DELAY + 1,
+        self.outputs.append((take + self.output_delay + 1,
                              (take, older, lookahead, int(out_blank),
                               yi & 0xFFFF, yq & 0xFFFF)))
 
@@ -331,6 +345,12 @@ class Stap:
                 "s": [lane.history[0].freeze if enable[e] else None
                       for e, lane in enumerate(self.lanes)],
                 "pre": [lane.pre for lane in self.lanes],
+                "fill_count": [lane.fill for lane in self.lanes],
+                "lookahead": lookahead, "pe": active.pe,
+                "written": [[entry.written if entry else None
+                             for entry in lane.history[:taps]]
+                            if enable[e] else None
+                            for e, lane in enumerate(self.lanes)],
                 "floor": [lane.floor for lane in self.lanes],
                 "y": (yi, yq), "blank": out_blank})
 
@@ -339,6 +359,8 @@ class Stap:
         self.enable_history = self.enable_history[-5:]
         if n % 2 == 0 and active.control & 1:
             self.solve(n, enable, filling, active.mu, yi, yq)
+        if self.trace is not None:
+            self.trace[-1]["update"] = n in self.pending_update
         self.commit(n, take)
 
     def window(self, lane, n, e):
@@ -542,9 +564,10 @@ def expand(events):
     return by_edge, low, end
 
 
-def run_single(events, taps=3, ident=1):
+def run_single(events, taps=3, ident=1, trace=None):
     by_edge, low, end = expand(events)
     block = Stap(taps, ident)
+    block.trace = trace
     for edge in range(end + 1):
         here = by_edge.get(edge, {})
         block.step(edge, edge in low, here.get(KIND_SAMPLE), here.get(KIND_BYTE))

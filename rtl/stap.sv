@@ -83,6 +83,11 @@ module stap #(
   logic [3:0]         win_skip;
   logic [25:0]        energy [4];
 
+  logic               comb_valid;
+  logic signed [15:0] comb_i;
+  logic signed [15:0] comb_q;
+  logic               comb_blank;
+
   logic signed [15:0] err_i;
   logic signed [15:0] err_q;
   logic signed [5:0]  step_r;
@@ -259,11 +264,41 @@ module stap #(
     .psum_i    (psum_i),
     .psum_q    (psum_q),
     .win_blank (win_blank),
-    .out_valid (out_valid),
-    .out_i     (out_i),
-    .out_q     (out_q),
-    .out_blank (out_blank)
+    .out_valid (comb_valid),
+    .out_i     (comb_i),
+    .out_q     (comb_q),
+    .out_blank (comb_blank)
   );
+
+  // OUTPUT ALIGNMENT
+  // With TAPS = 2 the reference tap is tap 0, one sample newer than at TAPS 3
+  // and 4, so each result is held back one slot to give the same K.
+  if (TAPS == 2) begin : g_output_slot
+    logic [4:0] valid_delay;
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_delay <= '0;
+        out_valid   <= 1'b0;
+        out_i       <= '0;
+        out_q       <= '0;
+        out_blank   <= 1'b0;
+      end else begin
+        valid_delay <= {valid_delay[3:0], comb_valid};
+        out_valid   <= valid_delay[4];
+        if (valid_delay[4]) begin
+          out_i     <= comb_i;
+          out_q     <= comb_q;
+          out_blank <= comb_blank;
+        end
+      end
+    end
+  end else begin : g_output_direct
+    assign out_valid = comb_valid;
+    assign out_i     = comb_i;
+    assign out_q     = comb_q;
+    assign out_blank = comb_blank;
+  end
 
   // SOLVER
   stap_solver u_solver (
@@ -283,8 +318,8 @@ module stap #(
     .even_act     (even_act),
     .win_skip     (win_skip),
     .energy       (energy),
-    .out_i        (out_i),
-    .out_q        (out_q),
+    .out_i        (comb_i),
+    .out_q        (comb_q),
     .err_i        (err_i),
     .err_q        (err_q),
     .step_r       (step_r),
@@ -310,7 +345,7 @@ module stap #(
     ($past(accept, 10) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)
      && $past(rst_n, 4) && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7)
      && $past(rst_n, 8) && $past(rst_n, 9) && $past(rst_n, 10))
-    |-> out_valid
+    |-> comb_valid
   );
 
   a_element0_on : assert property (

@@ -53,11 +53,11 @@ for taps in "${taps_values[@]}"; do
   fi
 
   # BENCH COPY
-  # Verilator's -G reaches only the top, so a copy of the bench sets the
-  # parameter on the DUT instance instead.
-  sed "s/^\(\s*\)stap dut (/\1stap #(.TAPS($taps)) dut (/" tb/stap_tb.sv > "$root/stap_tb.sv"
-  if [ "$(grep -c "stap #(.TAPS($taps)) dut (" "$root/stap_tb.sv")" != 1 ]; then
-    echo "the DUT instance in tb/stap_tb.sv was not found, TAPS $taps not applied"
+  # The bench's TAPS is a localparam, which -G cannot set, so a copy of the
+  # bench gets the value written into that line.
+  sed "s/^\(\s*localparam int TAPS = \)[0-9]\+;/\1$taps;/" tb/stap_tb.sv > "$root/stap_tb.sv"
+  if [ "$(grep -c "^\s*localparam int TAPS = $taps;" "$root/stap_tb.sv")" != 1 ]; then
+    echo "the TAPS localparam in tb/stap_tb.sv was not found, TAPS $taps not applied"
     exit 1
   fi
   sed "s#^tb/stap_tb.sv\$#$root/stap_tb.sv#" tb/stap.f > "$root/stap.f"

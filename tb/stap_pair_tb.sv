@@ -2,6 +2,11 @@
 
 module stap_pair_tb;
 
+  // MACROS
+  localparam int TAPS = 3;                            // size of u_l1 and u_l5
+  localparam int LOAD_DELAY = TAPS == 2 ? 16 : 10;    // sample take to output register load
+  localparam int REFERENCE_TAP = (TAPS - 1) / 2;      // c0
+
   // VECTOR LIMITS
   localparam int STIM_DEPTH = 1 << 16;
   localparam int OUT_DEPTH = 1 << 15;
@@ -177,7 +182,7 @@ module stap_pair_tb;
   endfunction
 
   function automatic int out_seen(input int lane, input int index);
-    return out_take(lane, index) + 11;
+    return out_take(lane, index) + LOAD_DELAY + 1;
   endfunction
 
   function automatic int chain_seen(input int index);
@@ -495,7 +500,9 @@ module stap_pair_tb;
           mismatch(end_edge, $sformatf("latency excess varies from %0d to %0d clocks",
                                        lead_min, lead_max));
       end else begin
-        $display("FIGURE latency_excess_clocks %0d", take_max);
+        // No output lists its reference tap's take edge, so the excess is
+        // the take to load delay plus the 6 c0 clocks of the reference tap.
+        $display("FIGURE latency_excess_clocks %0d", take_max + 6 * REFERENCE_TAP);
         if (take_min != take_max)
           mismatch(end_edge, $sformatf("take to output latency varies from %0d to %0d clocks",
                                        take_min, take_max));

@@ -2,6 +2,12 @@
 
 module stap_tb;
 
+  // MACRO
+  localparam int TAPS = 3;
+  localparam int LOAD_DELAY = TAPS == 2 ? 16 : 10;    // sample take to output register load
+  localparam int REFERENCE_TAP = (TAPS - 1) / 2;      // c0
+  localparam int LATENCY_EXCESS = 16;                 // K, through the reference tap
+
   // VECTOR LIMITS
   localparam int STIM_DEPTH = 1 << 16;
   localparam int OUT_DEPTH = 1 << 15;
@@ -17,6 +23,12 @@ module stap_tb;
   localparam logic [7:0] KIND_END = 8'h04;
 
   localparam logic [31:0] NO_EDGE = 32'hFFFF_FFFF;
+
+  // REFERENCE MARKERS
+  localparam logic [11:0] MARKER_I = 12'd300;
+  localparam logic [11:0] MARKER_Q = -12'sd200;
+  localparam logic [15:0] MARKER_OUT_I = 16'd1200;
+  localparam logic [15:0] MARKER_OUT_Q = -16'sd800;
 
   // DUT PINS
   logic        core_clk;
@@ -43,7 +55,7 @@ module stap_tb;
   wire [31:0]  epoch_out;
   wire [7:0]   scan_out;
 
-  stap dut (
+  stap #(.TAPS(TAPS)) dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .smp_valid     (smp_valid),
@@ -105,6 +117,12 @@ module stap_tb;
   int take_min;
   int take_max;
 
+  // REFERENCE LATENCY
+  bit marker_case;
+  int marker_takes [$];
+  int marker_loads [$];
+  int marker_lookahead [$];
+
   // REPORTING
   task automatic mismatch(input int at_edge, input string what);
     mismatches++;
@@ -147,7 +165,7 @@ module stap_tb;
   endfunction
 
   function automatic int out_seen(input int index);
-    return int'(expected[index][127:96]) + 11;
+    return out_take(index) + LOAD_DELAY + 1;
   endfunction
 
   function automatic int chain_seen(input int index);
@@ -349,6 +367,11 @@ module stap_tb;
       return;
     end
 
+    // marker samples
+    if (marker_case && smp_valid === 1'b1 && smp_i[11:0] === MARKER_I &&
+        smp_q[11:0] === MARKER_Q)
+      marker_takes.push_back(at_edge);
+
     // outputs
     while (out_index < out_count && out_seen(out_index) < at_edge) begin
       mismatch(at_edge, $sformatf("vectors: output %0d out of order", out_index));
@@ -396,6 +419,10 @@ module stap_tb;
           take_min = excess;
         if (pulses == 1 || excess > take_max)
           take_max = excess;
+        if (marker_case && got_i === MARKER_OUT_I && got_q === MARKER_OUT_Q) begin
+          marker_loads.push_back(at_edge - 1);
+          marker_lookahead.push_back(int'(entry[63:56]));
+        end
         pair_index++;
       end
     end
@@ -423,6 +450,36 @@ module stap_tb;
     epoch_taken = epoch_in;
   endtask
 
+  // Markers pair up in order of arrival. The figure is printed only when
+  // every pair gives K.
+  task automatic report_reference_latency();
+    int excess;
+    bit agreed;
+
+    if (marker_takes.size() != marker_loads.size()) begin
+      mismatch(end_edge, $sformatf("reference latency: %0d marker samples taken, %0d marker outputs seen",
+                                   marker_takes.size(), marker_loads.size()));
+      return;
+    end
+    if (marker_takes.size() == 0) begin
+      mismatch(end_edge, "reference latency: no marker sample or output seen");
+      return;
+    end
+
+    agreed = 1;
+    foreach (marker_takes[i]) begin
+      excess = marker_loads[i] - marker_takes[i] - 6 * marker_lookahead[i];
+      if (excess != LATENCY_EXCESS) begin
+        mismatch(marker_loads[i], $sformatf("reference latency: marker %0d taken at %0d, loaded at %0d with L %0d, %0d clocks beyond 6L instead of %0d",
+                                            i, marker_takes[i], marker_loads[i],
+                                            marker_lookahead[i], excess, LATENCY_EXCESS));
+        agreed = 0;
+      end
+    end
+    if (agreed)
+      $display("FIGURE reference_latency_excess_clocks %0d", excess);
+  endtask
+
   task automatic report_figures();
     if (pulses > 0) begin
       if (lead_count > 0) begin
@@ -431,12 +488,16 @@ module stap_tb;
           mismatch(end_edge, $sformatf("latency excess varies from %0d to %0d clocks",
                                        lead_min, lead_max));
       end else begin
-        $display("FIGURE latency_excess_clocks %0d", take_max);
+        // No output lists its reference tap's take edge, so the excess is
+        // the take to load delay plus the 6 c0 clocks of the reference tap.
+        $display("FIGURE latency_excess_clocks %0d", take_max + 6 * REFERENCE_TAP);
         if (take_min != take_max)
           mismatch(end_edge, $sformatf("take to output latency varies from %0d to %0d clocks",
                                        take_min, take_max));
       end
     end
+    if (marker_case)
+      report_reference_latency();
     if (case_name == "workload") begin
       if (pulses >= 2)
         $display("FIGURE clocks_per_output %.2f",
@@ -496,6 +557,7 @@ module stap_tb;
       mismatch(0, "no +case=NAME given");
     else
       load_case();
+    marker_case = (case_name == "reference_latency");
 
     if (mismatches == 0) begin
       $display("case %s: %0d events, %0d outputs, %0d chain bytes, end at edge %0d, period %.4f ns",

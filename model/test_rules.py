@@ -1,0 +1,193 @@
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases as gen  # noqa: E402
+import stap_model as model  # noqa: E402
+
+
+def events_of(builder):
+    case = gen.Case(builder.__name__[len("case_"):])
+    builder(case)
+    case.events.sort(key=lambda event: (event[0], event[1]))
+    last = max(edge for edge, _, _ in case.events)
+    case.events.append((last + 22, model.KIND_END, 0))
+    return case.events
+
+
+def run(events, taps=3, block_class=model.Stap):
+    """Model run with a trace; returns (block, trace)."""
+    by_edge, low, end = model.expand(events)
+    block = block_class(taps, 1)
+    block.trace = []
+    for edge in range(end + 1):
+        here = by_edge.get(edge, {})
+        block.step(edge, edge in low, here.get(model.KIND_SAMPLE),
+                   here.get(model.KIND_BYTE))
+    return block, block.trace
+
+
+def element_value(payload, e):
+    smp_i = payload >> 48
+    smp_q = payload & ((1 << 48) - 1)
+    return (model.signed(smp_i >> 12 * e, 12), model.signed(smp_q >> 12 * e, 12))
+
+
+def epochs(trace):
+    """Split a trace at every reset, where the sample numbers restart."""
+    parts = []
+    for record in trace:
+        if record["n"] == 0 or not parts:
+            parts.append([])
+        parts[-1].append(record)
+    return parts
+
+
+class ReferenceTapLatency(unittest.TestCase):
+    """A sample reaches the output through the reference tap 6L + K edges later."""
+
+    def test_markers(self):
+        events = events_of(gen.case_reference_latency)
+        takes = [edge for edge, kind, payload in events
+                 if kind == model.KIND_SAMPLE
+                 and element_value(payload, 0) == gen.LATENCY_MARKER]
+        self.assertEqual(len(takes), len(gen.LATENCY_MARKERS))
+        marker_out = tuple(4 * value & 0xFFFF for value in gen.LATENCY_MARKER)
+        for taps in (2, 3, 4):
+            block, _ = run(events, taps)
+            seen = [(edge, record[2]) for edge, record in block.outputs
+                    if (record[4], record[5]) == marker_out]
+            self.assertEqual(len(seen), len(takes), taps)
+            for take, (edge, lookahead) in zip(takes, seen):
+                # the output register is loaded at the edge before it is seen
+                excess = edge - 1 - take - 6 * lookahead
+                self.assertEqual(excess, model.LATENCY_K, (taps, take, lookahead))
+
+
+class PreGuardPerElement(unittest.TestCase):
+    """Each element blanks its own Pe samples before each of its detections."""
+
+    def test_blanking(self):
+        block, trace = run(events_of(gen.case_preguard_elements))
+        post_guard = (2, 6, 0, 3)
+        by_slot = {record["n"]: record for record in trace}
+        detections = {e: [record["n"] for record in trace
+                          if record["n"] >= 100 and record["bits"][e][0]]
+                      for e in range(4)}
+        for e in range(4):
+            expected = sorted(k for k, element in gen.PREGUARD_SPIKES
+                              if element == e)
+            self.assertEqual(detections[e], expected, e)
+
+        checked = 0
+        for record in trace:
+            n = record["n"]
+            lookahead = record["lookahead"]
+            sample = n - lookahead
+            if sample < 150 or any(record["fill"]):
+                continue
+            for e in range(4):
+                blanked = False
+                for m in detections[e]:
+                    read_slot = m + lookahead
+                    pe = by_slot[read_slot - 20]["pe"]
+                    self.assertTrue(all(by_slot[k]["pe"] == pe for k in
+                                        range(read_slot - 20, read_slot + 1)))
+                    if m - pe <= sample <= m + post_guard[e]:
+                        blanked = True
+                self.assertEqual(record["b"][e], blanked, (n, e))
+                checked += 1
+        self.assertGreater(checked, 3000)
+
+
+class FillWindow(unittest.TestCase):
+    """No output or update uses a tap that holds no sample written since the clear."""
+
+    CASES = (gen.case_fill_boundary, gen.case_fill_and_l_change,
+             gen.case_disable_element, gen.case_gating_toggle,
+             gen.case_reset_midtraffic, gen.case_smoke)
+
+    def check(self, builder, taps):
+        _, trace = run(events_of(builder), taps)
+        incomplete = 0
+        updates_after_fill = 0
+        for part in epochs(trace):
+            clear = [None] * 4
+            for record in part:
+                n = record["n"]
+                complete = True
+                for e in range(4):
+                    if record["fill_count"][e] == 1:
+                        clear[e] = n
+                    if not record["enable"][e]:
+                        continue
+                    written = record["written"][e]
+                    if any(w is None or w < clear[e] for w in written):
+                        complete = False
+                if not complete:
+                    incomplete += 1
+                    self.assertTrue(record["blank"], (builder.__name__, taps, n))
+                    self.assertFalse(record["update"], (builder.__name__, taps, n))
+                elif record["update"]:
+                    updates_after_fill += 1
+        self.assertGreater(incomplete, 0)
+        self.assertGreater(updates_after_fill, 0)
+
+    def test_cases(self):
+        for builder in self.CASES:
+            self.check(builder, 3)
+
+    def test_taps(self):
+        for taps in (2, 4):
+            self.check(gen.case_fill_boundary, taps)
+
+    def test_first_complete_output(self):
+        # With no detection near it, output c + L + 2 TAPS - 2 is the first
+        # one clear after a fill cleared in slot c. The clear at reset is left
+        # out, because the floor starts at zero and the first samples detect.
+        for taps in (2, 3, 4):
+            _, trace = run(events_of(gen.case_fill_boundary), taps)
+            self.assertFalse(any(any(record["bits"][e][0] for e in range(4))
+                                 for record in trace if record["n"] > 20))
+            by_slot = {record["n"]: record for record in trace}
+            clears = sorted({record["n"] for record in trace
+                             if 1 in record["fill_count"]})
+            self.assertEqual(clears, [0, 400, 700])
+            for c in clears[1:]:
+                lookahead = by_slot[c]["lookahead"]
+                first = c + lookahead + 2 * taps - 2
+                self.assertTrue(all(by_slot[n]["blank"] for n in range(c, first)))
+                self.assertFalse(by_slot[first]["blank"], (taps, c))
+
+
+class LostWrites(model.Stap):
+    """A block whose element 2 ignores register writes while disabled."""
+
+    def write_register(self, address, value):
+        if address >> 4 == 3 and not self.regs[0x02] >> 2 & 1:
+            return
+        super().write_register(address, value)
+
+
+class WritesWhileDisabled(unittest.TestCase):
+    """Settings written to a disabled element are kept and used once it is enabled."""
+
+    def test_new_settings_used(self):
+        events = events_of(gen.case_disabled_writes)
+        block, trace = run(events)
+        lost, lost_trace = run(events, block_class=LostWrites)
+        spikes = [560, 640, 720, 800]
+        detected = [record["n"] for record in trace
+                    if record["n"] in spikes and record["bits"][2][0]]
+        missed = [record["n"] for record in lost_trace
+                  if record["n"] in spikes and record["bits"][2][0]]
+        self.assertEqual(detected, spikes)
+        self.assertEqual(missed, [])
+        self.assertNotEqual(block.outputs, lost.outputs)
+        self.assertNotEqual(block.forwarded, lost.forwarded)
+
+
+if __name__ == "__main__":
+    unittest.main()

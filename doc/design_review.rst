@@ -95,6 +95,61 @@ Serious findings
      - first placement's density map and congestion (``runs/r02_first_placement.rst``),
        no global-route overflow (``runs/r05_back_end.rst``)
 
+Second review
+-------------
+
+A second review of the plan, again from the requirements and the plan alone,
+worked four more cases. Each now has a directed case that is run on the RTL
+against the model, a rule check on the model (``make model-test``), and a
+faulty copy of the RTL on which the case fails (``make review-cases``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 22 22
+
+   * - ID
+     - Failing case
+     - Fix
+     - Cover
+   * - R10
+     - Guard settings per lane, but one look-ahead read per sample. With
+       pre-guards of 4 on element 0 and 20 on element 1, a read at 4 leaves
+       16 samples of element 1's pulse unblanked, and a read at 20 blanks
+       element 0 early.
+     - Already in the specification: PRE_GUARD is one global register, and
+       each element has its own pre-guard counter in the centre. Threshold,
+       post-guard and freeze guard stay per element.
+     - ``preguard_elements`` (detections on one element at a time, post-guards
+       2, 6, 0 and 3, pre-guard 20 then 4)
+   * - R11
+     - The fill ends after L + TAPS samples that all entered as zero, so the
+       first outputs after it have zeros in their taps with ``out_blank``
+       clear, and the solver adapts on them.
+     - Already in the specification: fill zeros enter with b set and keep it
+       in the history, so ``out_blank`` and the freeze hold until the window
+       is written since the clear (first clear output c + L + 2 TAPS - 2).
+     - ``fill_boundary`` (after reset, a write of L and an enable, with a
+       large step and weight read-back), and the window rule on the model
+       over six cases at TAPS 2 to 4
+   * - R12
+     - Enable and settings in the gated lane. Once element 2 is disabled,
+       a new threshold and the enable are written to stopped registers and
+       lost.
+     - Already in the specification: ELEM_EN is in the centre, and the
+       element registers and pulse counter run on the free-running clock.
+       Only the data path is gated.
+     - ``disabled_writes`` (settings written and read back while disabled,
+       then pulses between the old and new threshold)
+   * - R13
+     - K counted to the output whose newest tap holds the sample. The signal
+       passes the reference tap, which is tap 1 for TAPS 3 and 4, so it
+       arrives 6 clocks after K says, and 6 clocks earlier at TAPS 2 than
+       at TAPS 3.
+     - Fixed. K is counted through the reference tap and is 16 for every
+       TAPS value. At TAPS 2 the output waits one slot in a second register.
+     - ``reference_latency`` (markers through the reference tap, measured at
+       the ports, at TAPS 2, 3 and 4), and the latency figure of every case
+
 Minor findings
 --------------
 

@@ -173,7 +173,9 @@ a disabled element is written as zero.
      -
      - write the bits of sample n at n mod 256
 
-Pe is the effective pre-guard, min(PRE_GUARD, L - 1). Because Pe <= L - 1, the
+Pe is the effective pre-guard, min(PRE_GUARD, L - 1). PRE_GUARD is one
+setting for all elements, because one look-ahead read serves them all, and
+each element keeps its own pre-guard counter in the centre. Because Pe <= L - 1, the
 look-ahead word belongs to a sample no later than n - 1, whose write ended at
 edge t(n-1) + 6 <= t(n). The pointers count taken samples, so they stay aligned
 whatever the gaps in the stream.
@@ -221,6 +223,11 @@ SRAM contents are random at power-up and stale after a change of L, which the
 fill covers: a sample enters only once all L + TAPS words behind it have been
 written since the clear.
 
+The zeros entered during the fill keep b set in the history, so ``out_blank``
+and the freeze last until every tap in the window holds a sample written since
+the clear. With no detection nearby, the first output with ``out_blank`` clear
+after a clear in slot c is output c + L + 2 TAPS - 2.
+
 Combiner
 --------
 
@@ -236,9 +243,17 @@ output n is 1 when an enabled element has b = 1 for any of u(n) to
 u(n-TAPS+1). A disabled element is left out of the sum and of ``out_blank``.
 
 Each output n is presented once, with ``out_valid`` high for one cycle. The
-output register is loaded at edge t(n) + K with K = 10, for every TAPS value
-and every setting. With samples every six cycles, the input of x(n-L) and the
-output that carries it as its newest tap are 6L + K cycles apart.
+result of slot n is registered at edge t(n) + 10 for every TAPS value. The
+latency is counted through the reference tap, because the correlators
+time-stamp on the signal, which passes that tap at unity gain. Output n
+carries x(n - L - c0) there, so with samples every six cycles a sample's
+input and the output that carries it in the reference tap are 6L + K cycles
+apart, with K = 6 c0 + D for an output register loaded at t(n) + D. c0 is 1
+for TAPS 3 and 4 and 0 for TAPS 2, so D = 10 gives K = 16 for TAPS 3 and 4,
+and for TAPS 2 the result waits one slot in a second register (D = 16). K is
+then 16 for every TAPS value and setting, within the limit of 24. The solver
+takes the error from the first register, so its schedule is the same for
+every TAPS.
 
 Solver
 ------
@@ -294,6 +309,10 @@ low). Its samples enter as zero, it is left out of ``out_blank``, the freeze
 and the energy, and its weights and detector state are held. Its mask bits are
 written as zero. Element 0 carries the reference tap and cannot be disabled.
 
+Only the lane's data path is behind the gate. ELEM_EN is in the centre, and
+the element registers and the pulse counter run on the free-running clock, so
+writes to a disabled element are kept and used from its enable on.
+
 The lane clock runs while the programmed or the active enable is set, so the
 slot that enables a lane sees its first edge, and the slot that disables it
 completes the work of the slot before. The solver's clock is gated in the same
@@ -343,8 +362,9 @@ of the cycle):
      - partial sums reg
    * - 7 to 9
      -
-     - two adder stages, then rounding and saturation into the output
-       register at edge t(n) + 10
+     - two adder stages, then rounding and saturation into the result
+       register at edge t(n) + 10, which drives the output pins for TAPS 3
+       and 4
 
 The multiplier is pipelined in three stages (operands, four real products,
 combination and accumulation). The combiner's products for taps TAPS-1 down to
@@ -379,10 +399,12 @@ Latency and throughput
      - Value
    * - Output per sample
      - one, six cycles apart at the full rate
-   * - K (take of sample n to output register of output n)
-     - 10 cycles
+   * - Take of sample n to its output register
+     - D = 10 cycles (TAPS 3 and 4), 16 cycles (TAPS 2)
+   * - K, through the reference tap
+     - 16 cycles for every TAPS value
    * - Input pins to output pins, regular stream
-     - 6L + 10 cycles
+     - 6L + 16 cycles
    * - Sample in the input register to its mask bits written
      - 6 cycles
    * - Update from sample m in force
@@ -396,8 +418,7 @@ Special cases
 - The look-ahead ignores an element while it fills, so a detection within Pe
   samples after the first sample that enters gets no pre-guard blanking.
 - A disabled element keeps its detector state (floor, guard counters, last
-  detection) and resumes from it. Its registers can be written while it is
-  disabled, because they sit on the free-running clock.
+  detection) and resumes from it.
 - An element is enabled when the active copy of its enable changes from 0 to 1,
   so a 1-0-1 sequence of writes between two slots does nothing.
 

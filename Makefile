@@ -14,7 +14,7 @@ include flow/pair.mk
 
 help:
 	@echo "make cases       regenerate tests/cases from the reference model"
-	@echo "make model-test  arithmetic self-test of the model"
+	@echo "make model-test  arithmetic and rule self-tests of the model"
 	@echo "make bench       every bench case in Verilator"
 	@echo "make bench-sim   every bench case in the event-driven simulator"
 	@echo "make synth floorplan place   layout stages of the macro (build/stap)"
@@ -30,6 +30,7 @@ help:
 	@echo "make scan-flush  shift a pattern through every scan chain of the final netlist"
 	@echo "make reset-x     four-state reset simulation of the RTL and the netlist"
 	@echo "make taps-bench  every macro case against the model at TAPS 2 and 4"
+	@echo "make review-cases directed cases of the review on the RTL and on faulty copies"
 	@echo "make signoff     every level to GDS, the own checks and the sign-off runs"
 	@echo "make ci          what CI runs"
 
@@ -38,7 +39,7 @@ cases:
 	python3 model/gen_cases.py
 
 model-test:
-	cd model && python3 -m unittest -q test_arith
+	cd model && python3 -m unittest -q test_arith test_rules
 
 # BENCHES
 bench:
@@ -56,7 +57,7 @@ ci:
 # the macro first because the pair's run needs the macro's pass.
 .PHONY: signoff own-checks
 own-checks: gds views
-	$(MAKE) scan-flush reset-x taps-bench check-views check-views-fault clock-report
+	$(MAKE) scan-flush reset-x taps-bench review-cases check-views check-views-fault clock-report
 	$(MAKE) pair-gds
 	$(MAKE) flat-pair
 

@@ -16,7 +16,14 @@ reset-x: reset-x-rtl $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 	scripts/reset_x.sh --netlist $(FLOW_BUILD)/synth/$(FLOW_TOP).v --out $(CHECKS_BUILD)/reset_x_synth
 
 # BENCH AT TAPS 2 AND 4
-# The model writes the cases at each TAPS, and a copy of the bench sets TAPS on the DUT.
+# The model writes the cases at each TAPS, and a copy of the bench sets its TAPS.
 .PHONY: taps-bench
 taps-bench:
 	scripts/taps_bench.sh
+
+# REVIEW CASES
+# Each directed case of the second review must pass on the RTL and fail on a
+# copy of the RTL with the fault of its finding.
+.PHONY: review-cases
+review-cases:
+	scripts/review_cases.sh

@@ -1,0 +1,112 @@
+#!/bin/bash
+set -u
+
+usage="usage: scripts/review_cases.sh
+
+Runs the directed cases of the design review findings R10 to R13 on the RTL,
+then each on a copy of the RTL that has the fault of its finding put back.
+Every case must pass on the RTL and fail on its faulty copy. Everything goes
+to build/review/."
+
+cd "$(dirname "$0")/.."
+if [ $# -gt 0 ]; then
+  echo "$usage"
+  [ "$1" = -h ] || [ "$1" = --help ]
+  exit $?
+fi
+
+root=build/review
+rm -rf "$root"
+mkdir -p "$root"
+
+# FAULTS
+# case, TAPS, file, sed expression that puts the fault back
+faults=(
+  "preguard_elements|3|rtl/stap_mask.sv|s/ahead_det\[e\] = ram_read_data\[3\*e\]/ahead_det[e] = ram_read_data[0]/"
+  "fill_boundary|3|rtl/stap_lane.sv|s/hist_blank\[0\] <= slot_blank;/hist_blank[0] <= slot_blank \& ~slot_fill;/; s/hist_skip\[0\] <= slot_skip;/hist_skip[0] <= slot_skip \& ~slot_fill;/"
+  "disabled_writes|3|rtl/stap_lane.sv|s/\.wr_valid     (cfg_wr_valid),/.wr_valid     (cfg_wr_valid \& (en_prog | en_act)),/"
+  "reference_latency|2|rtl/stap.sv|s/if (TAPS == 2) begin : g_output_slot/if (TAPS == 0) begin : g_output_slot/"
+)
+
+# BUILD
+# build NAME TAPS RTL_FOLDER: a bench binary at TAPS against the RTL in RTL_FOLDER
+build() {
+  local name=$1 taps=$2 rtl=$3
+  local folder=$root/$name
+  mkdir -p "$folder"
+  sed "s/^\(\s*\)localparam int TAPS = 3;/\1localparam int TAPS = $taps;/" tb/stap_tb.sv > "$folder/stap_tb.sv"
+  if [ "$(grep -c "localparam int TAPS = $taps;" "$folder/stap_tb.sv")" != 1 ]; then
+    echo "the TAPS setting of tb/stap_tb.sv was not found"
+    return 1
+  fi
+  sed -e "s#^rtl/#$rtl/#" -e "s#^tb/stap_tb.sv\$#$folder/stap_tb.sv#" tb/stap.f > "$folder/stap.f"
+  if ! verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal \
+      -f "$folder/stap.f" --top-module stap_tb -Mdir "$folder/obj" -o stap_tb \
+      > "$folder/build.log" 2>&1; then
+    tail -20 "$folder/build.log"
+    echo "build of $name failed, see $folder/build.log"
+    return 1
+  fi
+}
+
+# run NAME CASE CASES_ROOT: prints PASS or FAIL from the bench's verdict
+run() {
+  local name=$1 case=$2 cases=$3
+  local log=$root/$name/$case.log
+  "$root/$name/obj/stap_tb" +case="$case" +cases="$cases" > "$log" 2>&1
+  local status=$?
+  local verdict
+  verdict=$(grep -v -e '^- ' -e '^\s*$' "$log" | tail -1)
+  if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ]; then
+    echo PASS
+  elif [ "$verdict" = "BENCH FAIL" ]; then
+    echo FAIL
+  else
+    echo "NO VERDICT"
+  fi
+}
+
+# CASES AT TAPS 2
+mkdir -p "$root/cases_2"
+if ! python3 model/gen_cases.py --taps 2 --out "$root/cases_2" reference_latency \
+    > "$root/cases_2.log" 2>&1; then
+  cat "$root/cases_2.log"
+  exit 1
+fi
+
+# RTL AND FAULTY COPIES
+failed=0
+for taps in 2 3; do
+  build "rtl_$taps" "$taps" rtl || exit 1
+done
+for entry in "${faults[@]}"; do
+  IFS='|' read -r case taps file expression <<< "$entry"
+  cases=tests/cases
+  [ "$taps" = 2 ] && cases=$root/cases_2
+
+  good=$(run "rtl_$taps" "$case" "$cases")
+
+  copy=$root/fault_$case/rtl
+  mkdir -p "$copy"
+  cp rtl/*.sv "$copy/"
+  sed -i "$expression" "$copy/$(basename "$file")"
+  if cmp -s "$file" "$copy/$(basename "$file")"; then
+    echo "$case: the fault was not put into $file"
+    failed=$((failed + 1))
+    continue
+  fi
+  build "fault_$case" "$taps" "$copy" || exit 1
+  bad=$(run "fault_$case" "$case" "$cases")
+
+  if [ "$good" = PASS ] && [ "$bad" = FAIL ]; then
+    printf '%-20s TAPS %s  RTL PASS  faulty copy FAIL\n' "$case" "$taps"
+    grep -m 2 '^ERROR' "$root/fault_$case/$case.log"
+  else
+    printf '%-20s TAPS %s  RTL %s  faulty copy %s  (expected PASS and FAIL)\n' \
+      "$case" "$taps" "$good" "$bad"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$(( ${#faults[@]} - failed )) of ${#faults[@]} cases pass on the RTL and fail on their fault"
+[ $failed -eq 0 ]

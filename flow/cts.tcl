@@ -141,7 +141,7 @@ dict for {pin root} $ram_taps {
     }
     lassign $best error net buffered
     hang $ram_pin $net $buffered ram_clock_$ram_count
-    puts [format "SRAM clock: %s from %s%s, %.3f ns off the lead of %.2f ns" $pin $net \
+    puts [format "SRAM clock: %s from %s%s, %.3f ns off a %.2f ns lead" $pin $net \
         [expr {$buffered ? " through a buffer" : ""}] $error $ram_clock_lead]
     incr ram_count
 }

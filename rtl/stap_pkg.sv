@@ -1,4 +1,4 @@
-// Widths, reset values and narrowing helpers shared by the beamformer RTL.
+// Widths, reset values and narrowing functions shared by the beamformer RTL.
 package stap_pkg;
 
   // NUMBER FORMATS

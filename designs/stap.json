@@ -53,12 +53,8 @@
       "+case=lookahead_32",
       "+case=preguard_limits",
       "+case=reset_midtraffic",
-      "+case=smoke",
       "+case=staggered_lookahead",
-      "+case=reference_latency",
-      "+case=preguard_elements",
-      "+case=fill_boundary",
-      "+case=disabled_writes"
+      "+case=directed"
     ]
   },
   "spec": "doc/plan.rst",

@@ -318,6 +318,35 @@ class PairView(Case):
         return edge
 
 
+class Later(Case):
+    """A macro case played from a later edge of another macro case."""
+
+    def __init__(self, case, base):
+        self.case = case
+        self.base = base
+        self.name = case.name
+        self.pair = False
+
+    def reset(self, edge, length=4):
+        self.case.reset(self.base + edge, length)
+        return edge + length
+
+    def sample(self, edge, values, kind=model.KIND_SAMPLE):
+        self.case.sample(self.base + edge, values, kind)
+
+    def byte(self, edge, start, data):
+        self.case.byte(self.base + edge, start, data)
+
+
+def in_sequence(case, *builders):
+    """Macro cases one after another, each from its own reset."""
+    base = 0
+    for builder in builders:
+        builder(Later(case, base))
+        base = max(edge for edge, _, _ in case.events) + 14 + 8
+    return case
+
+
 def in_phases(case, *phases):
     """Cases one after another on both instances, each from its own reset."""
     base = 0
@@ -970,6 +999,14 @@ def case_disabled_writes(case):
     return case
 
 
+def case_directed(case):
+    # The sign-off bench takes twelve runs, so the directed cases of the
+    # second review and the smoke case also run there as one case.
+    return in_sequence(case, case_smoke, case_reference_latency,
+                       case_preguard_elements, case_fill_boundary,
+                       case_disabled_writes)
+
+
 # PAIR CASES
 
 def quiet_adaptation(case):
@@ -1152,8 +1189,8 @@ CASE_BUILDERS = [case_smoke, case_workload, case_lookahead_32,
                  case_adaptation_readback, case_reset_midtraffic,
                  case_chain_corners, case_reference_latency,
                  case_preguard_elements, case_fill_boundary,
-                 case_disabled_writes, case_pair_chain, case_pair_reset,
-                 case_pair_workload, case_pair_lookahead,
+                 case_disabled_writes, case_directed, case_pair_chain,
+                 case_pair_reset, case_pair_workload, case_pair_lookahead,
                  case_pair_staggered_lookahead, case_pair_disable_element,
                  case_pair_gating_toggle, case_pair_fill_and_l_change,
                  case_pair_preguard_limits, case_pair_adaptation_readback,

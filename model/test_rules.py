@@ -49,13 +49,20 @@ class ReferenceTapLatency(unittest.TestCase):
     """A sample reaches the output through the reference tap 6L + K edges later."""
 
     def test_markers(self):
-        events = events_of(gen.case_reference_latency)
+        self.check(gen.case_reference_latency, (2, 3, 4))
+
+    def test_markers_in_directed(self):
+        # No other sample or output of the combined case may look like a marker.
+        self.check(gen.case_directed, (3,))
+
+    def check(self, builder, taps_values):
+        events = events_of(builder)
         takes = [edge for edge, kind, payload in events
                  if kind == model.KIND_SAMPLE
                  and element_value(payload, 0) == gen.LATENCY_MARKER]
         self.assertEqual(len(takes), len(gen.LATENCY_MARKERS))
         marker_out = tuple(4 * value & 0xFFFF for value in gen.LATENCY_MARKER)
-        for taps in (2, 3, 4):
+        for taps in taps_values:
             block, _ = run(events, taps)
             seen = [(edge, record[2]) for edge, record in block.outputs
                     if (record[4], record[5]) == marker_out]

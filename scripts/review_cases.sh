@@ -34,11 +34,7 @@ build() {
   local name=$1 taps=$2 rtl=$3
   local folder=$root/$name
   mkdir -p "$folder"
-  sed "s/^\(\s*\)localparam int TAPS = 3;/\1localparam int TAPS = $taps;/" tb/stap_tb.sv > "$folder/stap_tb.sv"
-  if [ "$(grep -c "localparam int TAPS = $taps;" "$folder/stap_tb.sv")" != 1 ]; then
-    echo "the TAPS setting of tb/stap_tb.sv was not found"
-    return 1
-  fi
+  scripts/bench_at_taps.sh "$taps" "$folder/stap_tb.sv" || return 1
   sed -e "s#^rtl/#$rtl/#" -e "s#^tb/stap_tb.sv\$#$folder/stap_tb.sv#" tb/stap.f > "$folder/stap.f"
   if ! verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal \
       -f "$folder/stap.f" --top-module stap_tb -Mdir "$folder/obj" -o stap_tb \

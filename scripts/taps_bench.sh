@@ -53,13 +53,7 @@ for taps in "${taps_values[@]}"; do
   fi
 
   # BENCH COPY
-  # The bench's TAPS is a localparam, which -G cannot set, so a copy of the
-  # bench gets the value written into that line.
-  sed "s/^\(\s*localparam int TAPS = \)[0-9]\+;/\1$taps;/" tb/stap_tb.sv > "$root/stap_tb.sv"
-  if [ "$(grep -c "^\s*localparam int TAPS = $taps;" "$root/stap_tb.sv")" != 1 ]; then
-    echo "the TAPS localparam in tb/stap_tb.sv was not found, TAPS $taps not applied"
-    exit 1
-  fi
+  scripts/bench_at_taps.sh "$taps" "$root/stap_tb.sv" || exit 1
   sed "s#^tb/stap_tb.sv\$#$root/stap_tb.sv#" tb/stap.f > "$root/stap.f"
   if ! grep -qx "$root/stap_tb.sv" "$root/stap.f" || grep -q '^tb/stap_tb.sv' "$root/stap.f"; then
     echo "tb/stap.f does not list tb/stap_tb.sv on a line of its own"

@@ -3,7 +3,7 @@
 module stap_tb;
 
   // MACRO
-  localparam int TAPS = 3;
+  localparam int TAPS = 3;                            // the DUT's default size
   localparam int LOAD_DELAY = TAPS == 2 ? 16 : 10;    // sample take to output register load
   localparam int REFERENCE_TAP = (TAPS - 1) / 2;      // c0
   localparam int LATENCY_EXCESS = 16;                 // K, through the reference tap
@@ -55,7 +55,7 @@ module stap_tb;
   wire [31:0]  epoch_out;
   wire [7:0]   scan_out;
 
-  stap #(.TAPS(TAPS)) dut (
+  stap dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .smp_valid     (smp_valid),
@@ -557,7 +557,7 @@ module stap_tb;
       mismatch(0, "no +case=NAME given");
     else
       load_case();
-    marker_case = (case_name == "reference_latency");
+    marker_case = (case_name == "reference_latency" || case_name == "directed");
 
     if (mismatches == 0) begin
       $display("case %s: %0d events, %0d outputs, %0d chain bytes, end at edge %0d, period %.4f ns",

@@ -1,6 +1,7 @@
 name,figure,value
 stap,bench_clocks_per_output,6
-stap,bench_latency_excess_clocks,10
+stap,bench_latency_excess_clocks,16
+stap,bench_reference_latency_excess_clocks,16
 stap,cell_area_um2,877584
 stap,core_area_um2,1.80956e+06
 stap,die_area_um2,1.85683e+06
@@ -15,7 +16,7 @@ stap,setup_slack_ns,0.584112
 stap,synth_cells,51518
 stap,timed_endpoints,38615
 stap,wire_length_um,2.84262e+06
-stap_pair,bench_latency_excess_clocks,10
+stap_pair,bench_latency_excess_clocks,16
 stap_pair,cell_area_um2,22759.8
 stap_pair,core_area_um2,3.99231e+06
 stap_pair,die_area_um2,4.03489e+06

@@ -102,6 +102,14 @@ Timing budgets at the boundary
    * - ``scan_in``, ``scan_out`` in shift
      - 16 ns each way of the 40 ns shift period
 
+Latency
+-------
+
+A sample at the input pins leaves the output pins 6L + 16 clocks later
+through the reference tap (element 0's tap 1 at TAPS 3), for any setting of
+L from 32 to 255. The correlators can time-stamp on that figure, which is the
+same at every TAPS value. ``doc/interface.rst`` gives the edge of each output.
+
 Test
 ----
 

@@ -131,6 +131,16 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 0 (kit deck)
      - as r09
      - as r09
+   * - r11 make signoff, clean checkout
+     - 73389e6
+     - both levels, SIGNOFF PASS
+     - +0.554 / +0.211
+     - 0
+     - +0.093 / +0.240
+     - 0
+     - 0 (kit deck)
+     - as r09
+     - as r09
 
 Records:
 
@@ -149,7 +159,10 @@ Records:
   checkout with the project's own checks.
 - ``r09_lockup_latches.rst``: scan chains grouped by clock branch with lockup
   latches, and the wire length that the record check caught.
-- ``r10_make_signoff.rst``: the clean-checkout sign-off of the final layout.
+- ``r10_make_signoff.rst``: the clean-checkout sign-off of the layout with
+  lockup latches.
+- ``r11_review_cases.rst``: the second review's cases, K counted through the
+  reference tap, and both levels signed off in one clean-checkout run.
 
 ``stap_routed.png`` is the routed macro of r06, ``stap_pair_routed.png`` the
 pair of r07 (TopMetal2 straps over both macros). ``stap_placed.png`` is the

@@ -1,24 +1,44 @@
 #!/bin/bash
 set -u
 
-usage="usage: scripts/bench_at_taps.sh TAPS OUT
+usage="usage: scripts/bench_at_taps.sh TAPS FOLDER [RTL_FOLDER]
 
-Writes to OUT a copy of tb/stap_tb.sv with the DUT built at TAPS. The bench
-itself instantiates the DUT at its default size, so the copy sets both the
-bench's TAPS and the parameter on the DUT instance."
+Builds tb/stap_tb.sv in Verilator with the DUT at TAPS, from the RTL in
+RTL_FOLDER (default rtl), into FOLDER/obj/stap_tb. The bench instantiates the
+DUT at its default size, so the copy in FOLDER sets both the bench's TAPS and
+the parameter on the DUT instance. The build log is FOLDER/build.log."
 
-if [ $# -ne 2 ] || ! [[ $1 =~ ^[2-4]$ ]]; then
+if [ $# -lt 2 ] || [ $# -gt 3 ] || ! [[ $1 =~ ^[2-4]$ ]]; then
   echo "$usage" >&2
   exit 2
 fi
 cd "$(dirname "$0")/.."
 taps=$1
-out=$2
+folder=$2
+rtl=${3:-rtl}
+mkdir -p "$folder"
 
+# BENCH COPY
 sed -e "s/^\(\s*localparam int TAPS = \)[0-9]\+;/\1$taps;/" \
-    -e "s/^\(\s*\)stap dut (/\1stap #(.TAPS($taps)) dut (/" tb/stap_tb.sv > "$out"
-if [ "$(grep -c "^\s*localparam int TAPS = $taps;" "$out")" != 1 ] ||
-   [ "$(grep -c "^\s*stap #(.TAPS($taps)) dut (" "$out")" != 1 ]; then
+    -e "s/^\(\s*\)stap dut (/\1stap #(.TAPS($taps)) dut (/" tb/stap_tb.sv > "$folder/stap_tb.sv"
+if [ "$(grep -c "^\s*localparam int TAPS = $taps;" "$folder/stap_tb.sv")" != 1 ] ||
+   [ "$(grep -c "^\s*stap #(.TAPS($taps)) dut (" "$folder/stap_tb.sv")" != 1 ]; then
   echo "the TAPS localparam or the DUT instance of tb/stap_tb.sv was not found, TAPS $taps not applied" >&2
+  exit 1
+fi
+
+# FILE LIST
+sed -e "s#^rtl/#$rtl/#" -e "s#^tb/stap_tb.sv\$#$folder/stap_tb.sv#" tb/stap.f > "$folder/stap.f"
+if ! grep -qx "$folder/stap_tb.sv" "$folder/stap.f"; then
+  echo "tb/stap.f does not list tb/stap_tb.sv on a line of its own" >&2
+  exit 1
+fi
+
+# VERILATOR BUILD
+if ! verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal \
+    -f "$folder/stap.f" --top-module stap_tb -Mdir "$folder/obj" -o stap_tb \
+    > "$folder/build.log" 2>&1; then
+  tail -20 "$folder/build.log"
+  echo "build at TAPS $taps failed, see $folder/build.log" >&2
   exit 1
 fi

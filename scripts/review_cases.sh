@@ -31,18 +31,7 @@ faults=(
 # BUILD
 # build NAME TAPS RTL_FOLDER: a bench binary at TAPS against the RTL in RTL_FOLDER
 build() {
-  local name=$1 taps=$2 rtl=$3
-  local folder=$root/$name
-  mkdir -p "$folder"
-  scripts/bench_at_taps.sh "$taps" "$folder/stap_tb.sv" || return 1
-  sed -e "s#^rtl/#$rtl/#" -e "s#^tb/stap_tb.sv\$#$folder/stap_tb.sv#" tb/stap.f > "$folder/stap.f"
-  if ! verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal \
-      -f "$folder/stap.f" --top-module stap_tb -Mdir "$folder/obj" -o stap_tb \
-      > "$folder/build.log" 2>&1; then
-    tail -20 "$folder/build.log"
-    echo "build of $name failed, see $folder/build.log"
-    return 1
-  fi
+  scripts/bench_at_taps.sh "$2" "$root/$1" "$3"
 }
 
 # run NAME CASE CASES_ROOT: prints PASS or FAIL from the bench's verdict

@@ -52,31 +52,17 @@ for taps in "${taps_values[@]}"; do
     exit 1
   fi
 
-  # BENCH COPY
-  scripts/bench_at_taps.sh "$taps" "$root/stap_tb.sv" || exit 1
-  sed "s#^tb/stap_tb.sv\$#$root/stap_tb.sv#" tb/stap.f > "$root/stap.f"
-  if ! grep -qx "$root/stap_tb.sv" "$root/stap.f" || grep -q '^tb/stap_tb.sv' "$root/stap.f"; then
-    echo "tb/stap.f does not list tb/stap_tb.sv on a line of its own"
-    exit 1
-  fi
-
-  # VERILATOR BUILD
+  # BENCH BUILD
   echo "building stap at TAPS $taps"
   start=$SECONDS
-  if ! verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal \
-      -f "$root/stap.f" --top-module stap_tb -Mdir "$root/verilator" -o stap \
-      > "$logs/build.log" 2>&1; then
-    tail -20 "$logs/build.log"
-    echo "build at TAPS $taps failed, see $logs/build.log"
-    exit 1
-  fi
+  scripts/bench_at_taps.sh "$taps" "$root" || exit 1
   echo "built in $((SECONDS - start)) s"
 
   # RUNS
   for name in "${cases[@]}"; do
     log=$logs/$name.log
     start=$EPOCHREALTIME
-    "$root/verilator/stap" +cases="$root/cases" +case="$name" > "$log" 2>&1
+    "$root/obj/stap_tb" +cases="$root/cases" +case="$name" > "$log" 2>&1
     status=$?
     seconds=$(awk -v a="$start" -v b="$EPOCHREALTIME" 'BEGIN { print b - a }')
 

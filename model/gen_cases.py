@@ -384,8 +384,23 @@ def configure(case, edge, settings, ident=1):
     return edge + 1
 
 
+def start(case, settings):
+    """Reset, then the settings; returns the first sample edge and t(k)."""
+    first = configure(case, case.reset(0) + 2, settings)
+    return first, lambda k: first + 6 * k
+
+
 def every_element(offset, value):
     return [(element_register(e, offset), value) for e in range(4)]
+
+
+def four_tones(case, seed):
+    """Four steady tones, the scene of the adaptation cases."""
+    scene = case.scene(seed, noise=90)
+    for amplitude, frequency in [(500, 0.0123), (400, -0.0571),
+                                 (300, 0.1377), (250, 0.31)]:
+        scene.tone(amplitude, frequency)
+    return scene
 
 
 def case_smoke(case):
@@ -411,8 +426,7 @@ def case_workload(case):
     scene.tone(220, -0.0712)
     scene.tone(160, 0.173)
     scene.pulse_train(400, 5600, 10, low=1500, high=2900)
-    edge = case.reset(0) + 2
-    first = configure(case, edge, every_element(FLOOR_SHIFT, 7))
+    first, t = start(case, every_element(FLOOR_SHIFT, 7))
     edge = case.stream(scene, first, 6000)
     case.reads(edge + 6, WEIGHTS + DETECTOR + [SAMPLE_COUNT, STATUS])
     return case
@@ -423,10 +437,9 @@ def case_lookahead_32(case):
     scene.tone(300, 0.021)
     scene.tone(200, -0.052)
     scene.pulse_train(150, 2300, 4, low=1400, high=2800)
-    edge = case.reset(0) + 2
-    first = configure(case, edge, [(LOOKAHEAD, 32), (PRE_GUARD, 20)]
-                      + every_element(FLOOR_SHIFT, 7)
-                      + every_element(THRESH, 0x60))
+    first, t = start(case, [(LOOKAHEAD, 32), (PRE_GUARD, 20)]
+                     + every_element(FLOOR_SHIFT, 7)
+                     + every_element(THRESH, 0x60))
     edge = case.stream(scene, first, 2400)
     case.reads(edge + 6, WEIGHTS + DETECTOR + [LOOKAHEAD, PRE_GUARD])
     return case
@@ -437,9 +450,8 @@ def case_lookahead_255(case):
     scene.tone(280, -0.0237)
     scene.tone(240, 0.0811)
     scene.pulse_train(350, 2000, 4, low=1600, high=2600)
-    edge = case.reset(0) + 2
-    first = configure(case, edge, [(LOOKAHEAD, 255), (PRE_GUARD, 60)]
-                      + every_element(FLOOR_SHIFT, 7))
+    first, t = start(case, [(LOOKAHEAD, 255), (PRE_GUARD, 60)]
+                     + every_element(FLOOR_SHIFT, 7))
     edge = case.stream(scene, first, 2200)
     case.reads(edge + 6, WEIGHTS + DETECTOR + [LOOKAHEAD, PRE_GUARD])
     return case
@@ -464,12 +476,7 @@ def case_staggered_lookahead(case):
         offsets = tuple(scene.rng.randint(0, 16) for _ in range(4))
         scene.pulse(1200 + 70 * index, scene.rng.uniform(1400, 2400),
                     offsets=offsets, **narrow)
-    edge = case.reset(0) + 2
-    first = configure(case, edge, every_element(FLOOR_SHIFT, 7))
-
-    def t(k):
-        return first + 6 * k
-
+    first, t = start(case, every_element(FLOOR_SHIFT, 7))
     case.stream(scene, first, 1800)
     case.reads(t(1150), WEIGHTS[:24])
     case.reads(t(1800) + 6, WEIGHTS + DETECTOR)
@@ -483,14 +490,9 @@ def case_disable_element(case):
     scene.pulse_pair(820, 2300, offsets=(0, 1, 2, 3))
     scene.pulse_pair(1030, 2300, offsets=(3, 2, 1, 0))
     scene.pulse_pair(1800, 2200, offsets=(0, 2, 4, 6))
-    edge = case.reset(0) + 2
-    first = configure(case, edge, [(LOOKAHEAD, 64)]
-                      + every_element(FLOOR_SHIFT, 7)
-                      + every_element(THRESH, 0x60))
-
-    def t(k):
-        return first + 6 * k
-
+    first, t = start(case, [(LOOKAHEAD, 64)]
+                     + every_element(FLOOR_SHIFT, 7)
+                     + every_element(THRESH, 0x60))
     case.stream(scene, first, 2600)
     case.write_at(t(600) - 2, ELEM_EN, 0x7)
     case.write_at(t(650) - 2, ELEM_EN, 0x6)
@@ -518,14 +520,9 @@ def case_gating_toggle(case):
     scene.tone(250, -0.061)
     scene.pulse_pair(300, 2400, offsets=(2, 0, 1, 3))
     scene.pulse_pair(820, 2200, offsets=(0, 2, 1, 3))
-    edge = case.reset(0) + 2
-    first = configure(case, edge, [(LOOKAHEAD, 48), (MU_SHIFT, 3)]
-                      + every_element(FLOOR_SHIFT, 7)
-                      + every_element(THRESH, 0x60))
-
-    def t(k):
-        return first + 6 * k
-
+    first, t = start(case, [(LOOKAHEAD, 48), (MU_SHIFT, 3)]
+                     + every_element(FLOOR_SHIFT, 7)
+                     + every_element(THRESH, 0x60))
     case.stream(scene, first, 2600)
     toggles = [
         (500, 2, CONTROL, 0), (503, 2, CONTROL, 1),
@@ -551,13 +548,8 @@ def case_fill_and_l_change(case):
     scene.tone(300, 0.027)
     scene.tone(180, -0.0133)
     scene.pulse_train(300, 2600, 6, low=1500, high=2600)
-    edge = case.reset(0) + 2
-    first = configure(case, edge, every_element(FLOOR_SHIFT, 7)
-                      + every_element(THRESH, 0x60) + [(ELEM_EN, 0x7)])
-
-    def t(k):
-        return first + 6 * k
-
+    first, t = start(case, every_element(FLOOR_SHIFT, 7)
+                     + every_element(THRESH, 0x60) + [(ELEM_EN, 0x7)])
     case.stream(scene, first, 2800)
     case.write_at(t(200) - 2, ELEM_EN, 0x3)
     case.write_at(t(400) - 6, ELEM_EN, 0x7)
@@ -598,13 +590,8 @@ def case_preguard_limits(case):
         scene.pulse(100 + 90 * index, scene.rng.uniform(1600, 2400),
                     offsets=offsets, **narrow)
     scene.pulse(1961, 2200, **narrow)
-    edge = case.reset(0) + 2
-    first = configure(case, edge, [(LOOKAHEAD, 32), (PRE_GUARD, 31)]
-                      + every_element(POST_GUARD, 2))
-
-    def t(k):
-        return first + 6 * k
-
+    first, t = start(case, [(LOOKAHEAD, 32), (PRE_GUARD, 31)]
+                     + every_element(POST_GUARD, 2))
     case.stream(scene, first, 2600)
     case.write_at(t(700) - 2, PRE_GUARD, 32)
     case.write_at(t(1100) - 2, PRE_GUARD, 33)
@@ -619,18 +606,9 @@ def case_preguard_limits(case):
 
 
 def case_adaptation_readback(case):
-    scene = case.scene(606, noise=90)
-    scene.tone(500, 0.0123)
-    scene.tone(400, -0.0571)
-    scene.tone(300, 0.1377)
-    scene.tone(250, 0.31)
-    edge = case.reset(0) + 2
-    first = configure(case, edge, [(LOOKAHEAD, 32), (MU_SHIFT, 3)]
-                      + every_element(THRESH, 0xC0))
-
-    def t(k):
-        return first + 6 * k
-
+    scene = four_tones(case, 606)
+    first, t = start(case, [(LOOKAHEAD, 32), (MU_SHIFT, 3)]
+                     + every_element(THRESH, 0xC0))
     case.stream(scene, first, 5000)
     for k in range(500, 5000, 500):
         case.reads(t(k), WEIGHTS)
@@ -651,9 +629,8 @@ def case_reset_midtraffic(case):
     scene = case.scene(909, noise=120)
     scene.tone(300, 0.015)
     scene.pulse_train(100, 1300, 3, low=1800, high=2600)
-    edge = case.reset(0) + 2
-    first = configure(case, edge, [(LOOKAHEAD, 64), (PRE_GUARD, 10),
-                                   (MU_SHIFT, 3)])
+    first, t = start(case, [(LOOKAHEAD, 64), (PRE_GUARD, 10),
+                                  (MU_SHIFT, 3)])
 
     # first run, cut by a reset just after a sample is taken
     count = 500
@@ -896,13 +873,8 @@ def case_reference_latency(case):
     # each marker reaches out_i and out_q as four times its value. The
     # highest threshold keeps the markers below detection.
     stream = MarkedStream((100, 0), LATENCY_MARKER, LATENCY_MARKERS)
-    edge = case.reset(0) + 2
-    first = configure(case, edge, [(CONTROL, 0)]
-                      + every_element(THRESH, 0xFF))
-
-    def t(k):
-        return first + 6 * k
-
+    first, t = start(case, [(CONTROL, 0)]
+                     + every_element(THRESH, 0xFF))
     case.stream(stream, first, 1600)
     case.write_at(t(700) - 2, LOOKAHEAD, 40)
     case.write_at(t(900) - 2, LOOKAHEAD, 255)
@@ -923,16 +895,11 @@ def case_preguard_elements(case):
     scene.tone(300, 0.0171)
     for k, e in PREGUARD_SPIKES:
         scene.spike(k, e, (2000, 1500))
-    edge = case.reset(0) + 2
-    first = configure(case, edge, [(LOOKAHEAD, 64), (PRE_GUARD, 20)]
-                      + every_element(THRESH, 0xC0)
-                      + every_element(FLOOR_SHIFT, 7)
-                      + [(element_register(e, POST_GUARD), guard)
-                         for e, guard in enumerate((2, 6, 0, 3))])
-
-    def t(k):
-        return first + 6 * k
-
+    first, t = start(case, [(LOOKAHEAD, 64), (PRE_GUARD, 20)]
+                     + every_element(THRESH, 0xC0)
+                     + every_element(FLOOR_SHIFT, 7)
+                     + [(element_register(e, POST_GUARD), guard)
+                        for e, guard in enumerate((2, 6, 0, 3))])
     case.stream(scene, first, 1000)
     case.write_at(t(700) - 2, PRE_GUARD, 4)
     case.reads(t(1000) + 6, WEIGHTS[:24] + DETECTOR + [PRE_GUARD])
@@ -945,13 +912,8 @@ def case_fill_boundary(case):
     scene = case.scene(1313, noise=100)
     scene.tone(700, 0.0213)
     scene.tone(400, -0.0877)
-    edge = case.reset(0) + 2
-    first = configure(case, edge, [(MU_SHIFT, 1)]
-                      + every_element(FLOOR_SHIFT, 7))
-
-    def t(k):
-        return first + 6 * k
-
+    first, t = start(case, [(MU_SHIFT, 1)]
+                     + every_element(FLOOR_SHIFT, 7))
     case.stream(scene, first, 1000)
     case.reads(t(134), WEIGHTS[:24])
     case.reads(t(170), WEIGHTS[:24])
@@ -979,13 +941,8 @@ def case_disabled_writes(case):
     scene.pulse(200, 2200, gains=(0, 0, 1, 0), width=2.0)
     for k in (560, 640, 720, 800):
         scene.spike(k, 2, (560, -240))
-    edge = case.reset(0) + 2
-    first = configure(case, edge, [(LOOKAHEAD, 64)]
-                      + every_element(FLOOR_SHIFT, 7))
-
-    def t(k):
-        return first + 6 * k
-
+    first, t = start(case, [(LOOKAHEAD, 64)]
+                     + every_element(FLOOR_SHIFT, 7))
     case.stream(scene, first, 900)
     case.write_at(t(300) - 2, ELEM_EN, 0xB)
     edge = t(320)
@@ -1015,13 +972,8 @@ def quiet_adaptation(case):
     scene.tone(30, -0.0527, start=800)
     scene.tone(45, 0.131, start=1600, stop=3200)
     scene.tone(14, 0.22, start=2400)
-    edge = case.reset(0) + 2
-    first = configure(case, edge, [(LOOKAHEAD, 32), (MU_SHIFT, 9)]
-                      + every_element(THRESH, 0xC0))
-
-    def t(k):
-        return first + 6 * k
-
+    first, t = start(case, [(LOOKAHEAD, 32), (MU_SHIFT, 9)]
+                     + every_element(THRESH, 0xC0))
     case.stream(scene, first, 4000)
 
     # Small samples keep the window energy below 2^16, so its low bits set
@@ -1037,18 +989,9 @@ def quiet_adaptation(case):
 
 
 def slow_adaptation(case):
-    scene = case.scene(1919, noise=90)
-    scene.tone(500, 0.0123)
-    scene.tone(400, -0.0571)
-    scene.tone(300, 0.1377)
-    scene.tone(250, 0.31)
-    edge = case.reset(0) + 2
-    first = configure(case, edge, [(LOOKAHEAD, 32), (MU_SHIFT, 10)]
-                      + every_element(THRESH, 0xC0))
-
-    def t(k):
-        return first + 6 * k
-
+    scene = four_tones(case, 1919)
+    first, t = start(case, [(LOOKAHEAD, 32), (MU_SHIFT, 10)]
+                     + every_element(THRESH, 0xC0))
     # With large exponents a wrong rounding moves an accumulator by one step,
     # so the outputs show it only after some hundred updates.
     case.stream(scene, first, 6000)
@@ -1065,16 +1008,12 @@ def guard_extremes(case):
     for index in range(64):
         k = 150 + 40 * index + scene.rng.randint(0, 12)
         scene.spike(k, scene.rng.randint(0, 3), (2047, -2048))
-    edge = case.reset(0) + 2
     settings = [(LOOKAHEAD, 32), (PRE_GUARD, 0), (MU_SHIFT, 4)]
     settings += every_element(FLOOR_SHIFT, 7)
     for e, (post, freeze) in enumerate([(0, 0), (1, 2), (0, 40), (9, 0)]):
         settings += [(element_register(e, POST_GUARD), post),
                      (element_register(e, FREEZE_GUARD), freeze)]
-    first = configure(case, edge, settings)
-
-    def t(k):
-        return first + 6 * k
+    first, t = start(case, settings)
 
     case.stream(scene, first, 2800)
     case.reads(t(1300), WEIGHTS + DETECTOR)
@@ -1090,13 +1029,8 @@ def enable_offsets(case):
     scene = case.scene(2020, noise=110)
     scene.tone(350, 0.0211)
     scene.tone(250, -0.047)
-    edge = case.reset(0) + 2
-    first = configure(case, edge, [(LOOKAHEAD, 32), (MU_SHIFT, 3)]
-                      + every_element(FLOOR_SHIFT, 7))
-
-    def t(k):
-        return first + 6 * k
-
+    first, t = start(case, [(LOOKAHEAD, 32), (MU_SHIFT, 3)]
+                     + every_element(FLOOR_SHIFT, 7))
     # each lane off and on again with the write landing on every slot cycle
     case.stream(scene, first, 900)
     index = 0

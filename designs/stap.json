@@ -37,7 +37,9 @@
     "files": [
       "tb/stap_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

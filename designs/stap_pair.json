@@ -38,7 +38,9 @@
     "files": [
       "tb/stap_pair_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -26,11 +26,13 @@ done
 mkdir -p "$out"
 
 # FILE LIST
-# A netlist takes the place of the RTL, and the models and the bench stay.
+# A netlist takes the place of the RTL, whether listed file by file or through
+# tb/stap_rtl.f, and the models and the bench stay.
 sim=tools/simulate.sh
 if [ -n "$netlist" ]; then
   sim=tools/gate_sim.sh
-  { grep -v -e '^rtl/' -e '^tb/' "$list"; echo "$netlist"; grep '^tb/' "$list"; } > "$out/files.f"
+  { grep -v -e '^rtl/' -e '^tb/' -e '^-f tb/stap_rtl\.f$' "$list"; echo "$netlist"; grep '^tb/' "$list"; } \
+    > "$out/files.f"
   list=$out/files.f
 fi
 

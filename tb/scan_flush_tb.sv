@@ -8,54 +8,11 @@ module scan_flush_tb;
   localparam real PERIOD_NS = 40.0;    // 25 MHz shift clock
   localparam int DETAIL_LIMIT = 4;
 
-  // DUT PINS
-  logic        core_clk;
-  logic        core_rst_n;
-  logic        smp_valid;
-  logic [47:0] smp_i;
-  logic [47:0] smp_q;
-  logic [7:0]  cfg_in_data;
-  logic        cfg_in_start;
-  logic        cfg_in_valid;
-  logic [3:0]  cfg_id;
-  logic [31:0] epoch_in;
-  logic        scan_en;
-  logic        test_mode;
-  logic [7:0]  scan_in;
-
-  wire         out_valid;
-  wire [15:0]  out_i;
-  wire [15:0]  out_q;
-  wire         out_blank;
-  wire [7:0]   cfg_out_data;
-  wire         cfg_out_start;
-  wire         cfg_out_valid;
-  wire [31:0]  epoch_out;
-  wire [7:0]   scan_out;
+  // DUT
+  `include "stap_pins.svh"
 
   stap dut (
-    .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
-    .smp_valid     (smp_valid),
-    .smp_i         (smp_i),
-    .smp_q         (smp_q),
-    .out_valid     (out_valid),
-    .out_i         (out_i),
-    .out_q         (out_q),
-    .out_blank     (out_blank),
-    .cfg_in_data   (cfg_in_data),
-    .cfg_in_start  (cfg_in_start),
-    .cfg_in_valid  (cfg_in_valid),
-    .cfg_out_data  (cfg_out_data),
-    .cfg_out_start (cfg_out_start),
-    .cfg_out_valid (cfg_out_valid),
-    .cfg_id        (cfg_id),
-    .epoch_in      (epoch_in),
-    .epoch_out     (epoch_out),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
+    `include "stap_ports.svh"
   );
 
   // SETTINGS

@@ -1,9 +1,6 @@
-+define+FUNCTIONAL
--v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
--v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
--v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v
--v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
--v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+-f tb/kit_models.f
+// The RTL is listed here, not through tb/stap_rtl.f, because scripts/bench_at_taps.sh
+// repoints these lines for its copies of the bench.
 rtl/stap_pkg.sv
 rtl/stap_rst_sync.sv
 rtl/stap_clock_gate.sv
@@ -21,4 +18,5 @@ rtl/stap_config.sv
 rtl/stap_combiner.sv
 rtl/stap_solver.sv
 rtl/stap.sv
++incdir+tb
 tb/stap_tb.sv

@@ -1,25 +1,5 @@
-+define+FUNCTIONAL
--v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
--v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
--v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v
--v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
--v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-rtl/stap_pkg.sv
-rtl/stap_rst_sync.sv
-rtl/stap_clock_gate.sv
-rtl/stap_cmul.sv
-rtl/stap_squarer.sv
-rtl/stap_detector.sv
-rtl/stap_dly_ram.sv
-rtl/stap_lane_cfg.sv
-rtl/stap_lane_weights.sv
-rtl/stap_lane.sv
-rtl/stap_mask_ram.sv
-rtl/stap_mask.sv
-rtl/stap_slot.sv
-rtl/stap_config.sv
-rtl/stap_combiner.sv
-rtl/stap_solver.sv
-rtl/stap.sv
+-f tb/kit_models.f
+-f tb/stap_rtl.f
 rtl/stap_pair.sv
++incdir+tb
 tb/stap_pair_tb.sv

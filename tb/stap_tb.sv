@@ -4,25 +4,11 @@ module stap_tb;
 
   // MACRO
   localparam int TAPS = 3;                            // the DUT's default size
-  localparam int LOAD_DELAY = TAPS == 2 ? 16 : 10;    // sample take to output register load
-  localparam int REFERENCE_TAP = (TAPS - 1) / 2;      // c0
   localparam int LATENCY_EXCESS = 16;                 // K, through the reference tap
-
-  // VECTOR LIMITS
-  localparam int STIM_DEPTH = 1 << 16;
-  localparam int OUT_DEPTH = 1 << 15;
-  localparam int CHAIN_DEPTH = 1 << 13;
-  localparam int DETAIL_LIMIT = 10;
-  localparam int WATCHDOG_EDGES = 200;
-  localparam int SETTLE_EDGES = 2;    // reset release to first taking edge
+  localparam string CASE_PREFIX = "";                 // ahead of the case name in messages
 
   // EVENT KINDS
   localparam logic [7:0] KIND_SAMPLE = 8'h01;
-  localparam logic [7:0] KIND_CHAIN = 8'h02;
-  localparam logic [7:0] KIND_RESET = 8'h03;
-  localparam logic [7:0] KIND_END = 8'h04;
-
-  localparam logic [31:0] NO_EDGE = 32'hFFFF_FFFF;
 
   // REFERENCE MARKERS
   localparam logic [11:0] MARKER_I = 12'd300;
@@ -30,92 +16,32 @@ module stap_tb;
   localparam logic [15:0] MARKER_OUT_I = 16'd1200;
   localparam logic [15:0] MARKER_OUT_Q = -16'sd800;
 
-  // DUT PINS
-  logic        core_clk;
-  logic        core_rst_n;
-  logic        smp_valid;
-  logic [47:0] smp_i;
-  logic [47:0] smp_q;
-  logic [7:0]  cfg_in_data;
-  logic        cfg_in_start;
-  logic        cfg_in_valid;
-  logic [3:0]  cfg_id;
-  logic [31:0] epoch_in;
-  logic        scan_en;
-  logic        test_mode;
-  logic [7:0]  scan_in;
-
-  wire         out_valid;
-  wire [15:0]  out_i;
-  wire [15:0]  out_q;
-  wire         out_blank;
-  wire [7:0]   cfg_out_data;
-  wire         cfg_out_start;
-  wire         cfg_out_valid;
-  wire [31:0]  epoch_out;
-  wire [7:0]   scan_out;
+  // DUT
+  `include "stap_pins.svh"
 
   stap dut (
-    .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
-    .smp_valid     (smp_valid),
-    .smp_i         (smp_i),
-    .smp_q         (smp_q),
-    .out_valid     (out_valid),
-    .out_i         (out_i),
-    .out_q         (out_q),
-    .out_blank     (out_blank),
-    .cfg_in_data   (cfg_in_data),
-    .cfg_in_start  (cfg_in_start),
-    .cfg_in_valid  (cfg_in_valid),
-    .cfg_out_data  (cfg_out_data),
-    .cfg_out_start (cfg_out_start),
-    .cfg_out_valid (cfg_out_valid),
-    .cfg_id        (cfg_id),
-    .epoch_in      (epoch_in),
-    .epoch_out     (epoch_out),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
+    `include "stap_ports.svh"
   );
 
-  // VECTORS
-  logic [191:0] stim [STIM_DEPTH];
+  `include "stap_bench.svh"
+
+  // OUTPUT VECTORS
   logic [127:0] expected [OUT_DEPTH];
-  logic [63:0]  chain [CHAIN_DEPTH];
 
-  int stim_count;
   int out_count;
-  int chain_count;
-  int end_edge;
   string cases_root;
-  string case_name;
-  real period_ns;
 
-  // RUN STATE
-  int mismatches;
-  int stim_index;
+  // OUTPUT STATE
   int out_index;
-  int chain_index;
   int pair_index;
-  int reset_low_until;    // first edge with core_rst_n high again
-  int quiet_from;         // outputs must read 0 over these edges
-  int quiet_to;
   logic [31:0] epoch_taken;
   logic [15:0] held_i;
   logic [15:0] held_q;
   logic        held_blank;
 
-  // LATENCY AND RATE
-  int pulses;
+  // RATE
   int first_pulse;
   int last_pulse;
-  int lead_count;
-  int lead_min;
-  int lead_max;
-  int take_min;
-  int take_max;
 
   // REFERENCE LATENCY
   bit marker_case;
@@ -123,43 +49,7 @@ module stap_tb;
   int marker_loads [$];
   int marker_lookahead [$];
 
-  // REPORTING
-  task automatic mismatch(input int at_edge, input string what);
-    mismatches++;
-    if (mismatches <= DETAIL_LIMIT) begin
-      // A Verilator run ends at its first $error by default, which would cut
-      // off the summary and the verdict line, so it gets plain error lines.
-`ifdef VERILATOR
-      $display("ERROR: edge %0d: %s", at_edge, what);
-`else
-      $error("edge %0d: %s", at_edge, what);
-`endif
-    end
-  endtask
-
-  task automatic finish_run();
-    if (mismatches > DETAIL_LIMIT)
-      $display("%0d more mismatches not shown", mismatches - DETAIL_LIMIT);
-    if (mismatches != 0) begin
-`ifndef VERILATOR
-      $error("%0d mismatches in case %s", mismatches, case_name);
-`endif
-      $display("BENCH FAIL");
-    end else begin
-      $display("BENCH PASS");
-    end
-    $finish;
-  endtask
-
-  // VECTOR FIELDS
-  function automatic int stim_edge(input int index);
-    return int'(stim[index][191:160]);
-  endfunction
-
-  function automatic logic [7:0] stim_kind(input int index);
-    return stim[index][159:152];
-  endfunction
-
+  // OUTPUT FIELDS
   function automatic int out_take(input int index);
     return int'(expected[index][127:96]);
   endfunction
@@ -168,20 +58,7 @@ module stap_tb;
     return out_take(index) + LOAD_DELAY + 1;
   endfunction
 
-  function automatic int chain_seen(input int index);
-    return int'(chain[index][63:32]);
-  endfunction
-
   // CASE LOADING
-  function automatic bit file_exists(input string path);
-    int handle;
-    handle = $fopen(path, "r");
-    if (handle == 0)
-      return 0;
-    $fclose(handle);
-    return 1;
-  endfunction
-
   task automatic load_case();
     string folder;
     folder = {cases_root, "/", case_name, "/"};
@@ -195,13 +72,7 @@ module stap_tb;
     $readmemh({folder, "out.hex"}, expected);
     $readmemh({folder, "chain.hex"}, chain);
 
-    stim_count = -1;
-    for (int i = 0; i < STIM_DEPTH; i++) begin
-      if (stim[i] === '1) begin
-        stim_count = i;
-        break;
-      end
-    end
+    stim_count = stim_lines();
     out_count = -1;
     for (int i = 0; i < OUT_DEPTH; i++) begin
       if (expected[i] === '1) begin
@@ -209,53 +80,30 @@ module stap_tb;
         break;
       end
     end
-    chain_count = -1;
-    for (int i = 0; i < CHAIN_DEPTH; i++) begin
-      if (chain[i] === '1) begin
-        chain_count = i;
-        break;
-      end
-    end
+    chain_count = chain_lines();
     if (stim_count < 0 || out_count < 0 || chain_count < 0) begin
       mismatch(0, "a vector file has no terminator or is larger than the bench arrays");
       return;
     end
 
-    // vector sanity
-    if (stim_count == 0 || stim_kind(0) != KIND_RESET || stim_edge(0) != 0)
-      mismatch(0, "vectors: the run must start with a reset at edge 0");
-    end_edge = -1;
-    for (int i = 0; i < stim_count; i++) begin
-      if (i > 0 && stim_edge(i) < stim_edge(i - 1))
-        mismatch(stim_edge(i), $sformatf("vectors: stim line %0d out of order", i));
-      if (stim_kind(i) == KIND_END && end_edge < 0)
-        end_edge = stim_edge(i);
-    end
-    if (end_edge < 0)
-      mismatch(0, "vectors: no end-of-run line");
-  endtask
-
-  // CLOCK AND WATCHDOG
-  task automatic run_clock();
-    #(period_ns);
-    forever begin
-      core_clk = 1'b1;
-      #(period_ns / 2.0);
-      core_clk = 1'b0;
-      #(period_ns / 2.0);
-    end
-  endtask
-
-  task automatic watchdog();
-    #((real'(end_edge) + real'(WATCHDOG_EDGES) + 1.0) * period_ns);
-    mismatch(end_edge + WATCHDOG_EDGES, "watchdog: the run went past its end edge");
-    finish_run();
+    check_stim();
   endtask
 
   // DRIVER
+  task automatic take_sample(input logic [191:0] word, output bit taken);
+    taken = 1'b1;
+    case (word[159:152])
+      KIND_SAMPLE: begin
+        smp_valid = 1'b1;
+        smp_i = word[95:48];
+        smp_q = word[47:0];
+      end
+      default: taken = 1'b0;
+    endcase
+  endtask
+
   task automatic drive(input int at_edge);
     logic [63:0] junk;
-    logic [191:0] word;
 
     junk = {$urandom, $urandom};
     smp_valid = 1'b0;
@@ -269,38 +117,7 @@ module stap_tb;
     scan_in = junk[15:8];
     epoch_in = $urandom;
 
-    while (stim_index < stim_count && stim_edge(stim_index) <= at_edge) begin
-      word = stim[stim_index];
-      if (stim_edge(stim_index) < at_edge) begin
-        mismatch(at_edge, $sformatf("vectors: stim line %0d for a past edge", stim_index));
-      end else begin
-        case (word[159:152])
-          KIND_SAMPLE: begin
-            smp_valid = 1'b1;
-            smp_i = word[95:48];
-            smp_q = word[47:0];
-          end
-          KIND_CHAIN: begin
-            cfg_in_valid = 1'b1;
-            cfg_in_start = word[8];
-            cfg_in_data = word[7:0];
-          end
-          KIND_RESET: begin
-            if (word[31:0] == 0)
-              mismatch(at_edge, "vectors: reset of zero edges");
-            reset_low_until = at_edge + int'(word[31:0]);
-            quiet_from = at_edge;
-            quiet_to = reset_low_until + SETTLE_EDGES;
-          end
-          KIND_END: ;
-          default:
-            mismatch(at_edge, $sformatf("vectors: unknown kind %h", word[159:152]));
-        endcase
-      end
-      stim_index++;
-    end
-
-    core_rst_n = (at_edge >= reset_low_until);
+    take_events(at_edge);
   endtask
 
   // CHECKER
@@ -315,9 +132,7 @@ module stap_tb;
     logic [31:0] got_epoch;
     logic [7:0]  got_scan;
     logic [127:0] entry;
-    logic [63:0] byte_entry;
     bit quiet;
-    int excess;
 
     got_valid = out_valid;
     got_i = out_i;
@@ -355,10 +170,7 @@ module stap_tb;
         mismatch(at_edge, $sformatf("vectors: output %0d falls in a reset window", out_index));
         out_index++;
       end
-      while (chain_index < chain_count && chain_seen(chain_index) <= at_edge) begin
-        mismatch(at_edge, $sformatf("vectors: chain byte %0d falls in a reset window", chain_index));
-        chain_index++;
-      end
+      skip_chain_in_reset(at_edge);
       pair_index = out_index;
       held_i = '0;
       held_q = '0;
@@ -406,19 +218,7 @@ module stap_tb;
       pulses++;
       if (pair_index < out_count) begin
         entry = expected[pair_index];
-        if (entry[95:64] != NO_EDGE) begin
-          excess = at_edge - 1 - int'(entry[95:64]) - 6 * int'(entry[63:56]);
-          if (lead_count == 0 || excess < lead_min)
-            lead_min = excess;
-          if (lead_count == 0 || excess > lead_max)
-            lead_max = excess;
-          lead_count++;
-        end
-        excess = at_edge - 1 - int'(entry[127:96]);
-        if (pulses == 1 || excess < take_min)
-          take_min = excess;
-        if (pulses == 1 || excess > take_max)
-          take_max = excess;
+        add_latency(at_edge, entry);
         if (marker_case && got_i === MARKER_OUT_I && got_q === MARKER_OUT_Q) begin
           marker_loads.push_back(at_edge - 1);
           marker_lookahead.push_back(int'(entry[63:56]));
@@ -427,22 +227,7 @@ module stap_tb;
       end
     end
 
-    // chain
-    while (chain_index < chain_count && chain_seen(chain_index) < at_edge) begin
-      mismatch(at_edge, $sformatf("vectors: chain byte %0d out of order", chain_index));
-      chain_index++;
-    end
-    if (chain_index < chain_count && chain_seen(chain_index) == at_edge) begin
-      byte_entry = chain[chain_index];
-      if ({got_chain, got_start, got_data} !== {1'b1, byte_entry[8:0]})
-        mismatch(at_edge, $sformatf("chain byte %0d: cfg_out valid %b start %b data %h, expected start %b data %h",
-                                    chain_index, got_chain, got_start, got_data,
-                                    byte_entry[8], byte_entry[7:0]));
-      chain_index++;
-    end else if (got_chain !== 1'b0) begin
-      mismatch(at_edge, $sformatf("cfg_out_valid high with no byte expected (start %b data %h)",
-                                  got_start, got_data));
-    end
+    check_chain(at_edge, got_chain, got_start, got_data);
 
     // epoch
     if (got_epoch !== epoch_taken)
@@ -450,6 +235,7 @@ module stap_tb;
     epoch_taken = epoch_in;
   endtask
 
+  // FIGURES
   // Markers pair up in order of arrival. The figure is printed only when
   // every pair gives K.
   task automatic report_reference_latency();
@@ -481,21 +267,7 @@ module stap_tb;
   endtask
 
   task automatic report_figures();
-    if (pulses > 0) begin
-      if (lead_count > 0) begin
-        $display("FIGURE latency_excess_clocks %0d", lead_max);
-        if (lead_min != lead_max)
-          mismatch(end_edge, $sformatf("latency excess varies from %0d to %0d clocks",
-                                       lead_min, lead_max));
-      end else begin
-        // No output lists its reference tap's take edge, so the excess is
-        // the take to load delay plus the 6 c0 clocks of the reference tap.
-        $display("FIGURE latency_excess_clocks %0d", take_max + 6 * REFERENCE_TAP);
-        if (take_min != take_max)
-          mismatch(end_edge, $sformatf("take to output latency varies from %0d to %0d clocks",
-                                       take_min, take_max));
-      end
-    end
+    report_latency();
     if (marker_case)
       report_reference_latency();
     if (case_name == "workload") begin
@@ -523,67 +295,31 @@ module stap_tb;
     test_mode = 1'b0;
     scan_in = '0;
 
-    mismatches = 0;
-    stim_index = 0;
+    clear_run_state();
     out_index = 0;
-    chain_index = 0;
     pair_index = 0;
-    reset_low_until = 0;
-    quiet_from = 0;
-    quiet_to = -1;
     epoch_taken = '0;
     held_i = '0;
     held_q = '0;
     held_blank = 1'b0;
-    pulses = 0;
     first_pulse = 0;
     last_pulse = 0;
-    lead_count = 0;
-    lead_min = 0;
-    lead_max = 0;
-    take_min = 0;
-    take_max = 0;
-    stim_count = 0;
     out_count = 0;
-    chain_count = 0;
-    end_edge = -1;
 
-    period_ns = 7.2727;
-    void'($value$plusargs("period_ns=%f", period_ns));
     cases_root = "tests/cases";
     void'($value$plusargs("cases=%s", cases_root));
-    case_name = "";
-    if (!$value$plusargs("case=%s", case_name))
-      mismatch(0, "no +case=NAME given");
-    else
-      load_case();
+    open_case();
     marker_case = (case_name == "reference_latency" || case_name == "directed");
 
     if (mismatches == 0) begin
       $display("case %s: %0d events, %0d outputs, %0d chain bytes, end at edge %0d, period %.4f ns",
                case_name, stim_count, out_count, chain_count, end_edge, period_ns);
-      fork
-        run_clock();
-        watchdog();
-      join_none
-
-      // inputs change half a period ahead of the edge that takes them
-      #(period_ns / 2.0);
-      for (int at_edge = 0; ; at_edge++) begin
-        drive(at_edge);
-        @(posedge core_clk);
-        check(at_edge);
-        if (at_edge >= end_edge)
-          break;
-        @(negedge core_clk);
-      end
+      run_edges();
 
       if (out_index < out_count)
         mismatch(end_edge, $sformatf("%0d expected outputs never came, the first taken at %0d",
                                      out_count - out_index, out_take(out_index)));
-      if (chain_index < chain_count)
-        mismatch(end_edge, $sformatf("%0d expected chain bytes never came, the first at %0d",
-                                     chain_count - chain_index, chain_seen(chain_index)));
+      check_chain_done();
       report_figures();
     end
     finish_run();

@@ -1,0 +1,23 @@
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        smp_valid;
+  logic [47:0] smp_i;
+  logic [47:0] smp_q;
+  logic [7:0]  cfg_in_data;
+  logic        cfg_in_start;
+  logic        cfg_in_valid;
+  logic [3:0]  cfg_id;
+  logic [31:0] epoch_in;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+
+  wire         out_valid;
+  wire [15:0]  out_i;
+  wire [15:0]  out_q;
+  wire         out_blank;
+  wire [7:0]   cfg_out_data;
+  wire         cfg_out_start;
+  wire         cfg_out_valid;
+  wire [31:0]  epoch_out;
+  wire [7:0]   scan_out;

@@ -141,6 +141,16 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 0 (kit deck)
      - as r09
      - as r09
+   * - r12 make signoff, clean checkout
+     - 084f80e
+     - both levels, SIGNOFF PASS
+     - +0.554 / +0.211
+     - 0
+     - +0.093 / +0.240
+     - 0
+     - 0 (kit deck)
+     - as r09
+     - as r09
 
 Records:
 
@@ -162,7 +172,8 @@ Records:
 - ``r10_make_signoff.rst``: the clean-checkout sign-off of the layout with
   lockup latches.
 - ``r11_review_cases.rst``: the second review's cases, K counted through the
-  reference tap, and both levels signed off in one clean-checkout run.
+  reference tap, and both levels signed off in one clean-checkout run (r11,
+  and r12 after the benches' shared code was factored out).
 
 ``stap_routed.png`` is the routed macro of r06, ``stap_pair_routed.png`` the
 pair of r07 (TopMetal2 straps over both macros). ``stap_placed.png`` is the

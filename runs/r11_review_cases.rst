@@ -82,3 +82,9 @@ then pass through the taps. The bench prints ten mismatches in detail, so on
 the faulty TAPS 2 copy the reference latency check's own lines came after
 earlier output mismatches and were seen only with a higher limit; the run
 fails either way.
+
+r12 repeated ``make signoff`` in a fresh clone of commit 084f80e, after the
+benches' shared code had been moved into include files and the case
+generator's repeated set-up into two functions (every vector byte-identical).
+It took 40 minutes and gave SIGNOFF PASS at both levels with the same figures
+as r11, which the excerpts in ``runs/`` now show.

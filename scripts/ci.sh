@@ -10,7 +10,7 @@ step() {
 }
 
 # REFERENCE MODEL
-step "model arithmetic self-test"
+step "model self-tests"
 make model-test
 
 # The committed vectors must be what the generator writes today.

@@ -27,10 +27,13 @@ if [ "$(grep -c "^\s*localparam int TAPS = $taps;" "$folder/stap_tb.sv")" != 1 ]
   exit 1
 fi
 
-# FILE LIST
-sed -e "s#^rtl/#$rtl/#" -e "s#^tb/stap_tb.sv\$#$folder/stap_tb.sv#" tb/stap.f > "$folder/stap.f"
-if ! grep -qx "$folder/stap_tb.sv" "$folder/stap.f"; then
-  echo "tb/stap.f does not list tb/stap_tb.sv on a line of its own" >&2
+# FILE LISTS
+sed "s#^rtl/#$rtl/#" tb/stap_rtl.f > "$folder/stap_rtl.f"
+sed -e "s#^-f tb/stap_rtl.f\$#-f $folder/stap_rtl.f#" \
+    -e "s#^tb/stap_tb.sv\$#$folder/stap_tb.sv#" tb/stap.f > "$folder/stap.f"
+if ! grep -qx "$folder/stap_tb.sv" "$folder/stap.f" ||
+   ! grep -qx -- "-f $folder/stap_rtl.f" "$folder/stap.f"; then
+  echo "tb/stap.f does not list tb/stap_tb.sv and -f tb/stap_rtl.f on lines of their own" >&2
   exit 1
 fi
 

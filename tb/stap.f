@@ -1,22 +1,4 @@
 -f tb/kit_models.f
-// The RTL is listed here, not through tb/stap_rtl.f, because scripts/bench_at_taps.sh
-// repoints these lines for its copies of the bench.
-rtl/stap_pkg.sv
-rtl/stap_rst_sync.sv
-rtl/stap_clock_gate.sv
-rtl/stap_cmul.sv
-rtl/stap_squarer.sv
-rtl/stap_detector.sv
-rtl/stap_dly_ram.sv
-rtl/stap_lane_cfg.sv
-rtl/stap_lane_weights.sv
-rtl/stap_lane.sv
-rtl/stap_mask_ram.sv
-rtl/stap_mask.sv
-rtl/stap_slot.sv
-rtl/stap_config.sv
-rtl/stap_combiner.sv
-rtl/stap_solver.sv
-rtl/stap.sv
+-f tb/stap_rtl.f
 +incdir+tb
 tb/stap_tb.sv

@@ -88,23 +88,26 @@ class PreGuardPerElement(unittest.TestCase):
                               if element == e)
             self.assertEqual(detections[e], expected, e)
 
+        # Pe must not change over the look-ahead reads that can see m.
+        lookahead = trace[0]["lookahead"]
+        self.assertTrue(all(record["lookahead"] == lookahead for record in trace))
+        intervals = {e: [] for e in range(4)}
+        for e in range(4):
+            for m in detections[e]:
+                read_slot = m + lookahead
+                pe = by_slot[read_slot]["pe"]
+                self.assertTrue(all(by_slot[k]["pe"] == pe for k in
+                                    range(read_slot - 20, read_slot + 1)))
+                intervals[e].append((m - pe, m + post_guard[e]))
+
         checked = 0
         for record in trace:
-            n = record["n"]
-            lookahead = record["lookahead"]
-            sample = n - lookahead
+            sample = record["n"] - lookahead
             if sample < 150 or any(record["fill"]):
                 continue
             for e in range(4):
-                blanked = False
-                for m in detections[e]:
-                    read_slot = m + lookahead
-                    pe = by_slot[read_slot - 20]["pe"]
-                    self.assertTrue(all(by_slot[k]["pe"] == pe for k in
-                                        range(read_slot - 20, read_slot + 1)))
-                    if m - pe <= sample <= m + post_guard[e]:
-                        blanked = True
-                self.assertEqual(record["b"][e], blanked, (n, e))
+                blanked = any(low <= sample <= high for low, high in intervals[e])
+                self.assertEqual(record["b"][e], blanked, (record["n"], e))
                 checked += 1
         self.assertGreater(checked, 3000)
 

@@ -205,10 +205,13 @@ class Case:
 
     # output
 
+    def end_edge(self, margin=8):
+        """An edge past every output and byte that the events so far cause."""
+        return max(edge for edge, _, _ in self.events) + 14 + margin
+
     def finish(self, taps=3, root=CASES, margin=8):
         self.events.sort(key=lambda event: (event[0], event[1]))
-        last = max(edge for edge, _, _ in self.events)
-        end = last + 14 + margin
+        end = self.end_edge(margin)
         self.events.append((end, model.KIND_END, 0))
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
@@ -343,7 +346,7 @@ def in_sequence(case, *builders):
     base = 0
     for builder in builders:
         builder(Later(case, base))
-        base = max(edge for edge, _, _ in case.events) + 14 + 8
+        base = case.end_edge()
     return case
 
 
@@ -352,7 +355,7 @@ def in_phases(case, *phases):
     base = 0
     for builder, focus in phases:
         builder(PairView(case, base, focus))
-        base = max(edge for edge, _, _ in case.events) + 14 + 8
+        base = case.end_edge()
     return case
 
 

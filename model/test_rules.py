@@ -12,8 +12,7 @@ def events_of(builder):
     case = gen.Case(builder.__name__[len("case_"):])
     builder(case)
     case.events.sort(key=lambda event: (event[0], event[1]))
-    last = max(edge for edge, _, _ in case.events)
-    case.events.append((last + 22, model.KIND_END, 0))
+    case.events.append((case.end_edge(), model.KIND_END, 0))
     return case.events
 
 

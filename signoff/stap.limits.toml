@@ -61,3 +61,10 @@ max = 24
 figure = "latency_excess_spread_clocks"
 value = "bench_max_latency_excess_clocks - bench_min_latency_excess_clocks"
 max = 0
+
+# Outline at the specification's starting utilization of 53%, from the first synthesis at
+# TAPS 2 (659,092 um2 of cells and 226,081 um2 of SRAMs, a 4:1 core of about
+# 2,585 x 646 um and a 5 to 8 um margin to the die), with 2.4% for the final netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 1.76e6

@@ -1,5 +1,5 @@
 FLOW_TOP ?= stap
-FLOW_TAPS ?= 3
+FLOW_TAPS ?= 2
 FLOW_BUILD ?= build/$(FLOW_TOP)
 FLOW_SEED ?= 1
 FLOW_THREADS := 4

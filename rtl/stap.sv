@@ -1,6 +1,6 @@
 // Pulse blanker and four-element space-time adaptive beamformer.
 module stap #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

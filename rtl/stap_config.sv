@@ -1,6 +1,6 @@
 // Configuration chain, global registers and register read-back.
 module stap_config #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // One element lane: input, detector, delay line, history, weights and partial sum.
 module stap_lane #(
-  parameter int TAPS    = 3,
+  parameter int TAPS    = 2,
   parameter int ELEMENT = 0
 ) (
   input  logic               clk,

@@ -1,6 +1,6 @@
 // Element registers of one lane and their read-back.
 module stap_lane_cfg #(
-  parameter int TAPS    = 3,
+  parameter int TAPS    = 2,
   parameter int ELEMENT = 0
 ) (
   input  logic                  clk,

@@ -1,6 +1,6 @@
 // Tap weight accumulators of one lane with the gradient step and commit.
 module stap_lane_weights #(
-  parameter int TAPS    = 3,
+  parameter int TAPS    = 2,
   parameter int ELEMENT = 0
 ) (
   input  logic                  clk,

@@ -1,6 +1,6 @@
 // Mask line, look-ahead blanking and fill tracking.
 module stap_mask #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

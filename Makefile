@@ -22,6 +22,7 @@ help:
 	@echo "make views       abstract, netlist, parasitics and timing models of the macro (build/stap/views)"
 	@echo "make check-views timing models against the extracted netlist at every corner"
 	@echo "make clock-report insertion delay, skew and SRAM clock lead at every corner"
+	@echo "make tree-report  depth, arrival spread and reset recovery and removal of the reset and scan_en trees"
 	@echo "make flat-pair   flat timing of the pair from the macro's netlist and parasitics"
 	@echo "make synth-pair  synthesis of the pair with the macro as a black box"
 	@echo "make pair-gds    layout of the pair from its synthesis to GDS (build/stap_pair)"
@@ -29,7 +30,7 @@ help:
 	@echo "make cts route finish gds   back-end stages of the macro"
 	@echo "make scan-flush  shift a pattern through every scan chain of the final netlist"
 	@echo "make reset-x     four-state reset simulation of the RTL and the netlist"
-	@echo "make taps-bench  every macro case against the model at TAPS 2 and 4"
+	@echo "make taps-bench  every macro case against the model at TAPS 3 and 4"
 	@echo "make review-cases directed cases of the review on the RTL and on faulty copies"
 	@echo "make signoff     every level to GDS, the own checks and the sign-off runs"
 	@echo "make ci          what CI runs"
@@ -57,7 +58,7 @@ ci:
 # the macro first because the pair's run needs the macro's pass.
 .PHONY: signoff own-checks
 own-checks: gds views
-	$(MAKE) scan-flush reset-x taps-bench review-cases check-views check-views-fault clock-report
+	$(MAKE) scan-flush reset-x taps-bench review-cases check-views check-views-fault clock-report tree-report
 	$(MAKE) pair-gds
 	$(MAKE) flat-pair
 

@@ -104,7 +104,7 @@ $(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_BUILD)/pdn/inputs.sha256
 # PLACEMENT
 place: $(FLOW_BUILD)/place/place.odb
 
-place_inputs := $(FLOW_BUILD)/pdn/pdn.odb flow/place.tcl flow/lane_columns.tcl flow/scan_stitch.tcl \
+place_inputs := $(FLOW_BUILD)/pdn/pdn.odb flow/place.tcl flow/lane_columns.tcl flow/scan_stitch.tcl flow/signal_trees.tcl \
     $(FLOW_SDC) $(FLOW_SETTINGS)
 $(FLOW_BUILD)/place/inputs.sha256: $(place_inputs) FORCE
 	$(call flow_stamp,$(place_inputs),seed=$(FLOW_SEED) $(TOOL_VERSIONS))

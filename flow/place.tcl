@@ -35,6 +35,10 @@ foreach name {scan_en test_mode} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
         -buffer_name ${name}_port -net_name ${name}_buffered
 }
+
+# RESET AND SCAN ENABLE TREES
+source flow/signal_trees.tcl
+
 repair_tie_fanout -separation 1.0
 repair_design -case_ports
 repair_timing -setup

@@ -99,3 +99,10 @@ array set layer_adjustment {
 
 # PLACEMENT
 set place_density 0.62
+
+# RESET AND SCAN ENABLE TREES
+# Liberty's fanout limit of 8 sets the tree's fanout.
+set tree_fanout 8
+set tree_leaf_cell sg13g2_buf_4
+set tree_branch_cell sg13g2_buf_8
+set tree_root_cell sg13g2_buf_16

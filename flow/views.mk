@@ -11,11 +11,12 @@ FLAT_PAIR_WEST := u_l1
 FLAT_PAIR_CORNERS := slow fast
 
 CLOCK_BUILD ?= $(FLOW_BUILD)/clock
+TREE_BUILD ?= $(FLOW_BUILD)/trees
 CLOCK_LATENCY_LIMIT_NS ?= 2.7
 CLOCK_SKEW_LIMIT_NS ?= 0.6
 
 .PHONY: views check-views check-views-fault flat-pair $(addprefix flat-pair-,$(FLAT_PAIR_CORNERS)) \
-    clock-report $(addprefix clock-report-,$(VIEWS_CORNERS))
+    clock-report $(addprefix clock-report-,$(VIEWS_CORNERS)) tree-report
 
 # HAND-OFF VIEWS
 # The final database is taken as it stands. It has no rule here, so that the views never start
@@ -62,6 +63,24 @@ clock_env = CLOCK_CORNER=$* CLOCK_TOP=$(FLOW_TOP) CLOCK_NETLIST=$(VIEWS_BUILD)/$
 $(addprefix clock-report-,$(VIEWS_CORNERS)): clock-report-%: $(VIEWS_BUILD)/$(FLOW_TOP).v $(VIEWS_BUILD)/$(FLOW_TOP)_%.spef
 	@mkdir -p $(CLOCK_BUILD)
 	$(call timing_run,scripts/clock_report.tcl,$(CLOCK_BUILD)/clock_$*.log,$(clock_env),1)
+
+# RESET AND SCAN ENABLE TREES
+# Depth, arrival spread, and the reset's recovery and removal slack in both modes, from the
+# extracted netlist at every corner.
+TREE_RUNS := $(foreach corner,$(VIEWS_CORNERS),$(corner)_func $(corner)_shift)
+tree-report: $(addprefix tree-report-,$(TREE_RUNS))
+	@cat $(foreach run,$(TREE_RUNS),$(TREE_BUILD)/$(run).txt) > $(TREE_BUILD)/report.txt
+	@cat $(TREE_BUILD)/report.txt
+	@! grep -q 'result fail' $(TREE_BUILD)/report.txt
+
+tree_corner = $(firstword $(subst _, ,$*))
+tree_mode = $(lastword $(subst _, ,$*))
+tree_env = TREE_CORNER=$(tree_corner) TREE_MODE=$(tree_mode) TREE_TOP=$(FLOW_TOP) \
+    TREE_NETLIST=$(VIEWS_BUILD)/$(FLOW_TOP).v TREE_SPEF=$(VIEWS_BUILD)/$(FLOW_TOP)_$(tree_corner).spef \
+    TREE_SDC=constraints/$(FLOW_TOP)_$(tree_mode).sdc TREE_OUT=$(TREE_BUILD)
+$(addprefix tree-report-,$(TREE_RUNS)): tree-report-%: $(VIEWS_BUILD)/$(FLOW_TOP).v
+	@mkdir -p $(TREE_BUILD)
+	$(call timing_run,scripts/signal_tree_report.tcl,$(TREE_BUILD)/tree_$*.log,$(tree_env),1)
 
 # FLAT TIMING OF THE PAIR
 # Both instances from the block's netlist and parasitics, with the block's own clock trees. The

@@ -124,9 +124,10 @@ def clip(value):
 # CASE BUILDER
 
 class Case:
-    def __init__(self, name, pair=False):
+    def __init__(self, name, pair=False, taps=model.DEFAULT_TAPS):
         self.name = name
         self.pair = pair
+        self.taps = taps
         self.events = []
         self.byte_edges = set()
         self.sample_edges = {model.KIND_SAMPLE: set(),
@@ -209,7 +210,8 @@ class Case:
         """An edge past every output and byte that the events so far cause."""
         return max(edge for edge, _, _ in self.events) + 14 + margin
 
-    def finish(self, taps=3, root=CASES, margin=8):
+    def finish(self, root=CASES, margin=8):
+        taps = self.taps
         self.events.sort(key=lambda event: (event[0], event[1]))
         end = self.end_edge(margin)
         self.events.append((end, model.KIND_END, 0))
@@ -289,6 +291,7 @@ class PairView(Case):
         self.base = base
         self.focus = focus
         self.other = 3 - focus if focus else None
+        self.taps = case.taps
         self.repeat = False
 
     def scene(self, seed, noise=150.0):
@@ -329,6 +332,7 @@ class Later(Case):
         self.base = base
         self.name = case.name
         self.pair = False
+        self.taps = case.taps
 
     def reset(self, edge, length=4):
         self.case.reset(self.base + edge, length)
@@ -391,6 +395,11 @@ def start(case, settings):
     """Reset, then the settings; returns the first sample edge and t(k)."""
     first = configure(case, case.reset(0) + 2, settings)
     return first, lambda k: first + 6 * k
+
+
+def fill_done(case, clear, lookahead):
+    """First slot past a fill cleared in slot clear, which counts L + TAPS samples."""
+    return clear + lookahead + case.taps - 1
 
 
 def every_element(offset, value):
@@ -502,15 +511,17 @@ def case_disable_element(case):
     case.read_at(t(660), STATUS)
     case.write_at(t(670), STATUS, 0x0002)
     case.read_at(t(671), STATUS)
-    held = [weight_register(3, k, part) for k in range(3) for part in (0, 1)]
+    held = [weight_register(3, k, part) for k in range(case.taps)
+            for part in (0, 1)]
     held += [element_register(3, offset)
              for offset in (PULSE_COUNT, FLOOR_HI, FLOOR_LO)]
     case.reads(t(700), held + [ELEM_EN])
     case.reads(t(950), held)
     case.write_at(t(1000) - 2, ELEM_EN, 0xF)
     case.read_at(t(1010), STATUS)
-    case.read_at(t(1066) + 1, STATUS)
-    case.read_at(t(1068), STATUS)
+    done = fill_done(case, 1000, 64)
+    case.read_at(t(done) + 1, STATUS)
+    case.read_at(t(done + 2), STATUS)
     case.write_at(t(1500) - 2, ELEM_EN, 0x5)
     case.write_at(t(1600) - 2, ELEM_EN, 0xF)
     case.reads(t(2600) + 6, WEIGHTS + DETECTOR + [ELEM_EN, STATUS])
@@ -563,12 +574,12 @@ def case_fill_and_l_change(case):
     case.write_at(t(900) - 2, ELEM_EN, 0x7)
     case.write_at(t(1000) - 2, ELEM_EN, 0xF)
     case.read_at(t(1010), STATUS)
-    case.read_at(t(1042) + 2, STATUS)
+    case.read_at(t(fill_done(case, 1000, 40)) + 2, STATUS)
     case.write_at(t(1100) - 2, LOOKAHEAD, 200)
     case.read_at(t(1140), STATUS)
     case.write_at(t(1150) - 2, ELEM_EN, 0xB)
     case.write_at(t(1160) - 2, ELEM_EN, 0xF)
-    case.read_at(t(1302) + 2, STATUS)
+    case.read_at(t(fill_done(case, 1100, 200)) + 2, STATUS)
     case.read_at(t(1340), STATUS)
     case.write_at(t(1400) - 1, LOOKAHEAD, 64)
     case.read_at(t(1401) + 1, LOOKAHEAD)
@@ -618,8 +629,8 @@ def case_adaptation_readback(case):
     for k in (700, 1700, 2700, 3700, 4700):
         case.read_at(t(k) + 5, weight_register(1, 0, 0))
         case.read_at(t(k + 2) + 6, weight_register(1, 0, 0))
-        case.read_at(t(k + 6) + 5, weight_register(3, 2, 1))
-        case.read_at(t(k + 8) + 6, weight_register(3, 2, 1))
+        case.read_at(t(k + 6) + 5, weight_register(3, case.taps - 1, 1))
+        case.read_at(t(k + 8) + 6, weight_register(3, case.taps - 1, 1))
 
     # Exponents 9 and 0 reach the rounding and the saturation of the accumulators.
     for k, mu in [(1800, 9), (2500, 6), (3500, 0), (3800, 1), (4200, 4)]:
@@ -911,22 +922,28 @@ def case_preguard_elements(case):
 
 def case_fill_boundary(case):
     # A strong tone and a large step make any update from a window with
-    # fill zeros show in the weights read just after each fill.
+    # fill zeros show in the weights read just after each fill. Such windows
+    # follow a fill in slots c + L + TAPS - 1 to c + L + 2 TAPS - 3, a single
+    # slot at TAPS 2, so c + L is odd to put it on an update slot.
     scene = case.scene(1313, noise=100)
     scene.tone(700, 0.0213)
     scene.tone(400, -0.0877)
     first, t = start(case, [(MU_SHIFT, 1)]
                      + every_element(FLOOR_SHIFT, 7))
     case.stream(scene, first, 1000)
-    case.reads(t(134), WEIGHTS[:24])
+
+    # Output c + L + 2 TAPS - 2 is the first whose window holds no fill entry.
+    def clear(c, lookahead):
+        return fill_done(case, c, lookahead) + case.taps - 1
+    case.reads(t(clear(0, 128) + 2), WEIGHTS[:24])
     case.reads(t(170), WEIGHTS[:24])
-    case.write_at(t(400) - 2, LOOKAHEAD, 50)
-    case.read_at(t(452), STATUS)
-    case.reads(t(456), WEIGHTS[:24])
+    case.write_at(t(400) - 2, LOOKAHEAD, 51)
+    case.read_at(t(fill_done(case, 400, 51)), STATUS)
+    case.reads(t(clear(400, 51) + 2), WEIGHTS[:24])
     case.write_at(t(600) - 2, ELEM_EN, 0xB)
     case.write_at(t(700) - 2, ELEM_EN, 0xF)
-    case.read_at(t(754), STATUS)
-    case.reads(t(758), WEIGHTS[:24])
+    case.read_at(t(clear(700, 51)), STATUS)
+    case.reads(t(clear(700, 51) + 4), WEIGHTS[:24])
     case.reads(t(1000) + 6, WEIGHTS + [STATUS])
     return case
 
@@ -1137,7 +1154,7 @@ CASE_BUILDERS = [case_smoke, case_workload, case_lookahead_32,
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
-    parser.add_argument("--taps", type=int, default=3)
+    parser.add_argument("--taps", type=int, default=model.DEFAULT_TAPS)
     parser.add_argument("--out", default=CASES)
     args = parser.parse_args()
     total = 0
@@ -1145,8 +1162,8 @@ def main():
         name = builder.__name__[len("case_"):]
         if args.names and name not in args.names:
             continue
-        case = Case(name, pair=name.startswith("pair_"))
-        summary = builder(case).finish(args.taps, args.out)
+        case = Case(name, pair=name.startswith("pair_"), taps=args.taps)
+        summary = builder(case).finish(args.out)
         if not summary["name"].startswith("pair_"):
             total += summary["edges"]
         print(f"{summary['name']:24s} edges {summary['edges']:7d} "

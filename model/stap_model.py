@@ -5,6 +5,7 @@ import sys
 DEPTH = 256
 SLOT_CYCLES = 6
 LATENCY_K = 16
+DEFAULT_TAPS = 2      # the RTL's default build
 ALL_F = 0xFFFFFFFF
 
 KIND_SAMPLE = 0x01
@@ -116,7 +117,7 @@ class Lane:
 # INSTANCE
 
 class Stap:
-    def __init__(self, taps=3, ident=1):
+    def __init__(self, taps=DEFAULT_TAPS, ident=1):
         assert 2 <= taps <= 4
         self.taps = taps
         self.ident = ident
@@ -564,7 +565,7 @@ def expand(events):
     return by_edge, low, end
 
 
-def run_single(events, taps=3, ident=1, trace=None):
+def run_single(events, taps=DEFAULT_TAPS, ident=1, trace=None):
     by_edge, low, end = expand(events)
     block = Stap(taps, ident)
     block.trace = trace
@@ -574,7 +575,7 @@ def run_single(events, taps=3, ident=1, trace=None):
     return [record for _, record in block.outputs], block.forwarded
 
 
-def run_pair(events, taps=3):
+def run_pair(events, taps=DEFAULT_TAPS):
     by_edge, low, end = expand(events)
     west = Stap(taps, 1)
     east = Stap(taps, 2)
@@ -610,7 +611,7 @@ def format_chain(forwarded):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stim")
-    parser.add_argument("--taps", type=int, default=3)
+    parser.add_argument("--taps", type=int, default=DEFAULT_TAPS)
     parser.add_argument("--pair", action="store_true")
     parser.add_argument("--out", default=".")
     args = parser.parse_args()

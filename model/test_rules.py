@@ -8,15 +8,15 @@ import gen_cases as gen  # noqa: E402
 import stap_model as model  # noqa: E402
 
 
-def events_of(builder):
-    case = gen.Case(builder.__name__[len("case_"):])
+def events_of(builder, taps=model.DEFAULT_TAPS):
+    case = gen.Case(builder.__name__[len("case_"):], taps=taps)
     builder(case)
     case.events.sort(key=lambda event: (event[0], event[1]))
     case.events.append((case.end_edge(), model.KIND_END, 0))
     return case.events
 
 
-def run(events, taps=3, block_class=model.Stap):
+def run(events, taps=model.DEFAULT_TAPS, block_class=model.Stap):
     """Model run with a trace; returns (block, trace)."""
     by_edge, low, end = model.expand(events)
     block = block_class(taps, 1)
@@ -52,16 +52,16 @@ class ReferenceTapLatency(unittest.TestCase):
 
     def test_markers_in_directed(self):
         # No other sample or output of the combined case may look like a marker.
-        self.check(gen.case_directed, (3,))
+        self.check(gen.case_directed, (2, 3, 4))
 
     def check(self, builder, taps_values):
-        events = events_of(builder)
-        takes = [edge for edge, kind, payload in events
-                 if kind == model.KIND_SAMPLE
-                 and element_value(payload, 0) == gen.LATENCY_MARKER]
-        self.assertEqual(len(takes), len(gen.LATENCY_MARKERS))
         marker_out = tuple(4 * value & 0xFFFF for value in gen.LATENCY_MARKER)
         for taps in taps_values:
+            events = events_of(builder, taps)
+            takes = [edge for edge, kind, payload in events
+                     if kind == model.KIND_SAMPLE
+                     and element_value(payload, 0) == gen.LATENCY_MARKER]
+            self.assertEqual(len(takes), len(gen.LATENCY_MARKERS), taps)
             block, _ = run(events, taps)
             seen = [(edge, record[2]) for edge, record in block.outputs
                     if (record[4], record[5]) == marker_out]
@@ -119,7 +119,7 @@ class FillWindow(unittest.TestCase):
              gen.case_reset_midtraffic, gen.case_smoke)
 
     def check(self, builder, taps):
-        _, trace = run(events_of(builder), taps)
+        _, trace = run(events_of(builder, taps), taps)
         incomplete = 0
         updates_after_fill = 0
         for part in epochs(trace):
@@ -146,10 +146,10 @@ class FillWindow(unittest.TestCase):
 
     def test_cases(self):
         for builder in self.CASES:
-            self.check(builder, 3)
+            self.check(builder, model.DEFAULT_TAPS)
 
     def test_taps(self):
-        for taps in (2, 4):
+        for taps in (3, 4):
             self.check(gen.case_fill_boundary, taps)
 
     def test_first_complete_output(self):
@@ -157,7 +157,7 @@ class FillWindow(unittest.TestCase):
         # one clear after a fill cleared in slot c. The clear at reset is left
         # out, because the floor starts at zero and the first samples detect.
         for taps in (2, 3, 4):
-            _, trace = run(events_of(gen.case_fill_boundary), taps)
+            _, trace = run(events_of(gen.case_fill_boundary, taps), taps)
             self.assertFalse(any(any(record["bits"][e][0] for e in range(4))
                                  for record in trace if record["n"] > 20))
             by_slot = {record["n"]: record for record in trace}
@@ -169,6 +169,12 @@ class FillWindow(unittest.TestCase):
                 first = c + lookahead + 2 * taps - 2
                 self.assertTrue(all(by_slot[n]["blank"] for n in range(c, first)))
                 self.assertFalse(by_slot[first]["blank"], (taps, c))
+
+                # Between the fill and the first clear output lies an update
+                # slot (even n), which would adapt on fill zeros without b.
+                past_fill = [n for n in range(c, first)
+                             if not any(by_slot[n]["fill"])]
+                self.assertTrue(any(n % 2 == 0 for n in past_fill), (taps, c))
 
 
 class LostWrites(model.Stap):

@@ -3,7 +3,7 @@
 module stap_pair_tb;
 
   // MACROS
-  localparam int TAPS = 3;                            // size of u_l1 and u_l5
+  localparam int TAPS = 2;                            // size of u_l1 and u_l5, their default
   localparam string CASE_PREFIX = "pair_";            // ahead of the case name in messages
 
   // EVENT KINDS

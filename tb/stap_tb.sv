@@ -3,7 +3,7 @@
 module stap_tb;
 
   // MACRO
-  localparam int TAPS = 3;                            // the DUT's default size
+  localparam int TAPS = 2;                            // the DUT's default size
   localparam int LATENCY_EXCESS = 16;                 // K, through the reference tap
   localparam string CASE_PREFIX = "";                 // ahead of the case name in messages
 

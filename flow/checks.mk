@@ -15,8 +15,9 @@ reset-x-rtl:
 reset-x: reset-x-rtl $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 	scripts/reset_x.sh --netlist $(FLOW_BUILD)/synth/$(FLOW_TOP).v --out $(CHECKS_BUILD)/reset_x_synth
 
-# BENCH AT TAPS 2 AND 4
-# The model writes the cases at each TAPS, and a copy of the bench sets its TAPS.
+# BENCH AT TAPS 3 AND 4
+# The sizes besides the default TAPS 2: the model writes the cases at each TAPS,
+# and a copy of the bench sets its TAPS.
 .PHONY: taps-bench
 taps-bench:
 	scripts/taps_bench.sh

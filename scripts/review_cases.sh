@@ -5,8 +5,9 @@ usage="usage: scripts/review_cases.sh
 
 Runs the directed cases of the design review findings R10 to R13 on the RTL,
 then each on a copy of the RTL that has the fault of its finding put back.
-Every case must pass on the RTL and fail on its faulty copy. Everything goes
-to build/review/."
+Every case must pass on the RTL and fail on its faulty copy. A case runs at
+the default TAPS 2 from tests/cases, or at the TAPS of its entry from cases
+that the model writes for that TAPS. Everything goes to build/review/."
 
 cd "$(dirname "$0")/.."
 if [ $# -gt 0 ]; then
@@ -19,12 +20,14 @@ root=build/review
 rm -rf "$root"
 mkdir -p "$root"
 
+default_taps=2    # the RTL's and tests/cases' size
+
 # FAULTS
 # case, TAPS, file, sed expression that puts the fault back
 faults=(
-  "preguard_elements|3|rtl/stap_mask.sv|s/ahead_det\[e\] = ram_read_data\[3\*e\]/ahead_det[e] = ram_read_data[0]/"
-  "fill_boundary|3|rtl/stap_lane.sv|s/hist_blank\[0\] <= slot_blank;/hist_blank[0] <= slot_blank \& ~slot_fill;/; s/hist_skip\[0\] <= slot_skip;/hist_skip[0] <= slot_skip \& ~slot_fill;/"
-  "disabled_writes|3|rtl/stap_lane.sv|s/\.wr_valid     (cfg_wr_valid),/.wr_valid     (cfg_wr_valid \& (en_prog | en_act)),/"
+  "preguard_elements|2|rtl/stap_mask.sv|s/ahead_det\[e\] = ram_read_data\[3\*e\]/ahead_det[e] = ram_read_data[0]/"
+  "fill_boundary|2|rtl/stap_lane.sv|s/hist_blank\[0\] <= slot_blank;/hist_blank[0] <= slot_blank \& ~slot_fill;/; s/hist_skip\[0\] <= slot_skip;/hist_skip[0] <= slot_skip \& ~slot_fill;/"
+  "disabled_writes|2|rtl/stap_lane.sv|s/\.wr_valid     (cfg_wr_valid),/.wr_valid     (cfg_wr_valid \& (en_prog | en_act)),/"
   "reference_latency|2|rtl/stap.sv|s/if (TAPS == 2) begin : g_output_slot/if (TAPS == 0) begin : g_output_slot/"
 )
 
@@ -51,23 +54,31 @@ run() {
   fi
 }
 
-# CASES AT TAPS 2
-mkdir -p "$root/cases_2"
-if ! python3 model/gen_cases.py --taps 2 --out "$root/cases_2" reference_latency \
-    > "$root/cases_2.log" 2>&1; then
-  cat "$root/cases_2.log"
-  exit 1
-fi
+# CASES AND RTL BENCH AT EACH TAPS
+# Cases at another TAPS than the default are written by the model.
+declare -A cases_at
+for entry in "${faults[@]}"; do
+  IFS='|' read -r case taps _ <<< "$entry"
+  cases_at[$taps]=tests/cases
+done
+for taps in "${!cases_at[@]}"; do
+  if [ "$taps" != "$default_taps" ]; then
+    cases_at[$taps]=$root/cases_$taps
+    if ! python3 model/gen_cases.py --taps "$taps" --out "$root/cases_$taps" \
+        preguard_elements fill_boundary disabled_writes reference_latency \
+        > "$root/cases_$taps.log" 2>&1; then
+      cat "$root/cases_$taps.log"
+      exit 1
+    fi
+  fi
+  build "rtl_$taps" "$taps" rtl || exit 1
+done
 
 # RTL AND FAULTY COPIES
 failed=0
-for taps in 2 3; do
-  build "rtl_$taps" "$taps" rtl || exit 1
-done
 for entry in "${faults[@]}"; do
   IFS='|' read -r case taps file expression <<< "$entry"
-  cases=tests/cases
-  [ "$taps" = 2 ] && cases=$root/cases_2
+  cases=${cases_at[$taps]}
 
   good=$(run "rtl_$taps" "$case" "$cases")
 

@@ -3,10 +3,11 @@ set -u
 
 usage="usage: scripts/taps_bench.sh [--taps N]... [CASE...]
 
-Runs tb/stap_tb.sv under Verilator with the DUT built at TAPS 2 and 4, or at
-each --taps given, against cases that the model writes for that TAPS. The
-cases named, or every single-macro case of tests/cases, are written afresh
-by model/gen_cases.py. Everything goes to build/taps/TAPS/."
+Runs tb/stap_tb.sv under Verilator with the DUT built at TAPS 3 and 4, the
+sizes besides the default 2 that tb/run.sh runs, or at each --taps given,
+against cases that the model writes for that TAPS. The cases named, or every
+single-macro case of tests/cases, are written afresh by model/gen_cases.py.
+Everything goes to build/taps/TAPS/."
 
 cd "$(dirname "$0")/.."
 
@@ -21,7 +22,7 @@ while [ $# -gt 0 ]; do
     *) cases+=("$1"); shift ;;
   esac
 done
-[ ${#taps_values[@]} -eq 0 ] && taps_values=(2 4)
+[ ${#taps_values[@]} -eq 0 ] && taps_values=(3 4)
 if [ ${#cases[@]} -eq 0 ]; then
   for folder in tests/cases/*/; do
     name=$(basename "$folder")

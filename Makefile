@@ -26,6 +26,7 @@ help:
 	@echo "make flat-pair   flat timing of the pair from the macro's netlist and parasitics"
 	@echo "make synth-pair  synthesis of the pair with the macro as a black box"
 	@echo "make pair-gds    layout of the pair from its synthesis to GDS (build/stap_pair)"
+	@echo "make pair-ring-cost  hold cells of the pair's ring: count, area, power, delay on the inputs"
 	@echo "make equiv-place equivalence of the placed netlist with the RTL"
 	@echo "make cts route finish gds   back-end stages of the macro"
 	@echo "make scan-flush  shift a pattern through every scan chain of the final netlist"

@@ -16,7 +16,7 @@ pair_macro_views := $(PAIR_MACRO_LEF) $(PAIR_MACRO_LIB_SLOW) $(PAIR_MACRO_LIB_FA
 pair_views_env := STAGE_MACRO_LEF=$(PAIR_MACRO_LEF) STAGE_MACRO_LIB_SLOW=$(PAIR_MACRO_LIB_SLOW) \
     STAGE_MACRO_LIB_FAST=$(PAIR_MACRO_LIB_FAST)
 
-.PHONY: pair-floorplan pair-pdn pair-place pair-cts pair-route pair-finish pair-gds pair-pictures pair-clean
+.PHONY: pair-floorplan pair-pdn pair-place pair-cts pair-route pair-finish pair-gds pair-pictures pair-ring-cost pair-clean
 
 # FLOORPLAN AND GRID
 # The netlist is that of synth-pair.
@@ -122,6 +122,15 @@ $(PAIR_BUILD)/final/$(PAIR_TOP).gds: $(PAIR_BUILD)/final/gds_inputs.sha256
 pair-pictures: $(PAIR_BUILD)/final/$(PAIR_TOP).def
 	PICTURE_DEF=$< PICTURE_OUT=$(PAIR_BUILD)/final PICTURE_MACRO_LEF=$(PAIR_MACRO_LEF) \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/pair_picture.tcl > $(PAIR_BUILD)/final/picture.log 2>&1
+
+# HOLD CELLS OF THE RING
+# Their count, area, power and the delay that they add to the input paths at the slow corner
+pair-ring-cost: $(PAIR_BUILD)/final/$(PAIR_TOP).def
+	@mkdir -p $(PAIR_BUILD)/ring
+	$(call timing_run,scripts/ring_cost.tcl,$(PAIR_BUILD)/ring/ring_cost.log,RING_OUT=$(PAIR_BUILD)/ring \
+	    RING_DATABASE=$(PAIR_BUILD)/final/$(PAIR_TOP).odb RING_SDC=$(PAIR_SDC) \
+	    RING_SPEF=$(PAIR_BUILD)/final/$(PAIR_TOP).spef $(pair_views_env),2)
+	@cat $(PAIR_BUILD)/ring/ring_cost.txt
 
 pair-clean:
 	rm -rf $(PAIR_BUILD)/floorplan $(PAIR_BUILD)/pdn $(PAIR_BUILD)/place $(PAIR_BUILD)/cts $(PAIR_BUILD)/route \

@@ -34,6 +34,10 @@ set parameters {}
 if {$::env(SYNTH_TAPS) ne ""} {
     lappend parameters -parameter TAPS=$::env(SYNTH_TAPS)
 }
+# A report of size by unit keeps every module.
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)} {
+    set_keep_hierarchy -all
+}
 read_rtl -top $top {*}$parameters -language 1800-2017 {*}$boxes $files
 
 # REGISTERS

@@ -21,6 +21,15 @@ define synth_run
 	grep -h "FLOW-040" $(1)/synth.log
 endef
 
+# $(call synth_units_run,OUT,TOP,FILE_LIST,SDC,TAPS): as synth_run, with every module kept
+define synth_units_run
+	SYNTH_OUT=$(1) SYNTH_TOP=$(2) SYNTH_FILE_LIST=$(3) SYNTH_SDC=$(4) SYNTH_TAPS=$(5) SYNTH_BLACKBOX= \
+	SYNTH_KEEP_HIERARCHY=1 SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH_EXE) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(1)/synth.log
+endef
+
 # $(call pnr_run,SCRIPT,OUT,ENVIRONMENT)
 define pnr_run
 	$(3) $(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2)/$(basename $(notdir $(1))).log 2>&1 \

@@ -20,7 +20,7 @@ PAIR_BLACKBOX := $(FLOW_TOP)
 PAIR_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     designs/$(PAIR_TOP).json)
 
-.PHONY: synth synth-pair equiv equiv-place floorplan place check-floorplan pictures flow-clean FORCE
+.PHONY: synth synth-units synth-pair equiv equiv-place floorplan place check-floorplan pictures flow-clean FORCE
 FORCE:
 
 # A stage reruns only when the content of its inputs changes. Each keeps a stamp of its
@@ -64,6 +64,16 @@ $(PAIR_BUILD)/synth/inputs.sha256: $(pair_synth_inputs) FORCE
 
 $(PAIR_BUILD)/synth/$(PAIR_TOP).v: $(PAIR_BUILD)/synth/inputs.sha256
 	$(call synth_run,$(PAIR_BUILD)/synth,$(PAIR_TOP),$(PAIR_BUILD)/synth/files.f,$(PAIR_SDC),,$(PAIR_BLACKBOX))
+
+# SIZE BY UNIT
+# A second synthesis that keeps every module, for the size table only
+synth-units: $(FLOW_BUILD)/units/units.rst
+
+$(FLOW_BUILD)/units/units.rst: $(FLOW_BUILD)/synth/inputs.sha256 scripts/unit_table.py
+	@mkdir -p $(@D)
+	$(call synth_units_run,$(@D),$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_SDC),$(FLOW_TAPS))
+	python3 scripts/unit_table.py $(@D)/reports/cell_usage.txt $(@D)/$(FLOW_TOP).v --top $(FLOW_TOP) > $@
+	@cat $@
 
 # EQUIVALENCE
 # The synthesized netlist, and the last one of placement with its scan chains stitched

@@ -146,8 +146,8 @@ output. Every taken sample produces exactly one output, in order, also while
 elements fill.
 
 The latency that the correlators see is that of the reference tap, tap
-c0 = floor((TAPS-1)/2) of element 0, which stays at 1.0 while the solver
-adapts the other taps. Output n carries x(n - L - c0) in that tap. With a
+c0 = floor((TAPS-1)/2) of element 0 (tap 0 in the TAPS 2 build), which stays at
+1.0 while the solver adapts the other taps. Output n carries x(n - L - c0) in that tap. With a
 regular stream of one sample every six cycles that sample was taken
 6(L + c0) cycles before x(n), so a sample taken at edge t is in the output
 register from edge t + 6L + K, with K = D + 6 c0 = 16 for every TAPS value
@@ -318,8 +318,10 @@ stated.
      - RO
      - imaginary part
 
-Taps k >= TAPS read 0. After reset the weights are zero except the reference
-tap of element 0 (tap floor((TAPS-1)/2)), which reads 16384 and 0.
+The block is built with TAPS = 2, so it holds eight complex weights, taps 0
+and 1 of each element, and taps k >= 2 read 0. After reset the weights are zero
+except the reference tap of element 0 (tap floor((TAPS-1)/2), tap 0 at TAPS 2),
+which reads 16384 and 0. INFO reads 0x5A02.
 
 Where requests meet
 -------------------

@@ -55,7 +55,9 @@ slot and is placed in cycles that the next slot leaves free.
 Sizing parameter
 ----------------
 
-``TAPS`` is the number of taps per element. It is 2, 3 or 4; the build uses 3.
+``TAPS`` is the number of taps per element. It is 2, 3 or 4; the build uses 2,
+the value whose size comes nearest the specification's estimate (see Size
+below). TAPS 3 and 4 are verified against the model.
 The reference tap is tap c0 = floor((TAPS-1)/2) of element 0.
 
 Arithmetic
@@ -422,17 +424,114 @@ Special cases
 - An element is enabled when the active copy of its enable changes from 0 to 1,
   so a 1-0-1 sequence of writes between two slots does nothing.
 
+Size
+----
+
+The specification estimates about 31,000 cells and asks for the TAPS value
+that comes nearest. The first synthesis gave 47,046 cells at TAPS 2, 51,523 at
+3 and 55,201 at 4 (``runs/r01_first_synthesis.rst``), so the block is built at
+TAPS 2 and its planned size is about 47,000 cells, neither padded nor cut. The
+difference from the estimate is in the registers: each lane keeps a history of
+TAPS + 2 samples with their powers and flags, 26-bit accumulators and the
+pending updates, and every register of the RTL is kept under its own name.
+
+The table gives the TAPS 2 netlist by unit, from a synthesis that keeps every
+module (``make synth-units``, run r13). The flat netlist that the layout takes
+has 47,180 cells, 5,545 of them registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Area (um2)
+   * - Lane multipliers
+     - 13,541
+     - 704
+     - 157,546
+   * - Lane weights and NLMS update
+     - 9,621
+     - 1,392
+     - 142,983
+   * - Lane detectors
+     - 8,248
+     - 444
+     - 94,159
+   * - Lane squarers
+     - 981
+     - 0
+     - 9,549
+   * - Lane settings
+     - 1,327
+     - 172
+     - 19,013
+   * - Lane control, history and delay line
+     - 8,553
+     - 1,684
+     - 144,615
+   * - Delay line SRAM wrappers
+     - 172
+     - 96
+     - 5,254
+   * - Combiner
+     - 2,250
+     - 479
+     - 39,967
+   * - Solver
+     - 1,036
+     - 256
+     - 19,820
+   * - Mask line and look-ahead
+     - 720
+     - 93
+     - 10,450
+   * - Mask SRAM wrapper
+     - 24
+     - 12
+     - 673
+   * - Configuration chain and registers
+     - 367
+     - 76
+     - 6,362
+   * - Slot counter
+     - 293
+     - 64
+     - 5,275
+   * - Clock gates of the lanes and the solver
+     - 5
+     - 0
+     - 154
+   * - Reset synchronizer
+     - 3
+     - 2
+     - 111
+   * - Top level
+     - 240
+     - 71
+     - 4,903
+   * - Standard cells in all
+     - 47,381
+     - 5,545
+     - 660,834
+   * - SRAMs (5)
+     - 
+     - 
+     - 226,081
+
 Floorplan
 ---------
 
-The first synthesis at TAPS 3 gives 51,523 cells with 732,246 um2 of cell area
-(``runs/r01_first_synthesis.rst``). With the SRAMs (four 416.64 x 118.78 um and
-one 236.8 x 118.78 um, 226,081 um2 together) at 53% utilization the core is
+The TAPS 2 netlist has 660,249 um2 of cell area. With the SRAMs (four
+416.64 x 118.78 um and one 236.8 x 118.78 um, 226,081 um2 together) at 53%
+utilization the core is
 
-  (732,246 + 226,081) / 0.53 = 1,808,164 um2,
+  (660,249 + 226,081) / 0.53 = 1,672,321 um2,
 
-and a 4:1 outline gives 2689.4 x 672.8 um, rounded up to whole rows. The die
-adds a 4.8 um margin east and west and 7.56 um north and south.
+and a 4:1 outline gives 2586.7 x 646.7 um, rounded up to whole rows:
+2586.72 x 650.16 um. The die adds a 4.8 um margin east and west and 7.56 um
+north and south, 2596.32 x 665.28 um or 1.727 mm2, within the limit of
+1.76 mm2.
 
 .. code-block:: text
 
@@ -451,7 +550,7 @@ adds a 4.8 um margin east and west and 7.56 um north and south.
   ``dly0``, ``dly1``, ``mask``, ``dly2``, ``dly3``.
 - The centre column is the mask SRAM with a 100 um channel on each side,
   436.8 um wide. The rest of the width is shared equally by the four lane
-  columns (563.2 um each), and each delay line is centred in its column.
+  columns (537.5 um each), and each delay line is centred in its column.
 - The SRAMs keep 4.8 um of halo at their sides and 7.56 um at the pin edge.
 - Pins are on Metal4 along the north and south edges and on Metal3 along the
   west and east edges, at a pitch of 2.52 um. The chain and epoch pins take the

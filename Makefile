@@ -28,6 +28,7 @@ help:
 	@echo "make pair-gds    layout of the pair from its synthesis to GDS (build/stap_pair)"
 	@echo "make pair-ring-cost  hold cells of the pair's ring: count, area, power, delay on the inputs"
 	@echo "make equiv-place equivalence of the placed netlist with the RTL"
+	@echo "make equiv-final equivalence of the routed netlist of the views with the RTL"
 	@echo "make cts route finish gds   back-end stages of the macro"
 	@echo "make scan-flush  shift a pattern through every scan chain of the final netlist"
 	@echo "make reset-x     four-state reset simulation of the RTL and the netlist"
@@ -59,8 +60,8 @@ ci:
 # the macro first because the pair's run needs the macro's pass.
 .PHONY: signoff own-checks
 own-checks: gds views
-	$(MAKE) scan-flush reset-x taps-bench review-cases check-views check-views-fault clock-report tree-report
-	$(MAKE) pair-gds
+	$(MAKE) scan-flush reset-x taps-bench review-cases check-views check-views-fault clock-report tree-report equiv-final
+	$(MAKE) pair-gds pair-ring-cost
 	$(MAKE) flat-pair
 
 signoff: own-checks

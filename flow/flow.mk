@@ -20,7 +20,7 @@ PAIR_BLACKBOX := $(FLOW_TOP)
 PAIR_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     designs/$(PAIR_TOP).json)
 
-.PHONY: synth synth-units synth-pair equiv equiv-place floorplan place check-floorplan pictures flow-clean FORCE
+.PHONY: synth synth-units synth-pair equiv equiv-place equiv-final floorplan place check-floorplan pictures flow-clean FORCE
 FORCE:
 
 # A stage reruns only when the content of its inputs changes. Each keeps a stamp of its
@@ -82,6 +82,11 @@ equiv: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 
 equiv-place: $(FLOW_BUILD)/place/$(FLOW_TOP).v
 	$(call equiv_run,$(FLOW_BUILD)/place/equiv,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_TAPS),$<,$(FLOW_BUILD)/synth/stages,$(FLOW_TOP)_place,scan_out)
+
+# The routed netlist of the hand-off views, with its clock and reset trees, hold cells and
+# lockup latches. It has no rule here, so that the check never starts the macro's own stages.
+equiv-final:
+	$(call equiv_run,$(FLOW_BUILD)/views/equiv,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_TAPS),$(FLOW_BUILD)/views/$(FLOW_TOP).v,$(FLOW_BUILD)/synth/stages,$(FLOW_TOP)_place,scan_out)
 
 # FLOORPLAN, SCAN FLOPS AND GRID
 floorplan: $(FLOW_BUILD)/pdn/pdn.odb

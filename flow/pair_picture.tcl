@@ -14,11 +14,11 @@ set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 
 # The top straps would cover everything, so TopMetal1 and TopMetal2 are hidden. The macros and
-# the ring's hold cells are highlighted, and the close-ups show the abutment in the middle and
-# the chain inputs at the west end.
+# the ring's hold cells are highlighted, and the close-ups show the north end of the abutment,
+# where the clock enters, and the chain inputs at the west end.
 set views [list \
     west [list 0 0 [expr {2 * $height}] $height] \
-    abutment [list [expr {$width / 2 - $height}] 0 [expr {$width / 2 + $height}] $height]]
+    abutment [list [expr {$width / 2 - 200}] [expr {$height - 100}] [expr {$width / 2 + 200}] $height]]
 
 set pictures {
     gui::set_display_controls "Nets/Power" visible false

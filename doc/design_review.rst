@@ -72,7 +72,8 @@ Serious findings
      - A 12 x 12 squarer per lane, shared with the detector, and q kept with
        each history entry.
      - synthesis at TAPS 2, 3 and 4 (``runs/r01_first_synthesis.rst``), and
-       ``make taps-bench``: every macro case against the model at TAPS 2 and 4
+       ``make taps-bench``: every macro case against the model at TAPS 3 and
+       4, beside the bench at the built TAPS 2
    * - R7
      - TAPS 3. The error of sample n returns to the lane after x(n+1) has
        shifted in, so the update pairs e(n) with the wrong window.
@@ -128,9 +129,11 @@ faulty copy of the RTL on which the case fails (``make review-cases``).
      - Already in the specification: fill zeros enter with b set and keep it
        in the history, so ``out_blank`` and the freeze hold until the window
        is written since the clear (first clear output c + L + 2 TAPS - 2).
-     - ``fill_boundary`` (after reset, a write of L and an enable, with a
-       large step and weight read-back), and the window rule on the model
-       over six cases at TAPS 2 to 4
+     - ``fill_boundary`` (after reset, a write of L = 51 and an enable, with
+       a large step and weight read-back; at TAPS 2, L = 51 puts the one slot
+       after the fill whose window holds a fill zero on an update slot),
+       and the window rule on the model over six cases at TAPS 2 and over
+       ``fill_boundary`` at TAPS 3 and 4
    * - R12
      - Enable and settings in the gated lane. Once element 2 is disabled,
        a new threshold and the enable are written to stopped registers and

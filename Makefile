@@ -61,7 +61,7 @@ ci:
 .PHONY: signoff own-checks
 own-checks: gds views
 	$(MAKE) scan-flush reset-x taps-bench review-cases check-views check-views-fault clock-report tree-report equiv-final
-	$(MAKE) pair-gds pair-ring-cost
+	$(MAKE) pair-gds pair-ring-cost synth-units
 	$(MAKE) flat-pair
 
 signoff: own-checks

@@ -8,7 +8,7 @@ FLAT_PAIR_BUILD ?= build/handoff/flat_pair
 FLAT_PAIR_NETLIST ?= $(PAIR_BUILD)/synth/$(PAIR_TOP).v
 FLAT_PAIR_INSTANCES := u_l1 u_l5
 FLAT_PAIR_WEST := u_l1
-FLAT_PAIR_CORNERS := slow fast
+FLAT_PAIR_CORNERS := slow typ fast
 
 CLOCK_BUILD ?= $(FLOW_BUILD)/clock
 TREE_BUILD ?= $(FLOW_BUILD)/trees

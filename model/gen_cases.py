@@ -604,9 +604,18 @@ def case_preguard_limits(case):
         scene.pulse(100 + 90 * index, scene.rng.uniform(1600, 2400),
                     offsets=offsets, **narrow)
     scene.pulse(1961, 2200, **narrow)
+    scene.spike(222, 2, (2000, 1500))
+    scene.spike(230, 0, (2000, 1500))
     first, t = start(case, [(LOOKAHEAD, 32), (PRE_GUARD, 31)]
                      + every_element(POST_GUARD, 2))
     case.stream(scene, first, 2600)
+
+    # These writes reach the register one and two edges after the takes of
+    # slots 223 and 258, whose look-ahead words hold the spikes. Those slots
+    # must still load the old pre-guard into the counter.
+    case.write_at(t(223) - 1, PRE_GUARD, 4)
+    case.write_at(t(258), PRE_GUARD, 31)
+
     case.write_at(t(700) - 2, PRE_GUARD, 32)
     case.write_at(t(1100) - 2, PRE_GUARD, 33)
     case.write_at(t(1400) - 2, PRE_GUARD, 0)

@@ -63,8 +63,9 @@ Serious findings
      - The effective pre-guard is min(PRE_GUARD, L - 1), applied where it is
        used. The look-ahead read is in cycle 1, after the previous sample's
        mask write.
-     - ``preguard_limits`` (L 32 with pre-guards 31, 32 and 33, and L 128 to
-       32 with pre-guard 40)
+     - ``preguard_limits`` (L 32 with pre-guards 31, 32 and 33, L 128 to 32
+       with pre-guard 40, and PRE_GUARD writes that reach the register one
+       and two edges after a take, in slots whose look-ahead word detects)
    * - R6
      - At TAPS 4 the combiner (8 products) and the update (4 products) fill
        all 12 multiplier cycles of a sample pair, leaving no product for the

@@ -17,16 +17,16 @@ stap,synth_cells,47175
 stap,timed_endpoints,33797
 stap,wire_length_um,2.4895e+06
 stap_pair,bench_latency_excess_clocks,16
-stap_pair,cell_area_um2,22759.8
-stap_pair,core_area_um2,3.99231e+06
-stap_pair,die_area_um2,4.03489e+06
+stap_pair,cell_area_um2,22061.3
+stap_pair,core_area_um2,3.72284e+06
+stap_pair,die_area_um2,3.76383e+06
 stap_pair,excepted_endpoints,16
 stap_pair,exceptions,8
-stap_pair,hold_slack_ns,0.232408
+stap_pair,hold_slack_ns,0.241187
 stap_pair,max_delays_ns,23.6
 stap_pair,period_ns,7.2727
-stap_pair,power_mw,154.524
-stap_pair,setup_slack_ns,0.253732
+stap_pair,power_mw,136.623
+stap_pair,setup_slack_ns,0.172441
 stap_pair,synth_cells,2
 stap_pair,timed_endpoints,848
-stap_pair,wire_length_um,42474.8
+stap_pair,wire_length_um,41374.3

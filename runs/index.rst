@@ -151,11 +151,31 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 0 (kit deck)
      - as r09
      - as r09
+   * - r13 working build, TAPS 2, sign-off with --record
+     - 8a7fc73 / 5c3d418
+     - both levels, SIGNOFF PASS
+     - +0.436 / +0.172
+     - 0
+     - +0.090 / +0.241
+     - 0
+     - 0 (kit deck)
+     - 52,209 / 1,869 in the ring
+     - 795,972 / 22,061
+   * - r13 make signoff, clean checkout
+     - 5c3d418
+     - both levels, SIGNOFF PASS
+     - +0.436 / +0.172
+     - 0
+     - +0.090 / +0.241
+     - 0
+     - 0 (kit deck)
+     - as above
+     - as above
 
 Records:
 
-- ``r01_first_synthesis.rst``: cell counts at each TAPS value, and why TAPS
-  stays at 3.
+- ``r01_first_synthesis.rst``: cell counts at each TAPS value (the build
+  stayed at TAPS 3 until r13 moved it to 2).
 - ``r02_first_placement.rst``: lanes mixing across columns, and the column
   assignment that followed.
 - ``r03_utilization.rst``: the core resized to count the SRAMs in the 53%.
@@ -175,7 +195,14 @@ Records:
   reference tap, and both levels signed off in one clean-checkout run (r11,
   and r12 after the benches' shared code was factored out).
 
-``stap_routed.png`` is the routed macro of r06, ``stap_pair_routed.png`` the
-pair of r07 (TopMetal2 straps over both macros). ``stap_placed.png`` is the
-placed macro of r03, with each lane's cells in its
-own colour above its delay-line SRAM and the centre above the mask SRAM.
+- ``r13_taps2_closure.rst``: the build at TAPS 2, the reset and ``scan_en``
+  trees, the cost of the pair's hold cells and the changes tried against
+  them, equivalence, closure by class and the clean-checkout sign-off.
+
+``stap_routed.png`` is the routed macro of r13. ``stap_pair_routed.png`` is
+the pair of r13 with its top straps hidden, the two macros in green and
+orange and the ring's hold cells highlighted, and ``stap_pair_abutment.png``
+a close-up of the north edge where the macros meet and the clock enters.
+``stap_placed.png`` is the placed macro of r03 (TAPS 3), with each lane's
+cells in its own colour above its delay-line SRAM and the centre above the
+mask SRAM.

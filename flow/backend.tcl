@@ -6,6 +6,12 @@ foreach ram $ram_masters {
 }
 set corners {slow fast}
 
+# The typical corner is for reports and views only, one corner a session.
+set corner_libs(typ) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach ram $ram_masters {
+    lappend corner_libs(typ) $kit/sg13g2_sram/lib/${ram}_typ_1p20V_25C.lib
+}
+
 proc read_corners {} {
     define_corners {*}$::corners
     foreach lef [list $::tech_lef $::cell_lef] { read_lef $lef }

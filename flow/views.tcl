@@ -6,10 +6,6 @@ set corner $::env(STAGE_CORNER)
 
 # CORNER
 # One corner a session: with several loaded, every model takes the slow corner's clock-to-output.
-set corner_libs(typ) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach ram $ram_masters {
-    lappend corner_libs(typ) $kit/sg13g2_sram/lib/${ram}_typ_1p20V_25C.lib
-}
 foreach lib $corner_libs($corner) { read_liberty $lib }
 read_db $::env(STAGE_IN)
 

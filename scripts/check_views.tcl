@@ -7,10 +7,6 @@ set top $::env(CHECK_TOP)
 
 # DESIGN
 # The extracted netlist with the kit's Liberty of the corner, or the block's model in a wrapper
-set corner_libs(typ) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach ram $ram_masters {
-    lappend corner_libs(typ) $kit/sg13g2_sram/lib/${ram}_typ_1p20V_25C.lib
-}
 foreach lef [list $tech_lef $cell_lef] { read_lef $lef }
 if {$side eq "netlist"} {
     foreach ram $ram_masters { read_lef $kit/sg13g2_sram/lef/$ram.lef }

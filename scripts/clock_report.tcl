@@ -6,10 +6,6 @@ file mkdir $out
 
 # DESIGN
 # The final netlist and its extraction at this corner, with that corner's libraries alone
-set corner_libs(typ) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach ram $ram_masters {
-    lappend corner_libs(typ) $kit/sg13g2_sram/lib/${ram}_typ_1p20V_25C.lib
-}
 define_corners $corner
 read_kit
 read_verilog $::env(CLOCK_NETLIST)

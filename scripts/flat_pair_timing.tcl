@@ -6,11 +6,6 @@ set block $::env(FLAT_BLOCK)
 set out $::env(FLAT_OUT)
 file mkdir $out
 
-set corner_libs(typ) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach ram $ram_masters {
-    lappend corner_libs(typ) $kit/sg13g2_sram/lib/${ram}_typ_1p20V_25C.lib
-}
-
 # DESIGN
 # Both instances take the block's final netlist and its parasitics at this corner. The pair has
 # no layout yet, so its own nets, the clock net among them, stay ideal wires.

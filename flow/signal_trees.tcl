@@ -86,12 +86,10 @@ proc build_tree {tree net} {
     set root [tree_buffer $tree [expr {$depth + 1}] $::tree_root_cell $tops]
 
     # The root sits at the driver, whose net now carries only the root's input.
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} { set driver [$pin getInst] }
-    }
+    set driver [driver_of $net]
     foreach port [$net getBTerms] { set driver $port }
     set inst [[lindex $root 0] getInst]
-    if {[info exists driver]} {
+    if {$driver ne "NULL"} {
         set box [$driver getBBox]
         $inst setLocation [$box xMin] [$box yMin]
     }

@@ -33,7 +33,7 @@ CENTRE_UNITS = [
 
 
 def read_modules(path):
-    """{module: [cells, area, registers]} without SRAMs, and the SRAMs' count and area."""
+    """{module: [cells, area, registers]} without SRAMs, and the SRAMs as (module, count, area)."""
     modules = {}
     rams = []
     module = None
@@ -45,7 +45,7 @@ def read_modules(path):
                 if module == "design hierarchy":
                     module = None
                 else:
-                    modules[module] = [0, 0.0, 0, 0]
+                    modules[module] = [0, 0.0, 0]
                 continue
             row = re.match(r"^\s+(\d+)\s+([\d.]+)\s+(\S+)\s*$", line)
             if module is None or not row:
@@ -54,7 +54,6 @@ def read_modules(path):
             if not cell.startswith(("sg13g2_", "RM_IHPSG13")):
                 continue
             if cell.startswith("RM_IHPSG13"):
-                modules[module][3] += count
                 rams.append((module, count, area))
                 continue
             modules[module][0] += count
@@ -109,7 +108,7 @@ def main():
     counts = placements(args.netlist, modules, args.top)
     prefixes = {name for name, _ in LANE_UNITS + CENTRE_UNITS}
     totals = {name: [0, 0.0, 0] for name in prefixes}
-    for module, (cells, area, registers, _) in modules.items():
+    for module, (cells, area, registers) in modules.items():
         unit = unit_of(module, prefixes)
         if unit is None:
             sys.exit(f"module {module} belongs to no unit")

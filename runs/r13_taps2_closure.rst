@@ -306,3 +306,10 @@ digit: the flow repeats exactly at four threads.
 Not checked here: the kit's extra DRC rules, which the sign-off command leaves
 out over 10,000 cells, and the density rules. The static IR drop feeds each
 level over its own top pins, since no chip bump map exists.
+
+After the run, two clean-ups changed scripts without changing results: the
+typical corner's libraries defined once in ``flow/backend.tcl`` (dbd5a9e), and
+the tree builder's driver search and an unused count in the size table
+(d305c70). A rebuild from placement on gave byte-identical DEF, views and
+pair layout, and the same reports, so the figures above stand. They were not
+rerun through a full ``make signoff``.

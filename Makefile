@@ -9,8 +9,9 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/pair.mk
+include flow/handoff.mk
 
-.PHONY: help cases bench bench-sim model-test ci signoff-early
+.PHONY: help cases bench bench-sim model-test ci
 
 help:
 	@echo "make cases       regenerate tests/cases from the reference model"
@@ -21,6 +22,8 @@ help:
 	@echo "make equiv       equivalence of the synthesized netlist with the RTL"
 	@echo "make views       abstract, netlist, parasitics and timing models of the macro (build/stap/views)"
 	@echo "make check-views timing models against the extracted netlist at every corner"
+	@echo "make check-abstract  the abstract's pins, supply pins and blockages against the floorplan"
+	@echo "make handoff     GDS, abstract, timing models, netlist, parasitics and constraints in build/handoff"
 	@echo "make clock-report insertion delay, skew and SRAM clock lead at every corner"
 	@echo "make tree-report  depth, arrival spread and reset recovery and removal of the reset and scan_en trees"
 	@echo "make flat-pair   flat timing of the pair from the macro's netlist and parasitics"
@@ -35,6 +38,7 @@ help:
 	@echo "make taps-bench  every macro case against the model at TAPS 3 and 4"
 	@echo "make review-cases directed cases of the review on the RTL and on faulty copies"
 	@echo "make signoff     every level to GDS, the own checks and the sign-off runs"
+	@echo "make release     the hand-off views and the release runs of sign-off, after make signoff"
 	@echo "make ci          what CI runs"
 
 # REFERENCE MODEL AND CASES
@@ -58,12 +62,19 @@ ci:
 # SIGN-OFF
 # Every level from its sources to GDS, the project's own checks, then the sign-off command,
 # the macro first because the pair's run needs the macro's pass.
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks release
 own-checks: gds views
-	$(MAKE) scan-flush reset-x taps-bench review-cases check-views check-views-fault clock-report tree-report equiv-final
+	$(MAKE) scan-flush reset-x taps-bench review-cases check-views check-views-fault check-abstract check-abstract-fault \
+	    clock-report tree-report equiv-final
 	$(MAKE) pair-gds pair-ring-cost synth-units
 	$(MAKE) flat-pair
 
 signoff: own-checks
 	signoff run signoff/stap.toml -j 8 --out build/signoff/stap
 	signoff run signoff/stap_pair.toml -j 8 --out build/signoff/stap_pair
+
+# RELEASE
+# The release bars of sign-off on the build of 'make signoff', where nothing may be open
+release: handoff
+	signoff run signoff/stap.toml -j 8 --release --out build/signoff/stap_release
+	signoff run signoff/stap_pair.toml -j 8 --release --out build/signoff/stap_pair_release

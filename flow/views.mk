@@ -4,7 +4,7 @@ VIEWS_SDC := constraints/$(FLOW_TOP)_views.sdc
 VIEWS_DATABASE := $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 VIEWS_LIMIT_NS := 0.050
 
-FLAT_PAIR_BUILD ?= build/handoff/flat_pair
+FLAT_PAIR_BUILD ?= build/stap_pair/flat
 FLAT_PAIR_NETLIST ?= $(PAIR_BUILD)/synth/$(PAIR_TOP).v
 FLAT_PAIR_INSTANCES := u_l1 u_l5
 FLAT_PAIR_WEST := u_l1
@@ -23,19 +23,19 @@ CLOCK_SKEW_LIMIT_NS ?= 0.6
 # the macro's own stages: 'make finish' brings it up to date first.
 views: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/$(FLOW_TOP)_$(corner).lib)
 
-views_inputs := $(VIEWS_DATABASE) flow/views.tcl $(VIEWS_SDC) $(FLOW_SDC) flow/backend.tcl $(FLOW_SETTINGS)
+views_inputs := $(VIEWS_DATABASE) flow/views.tcl $(VIEWS_SDC) flow/backend.tcl $(FLOW_SETTINGS)
 $(VIEWS_BUILD)/inputs.sha256: $(views_inputs) FORCE
 	$(call flow_stamp,$(views_inputs),$(TOOL_VERSIONS))
 
-# One session a corner. The slow one also writes the abstract, the netlist and the constraints.
+# One session a corner. The slow one also writes the abstract and the netlist.
 views_env = STAGE_OUT=$(VIEWS_BUILD) STAGE_IN=$(VIEWS_DATABASE) STAGE_TOP=$(FLOW_TOP) STAGE_CORNER=$* \
-    STAGE_SDC=$(VIEWS_SDC) STAGE_FUNC_SDC=$(FLOW_SDC)
+    STAGE_SDC=$(VIEWS_SDC)
 $(VIEWS_BUILD)/$(FLOW_TOP)_%.lib: $(VIEWS_BUILD)/inputs.sha256
 	$(call timing_run,flow/views.tcl,$(VIEWS_BUILD)/views_$*.log,$(views_env),1)
 
 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/$(FLOW_TOP)_$(corner).spef): \
     $(VIEWS_BUILD)/$(FLOW_TOP)_%.spef: $(VIEWS_BUILD)/$(FLOW_TOP)_%.lib ;
-$(addprefix $(VIEWS_BUILD)/$(FLOW_TOP),.lef .v .sdc): $(VIEWS_BUILD)/$(FLOW_TOP)_slow.lib ;
+$(addprefix $(VIEWS_BUILD)/$(FLOW_TOP),.lef .v): $(VIEWS_BUILD)/$(FLOW_TOP)_slow.lib ;
 
 # MODELS AGAINST THE EXTRACTED NETLIST
 check-views: views

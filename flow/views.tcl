@@ -39,13 +39,10 @@ read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
 
-# ABSTRACT, NETLIST AND CONSTRAINTS
+# ABSTRACT AND NETLIST
 # Written once, from the slow session. The abstract blocks every layer that the block uses, pins
 # aside, and keeps the antenna values of the pins.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$top.lef
     write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $out/$top.v
-    read_sdc $::env(STAGE_FUNC_SDC)
-    set_propagated_clock [all_clocks]
-    write_sdc $out/$top.sdc
 }

@@ -2,144 +2,216 @@ Integration notes
 =================
 
 ``stap`` is delivered as a hard macro of 2596.32 x 665.28 um, built at
-TAPS 2, and the chip
-places two of them end to end as ``stap_pair``. This note gives what the chip
+TAPS 2, and the chip places two of them end to end as ``stap_pair``. This note gives what the chip
 needs to place, power, clock and time the macro. The ports and the register
 map are in ``doc/interface.rst``.
 
-Views
------
+Hand-off views
+--------------
 
-``make views`` writes the hand-off views of the routed macro to
-``build/stap/views``. ``make gds`` writes the GDS to ``build/stap/final``.
+``make handoff`` builds every view from the sources and collects them in
+``build/handoff`` with a list of their SHA-256 sums (``SHA256SUMS``). It runs
+the macro's stages first, as ``make signoff`` does, and takes the pair's GDS
+from the pair's own layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Notes
-   * - Abstract
-     - ``stap.lef``
-     - every routing layer blocked over the macro, pins on their layers, antenna
-       values on every pin
-   * - Timing models
-     - ``stap_slow.lib``, ``stap_typ.lib``, ``stap_fast.lib``
-     - each written with only its corner loaded, from ``constraints/stap_views.sdc``
-   * - Netlist
-     - ``stap.v``
-     - final netlist without fill cells
-   * - Parasitics
-     - ``stap_slow.spef``, ``stap_typ.spef``, ``stap_fast.spef``
-     - extracted with the platform's rules, capacitance 1.12, 1.0 and 0.88 times
-   * - Constraints
-     - ``stap.sdc``
-     - the function-mode SDC as resolved on the final design
-   * - Layout
-     - ``stap.gds``
-     - with the kit's SRAMs merged in
+   * - File
+     - Made by
+     - Checked by
+   * - ``stap.gds``
+     - the merge of the routed DEF with the kit's cell and SRAM layouts
+     - sign-off's drc, lvs and antenna checks at ``stap``
+   * - ``stap.lef``
+     - the router's abstract writer on the routed database, every layer
+       that the macro uses blocked, antenna values on every pin
+     - ``make check-abstract``, and the pair's layout and sign-off, which
+       place and route against it
+   * - ``stap_slow.lib``, ``stap_typ.lib``, ``stap_fast.lib``
+     - the timing-model writer, one corner loaded in each session, from
+       ``constraints/stap_views.sdc`` (no driving cell, no uncertainty) with
+       the extracted parasitics, so that the clock insertion is in every arc
+     - ``make check-views`` (every boundary arc against the extracted netlist
+       within 50 ps), and the pair's sign-off at every corner
+   * - ``stap.v``
+     - the routed database, fill cells left out
+     - ``make equiv-final`` (every compare point proved against the RTL),
+       ``make scan-flush``
+   * - ``stap_slow.spef``, ``stap_typ.spef``, ``stap_fast.spef``
+     - extraction with the platform's rules and the technology LEF's via
+       resistances, capacitance scaled 1.12, 1.0 and 0.88 as sign-off does
+     - ``make check-views`` and ``make clock-report``, which time the netlist
+       with them
+   * - ``stap_func.sdc``, ``stap_shift.sdc``
+     - ``constraints/stap_func.sdc`` and ``constraints/stap_shift.sdc`` as
+       they resolve on the routed macro at the slow corner, with the
+       reference pin of each port budget written out
+     - not checked as written; sign-off times the macro from the
+       source files, which these only resolve
+   * - ``stap_pair.gds``
+     - the pair's routed DEF merged with the kit's layouts and the macro's
+       GDS
+     - sign-off's drc, lvs and antenna checks at ``stap_pair``
 
-The timing models agree with the extracted netlist within 3.1 ps at slow,
-2.1 ps at typical and 1.1 ps at fast (``make check-views``, run r13). The fast corner's standard cells are
-characterized at -40 C and its SRAMs at -55 C; the model is labelled -40 C.
+The models agree with the extracted netlist within 3.1 ps at slow, 2.1 ps at
+typical and 1.1 ps at fast (``make check-views``, run r13). The fast corner's
+standard cells are characterized at -40 C and its SRAMs at -55 C, and the
+model is labelled -40 C. The abstract has the layout's 239 signal pins where
+the layout has them and both supply pins on TopMetal1 (``make check-abstract``).
 
 Placement and abutment
 ----------------------
 
+- The macro is placed in R0 only. A mirrored copy would swap the chain's
+  inputs and outputs or turn the sample pins away from the decimators.
 - The chain and epoch inputs lie on the west edge and the outputs on the east
   edge, on Metal3, at the same heights. When ``u_l5`` abuts ``u_l1`` on the
   east, each output pin touches the input pin it drives, and no wire is
   needed between them. The pair's route stage still draws a 0.72 um Metal3
   segment inside each pair of touching pins, so that extraction annotates
   those nets; it adds no metal outside the pins.
-- Sample pins and the scan inputs are on the north edge above the lane that
-  takes them, on Metal4. The combined output lies on the south edge in the
+- Sample pins, ``cfg_id`` and the test inputs are on the north edge on
+  Metal4, each element's sample bits above the lane that takes them and the
+  rest at the centre. The combined output lies on the south edge in the
   channels beside the mask SRAM, and each scan output in the SRAM channel of
-  its chain.
-- The macro uses routing layers up to Metal5 and TopMetal1 for its grid.
-  TopMetal2 is free over the macro for the chip.
+  its chain, also on Metal4.
+- The abstract blocks Metal1 to TopMetal1 over the whole macro, pins aside.
+  TopMetal2 is free over the macro for the chip. No halo is needed at the
+  abutment. Along the other edges the chip should keep standard-cell rows
+  two sites (0.96 um) east and west and 1 um north and south away from the
+  macro, because a row's outer rail would otherwise lie on the macro's edge;
+  ``stap_pair`` cuts its rows so.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are pins on TopMetal1 straps, 2.2 um wide every 50.4 um.
-The pair reaches them with TopMetal2 straps and vias only. The macro's static
-drop budget is 2.0% of the supply, which leaves 1.0% to the level above for
-the 3% limit.
+The pair reaches them with TopMetal2 straps and vias only.
 
-Clock and reset
----------------
+The specification allows 3% of static drop per rail over the whole chip, and
+the drops of the levels add. We give 2.0% to the macro and 1.0% to the level
+above. Sign-off measured 0.064% in the macro and 0.045% in the pair (run r13),
+each fed over its own top straps, because no bump map of the chip exists yet.
 
-- ``core_clk`` drives the macro's own tree. The table gives the insertion
-  delay from the clock pin to the clock pins of the 5,545 flip-flops (clock
-  gates and SRAMs left out) and their skew, the latest minus the earliest
-  arrival, from the extracted netlist with one corner loaded at a time and
-  the function constraints' 5% derates (``make clock-report``, run r13). The
-  timing models carry the insertion in their arcs.
+Power on the sign-off bench's workload (``+case=workload``, the run that also
+measures the throughput), at the typical corner, 1.2 V and 25 C, from sign-off's
+power check (run r13):
 
-  .. list-table::
-     :header-rows: 1
+.. list-table::
+   :header-rows: 1
 
-     * - Corner
-       - Insertion min (ns)
-       - Mean (ns)
-       - Max (ns)
-       - Skew (ns)
-       - SRAM lead (ns)
-     * - slow
-       - 1.716
-       - 1.837
-       - 1.893
-       - 0.177
-       - 0.70 to 0.85
-     * - typical
-       - 1.092
-       - 1.181
-       - 1.223
-       - 0.131
-       - 0.43 to 0.54
-     * - fast
-       - 0.742
-       - 0.805
-       - 0.837
-       - 0.095
-       - 0.29 to 0.36
+   * - Part
+     - Power (mW)
+   * - Total of one macro
+     - 67.3
+   * - Internal, switching, leakage
+     - 47.9, 19.4, 0.011
+   * - Clock tree and gates
+     - 14.6
+   * - Flip-flops and latches
+     - 35.4
+   * - Combinational logic
+     - 14.4
+   * - Five SRAMs
+     - 2.8
+   * - ``stap_pair``, both macros and the ring
+     - 136.6
 
-  The SRAMs take their clock ahead of the mean flip-flop arrival by the lead
-  in the last column, which helps their read paths and their input hold. One
-  trunk at the chip feeds both instances: it must deliver the clock to the
-  two ``core_clk`` pins within the chip's skew budget, since each macro's
-  own skew is already counted above.
-- Because of that latency, an input's hold requirement at the macro pin is
-  up to 1.04 ns at the slow corner and 0.50 ns at the fast one against the
-  clock pin (``smp_*``), and its setup requirement is negative. A driver
-  clocked from the same trunk with a similar latency meets it. In
+The workload runs for 263.5 us: 6,000 samples on all four elements, one every
+six cycles, with three interferers, ten pulses and the solver adapting, and a
+new epoch word every cycle. Power at the slow corner was not computed.
+
+Clock
+-----
+
+``core_clk`` drives the macro's own tree. The table gives the insertion delay
+from the clock pin to the clock pins of the 5,545 flip-flops (clock gates and
+SRAMs left out) and their skew, the latest minus the earliest arrival, from the
+extracted netlist with one corner loaded at a time and the function
+constraints' 5% derates (``make clock-report``, run r13). The timing models
+carry the insertion in their arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Skew (ns)
+     - SRAM lead (ns)
+   * - slow
+     - 1.716
+     - 1.837
+     - 1.893
+     - 0.177
+     - 0.70 to 0.85
+   * - typical
+     - 1.092
+     - 1.181
+     - 1.223
+     - 0.131
+     - 0.43 to 0.54
+   * - fast
+     - 0.742
+     - 0.805
+     - 0.837
+     - 0.095
+     - 0.29 to 0.36
+
+- The SRAMs take their clock ahead of the mean flip-flop arrival by the lead
+  in the last column, which helps their read paths and their input hold.
+- One trunk at the chip feeds both instances. Data cross between them only
+  from ``u_l1``'s chain and epoch registers to ``u_l5``'s, so the trunk may
+  deliver the clock to ``u_l5`` later than to ``u_l1`` by less than the
+  hold slack of those paths, and earlier by less than their setup slack.
+  Flat timing of the pair with both clock pins driven at once gives +0.589 ns
+  of hold at fast and +3.769 ns of setup at slow on the 59 abutment paths
+  (``make flat-pair``, run r13). We suggest a trunk skew of at most 0.3 ns
+  between the two pins, which keeps half of the hold slack.
+- Because of the insertion delay, an input's hold requirement at the macro
+  pin is up to 1.04 ns at the slow corner and 0.50 ns at the fast one
+  against the clock pin (``smp_*``), and its setup requirement is negative.
+  A driver clocked from the same trunk with a similar latency meets it. In
   ``stap_pair``, whose port budgets count from its clock port, the ring
-  carries hold delay cells for it (next section).
-- The synchronized reset and ``scan_en`` reach the flip-flops through
-  balanced buffer trees, one subtree for each lane column and the centre at
-  equal depth, fanout 8 at most (``make tree-report``, run r13):
+  carries hold delay cells for it (see below).
 
-  .. list-table::
-     :header-rows: 1
+Reset
+-----
 
-     * - Net
-       - Buffer levels
-       - Arrival spread slow / typ / fast (ns)
-       - Recovery, removal slack at slow (ns)
-     * - reset behind its synchronizer
-       - 5
-       - 1.06 / 0.65 / 0.42
-       - 3.83, 1.92 (function)
-     * - ``scan_en`` from its port
-       - 6, the port buffer included
-       - 0.44 / 0.32 / 0.25
-       - none, held constant in each mode
-- ``core_rst_n`` is asynchronous to the clock on assertion. Its release passes
-  a two-flop synchronizer in each macro, so the chip may release the two
-  instances from one net.
-- ``cfg_id`` is a static strap, tied at the chip top (1 for ``u_l1``, 2 for
-  ``u_l5`` in ``stap_pair``).
+``core_rst_n`` is asserted asynchronously and clears every register of the
+macro at once. Its release passes a two-flop synchronizer in each macro, so
+the chip may release the two instances from one net without timing it to the
+clock. Let R be the first rising edge of ``core_clk`` at which
+``core_rst_n`` is sampled high. The macro leaves reset at edge R + 1, and
+R + 2 is the first edge that takes a sample, a chain byte or an epoch word.
+Until then ``smp_valid`` and chain bytes are ignored and every output is low.
+``doc/interface.rst`` gives the rest (Reset).
+
+The synchronized reset and ``scan_en`` reach the flip-flops through balanced
+buffer trees, one subtree for each lane column and the centre at equal depth
+and fanout 8 at most (``make tree-report``, run r13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Buffer levels
+     - Arrival spread slow / typ / fast (ns)
+     - Recovery, removal slack at slow (ns)
+   * - reset behind its synchronizer
+     - 5
+     - 1.06 / 0.65 / 0.42
+     - 3.83, 1.92 (function)
+   * - ``scan_en`` from its port
+     - 6, the port buffer included
+     - 0.44 / 0.32 / 0.25
+     - none, held constant in each mode
+
+``cfg_id`` is a static strap, tied at the chip top (1 for ``u_l1``, 2 for
+``u_l5`` in ``stap_pair``). It must not change while the macro is out of
+reset.
 
 Hold cells in stap_pair
 -----------------------
@@ -172,7 +244,7 @@ where the sample and chain drivers sit behind the same trunk with a similar
 clock latency, most of these cells would not be needed: the requirement comes
 from the pair's budget convention, not from the data paths.
 
-We tried to cut the requirement at its cause, and neither change was kept:
+We tried three changes at the cause, and none was kept:
 
 - A shorter tree in the macro. Building the tree with buffers up to 400 or
   600 um apart, or with sink clusters up to 120 um wide, gave mean insertion
@@ -184,25 +256,53 @@ We tried to cut the requirement at its cause, and neither change was kept:
   still needed the same number of cells. The routed macro then had a skew of
   0.91 ns over its flip-flops, over the specified 0.6 ns, and port registers
   0.67 ns ahead of the mean, over the 0.5 ns that sign-off allows.
+- Port registers scheduled 0.25 ns early by the tree builder. The ring fell
+  to 1,005 hold cells, 16,230 um2 and 0.428 mW (8% less), while the macro's
+  skew rose from 0.18 to 0.48 ns and its setup slack fell from +0.405 to
+  +0.326 ns. The saving did not pay for the skew.
 
 Timing budgets at the boundary
 ------------------------------
+
+Budgets are given outside the macro, as input or output delay against the
+mean clock arrival at the macro's flip-flops, with a minimum of 0 ns. The
+function period is 7.2727 ns and the shift period 40 ns, with 0.22 ns of setup
+and 0.05 ns of hold uncertainty in both modes.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget outside the macro
-   * - ``smp_*``
-     - 2.9 ns input delay
-   * - ``out_*``
-     - 3.3 ns output delay
+     - Function (ns)
+     - Shift (ns)
+   * - ``smp_valid``, ``smp_i``, ``smp_q``
+     - 2.9 in
+     - 2.9 in
+   * - ``out_valid``, ``out_i``, ``out_q``, ``out_blank``
+     - 3.3 out
+     - 3.3 out
    * - ``cfg_*``, ``epoch_*``
-     - 4.65 ns in the macro's own constraints, so that the macro's inside path
-       is at most 2.4 ns on each side. Two abutted instances then fit one
-       period between their registers.
-   * - ``scan_in``, ``scan_out`` in shift
-     - 16 ns each way of the 40 ns shift period
+     - 4.65 in and out
+     - 4.65 in and out
+   * - ``scan_in``
+     - 2.9 in
+     - 16 in
+   * - ``scan_out``
+     - 3.3 out
+     - 16 out
+   * - ``core_rst_n``
+     - 3.6 to the synchronizer, no hold check
+     - 20 to every register, no hold check
+   * - ``cfg_id``
+     - 7.0, no hold check
+     - 7.0, no hold check
+
+The specification gives 2.6 ns each way on the chain and epoch ports. The
+macro's own constraints set 4.65 ns there, so that its inside path is at most
+2.4 ns on each side and two abutted instances fit one period between their
+registers. In shift the neighbouring blocks keep their function timing, so the
+function ports keep their budgets, and the tester reaches the scan ports
+through the chip's pads and test multiplexers in 16 ns each way.
 
 Latency
 -------
@@ -215,10 +315,60 @@ same at every TAPS value. ``doc/interface.rst`` gives the edge of each output.
 Test
 ----
 
-Full scan with eight chains, 5,543 scan flops (the reset synchronizer is left
-out) and 18 lockup latches, one
-wherever a chain passes from one clock branch to another. In shift mode
-``scan_en`` and ``test_mode`` are high and ``core_clk`` runs at up to 25 MHz.
-``test_mode`` also bypasses the reset synchronizer, so the tester controls the
-reset. The clock gates have ``scan_en`` on their test enable, so every
-register shifts.
+The macro has full scan: 5,543 scan flops in eight chains, with the reset
+synchronizer left out. Each chain lies in one lane column or the centre and
+is stitched by placement. A lockup latch sits wherever a chain passes from one
+clock branch to the next (18 in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Region
+     - Flops
+     - Lockup latches
+   * - 0
+     - lane 0
+     - 977
+     - 2
+   * - 1, 2
+     - lane 1
+     - 592, 592
+     - 3, 2
+   * - 3
+     - centre
+     - 1,075
+     - 4
+   * - 4, 5
+     - lane 2
+     - 599, 600
+     - 3, 2
+   * - 6, 7
+     - lane 3
+     - 554, 554
+     - 1, 1
+
+- Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` without inversion.
+  A load takes 1,075 shift cycles, 43 us at 25 MHz.
+- In shift ``scan_en`` and ``test_mode`` are high and ``core_clk`` runs at up
+  to 25 MHz. The clock gates have ``scan_en`` on their test enable, so every
+  register shifts.
+- ``test_mode`` high bypasses the reset synchronizer, so the tester drives
+  every register's clear from ``core_rst_n``, which must be held high while
+  the chains shift. In function both are held low.
+- ``make scan-flush`` shifts a pattern through every chain of the final
+  netlist and checks it at ``scan_out`` (run r13).
+
+What is open
+------------
+
+- The pair's ring carries 1,088 hold cells because its port budgets count
+  from its own clock port (Hold cells in stap_pair, above).
+- Static drop is computed with each level fed over its own top straps. The
+  chip must check the drop again from its bump map, against the 1.0% left to
+  it.
+- The kit's extra DRC rules and its density rules were not run on the macro,
+  because sign-off leaves them out of a release over 10,000 cells.
+- The reset tree's arrival spreads by 1.06 ns at the slow corner, with 3.8 ns
+  of recovery slack left.
+- The README lists what is open in the design itself.

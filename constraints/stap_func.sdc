@@ -16,7 +16,7 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+set outside [at_mean_arrival core_clk]    ;# clock port before the tree, mean register arrival after it
 
 # SAMPLE INPUTS
 set_input_delay {*}$outside -max 2.9 [get_ports {smp_valid smp_i[*] smp_q[*]}]
@@ -48,10 +48,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # Asserted asynchronously and released through the synchronizer, so the raw pin only gets a
 # bound of half a period to the synchronizer and no hold check.
 set_max_delay 3.6 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]      ;# no hold check on the raw reset
+set_false_path -hold -from [get_ports core_rst_n]
 
 # INSTANCE ID
 # The strap is tied at the chip top and never changes while the block runs, so it has no
 # timing relation to the clock. A bound of one period keeps its wires short.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {cfg_id[*]}]
-set_false_path -hold -from [get_ports {cfg_id[*]}]    ;# no hold check on the strap
+set_false_path -hold -from [get_ports {cfg_id[*]}]

@@ -16,7 +16,7 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+set outside [at_mean_arrival core_clk]    ;# clock port before the tree, mean register arrival after it
 
 # SAMPLE INPUTS
 set samples [get_ports {l1_smp_valid l1_smp_i[*] l1_smp_q[*] l5_smp_valid l5_smp_i[*] l5_smp_q[*]}]
@@ -49,4 +49,4 @@ set_output_delay {*}$outside -min 0.0 [get_ports {l1_scan_out[*] l5_scan_out[*]}
 # Asserted asynchronously and released through each instance's synchronizer, so the raw pin
 # only gets a bound of half a period and no hold check.
 set_max_delay 3.6 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]      ;# no hold check on the raw reset
+set_false_path -hold -from [get_ports core_rst_n]

@@ -16,7 +16,7 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+set outside [at_mean_arrival core_clk]    ;# clock port before the tree, mean register arrival after it
 
 # SCAN PORTS
 # The tester reaches the chains through the chip's pads and test multiplexers, which take
@@ -48,4 +48,4 @@ set_output_delay {*}$outside -min 0.0 $chain_outputs
 # With test_mode high the pin drives every register's clear directly. It is held inactive
 # while the chains shift, so it keeps a bound of half a period and no hold check.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]      ;# no hold check on the raw reset
+set_false_path -hold -from [get_ports core_rst_n]

@@ -1,7 +1,7 @@
 # CLOCK
-# The timing models are written from this file. It leaves out the port drivers, which the model
-# would count into every arc, and what the top sets itself: uncertainty, port budgets, loads and
-# the exceptions of the reset and the ID strap.
+# The timing models are written from this file, so it leaves out what the top sets itself
+# (uncertainty, port budgets, loads, the reset and ID strap exceptions) and the port drivers,
+# which the model would count into every arc.
 create_clock -name core_clk -period 7.2727 [get_ports core_clk]
 
 # TEST CONTROLS

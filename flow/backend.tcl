@@ -89,6 +89,7 @@ proc ram_clock_pins {} {
     get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"
 }
 
+# Least, mean and largest of the values
 proc spread {values} {
     set sorted [lsort -real $values]
     list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end]

@@ -45,8 +45,8 @@ foreach pin [ram_clock_pins] {
 }
 
 # TREE
-# Liberty's fanout limit of 8 binds the leaves too. Sign-off holds the clock pins to 150 ps
-# of slew at the typical corner, which about 0.25 ns at the slow one keeps.
+# Liberty's fanout limit of 8 binds the leaves too. Sign-off allows 150 ps of slew at the
+# clock pins at the typical corner, which a limit of 0.25 ns at the slow corner keeps.
 set_max_transition -clock_path 0.25 [all_clocks]
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -54,9 +54,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # HANG THE SRAMS
-# Candidate taps are the nets of the subtree that the SRAM had been on. Each is tried, through a
-# buffer beside the tap that drives the wire down to the SRAM, or wired straight where the tap
-# is near, and the one nearest the wanted lead is kept.
+# Candidate taps are the nets of the subtree that the SRAM was on. The few whose estimate is
+# nearest the wanted lead are tried, through a buffer beside the tap or, where the tap is near,
+# by a plain wire, and the one that comes nearest is kept.
 proc subtree_nets {root} {
     set nets [list $root]
     set queue [list $root]
@@ -106,10 +106,10 @@ proc unhang {ram_pin buffer} {
     disconnect_pin [get_full_name [get_nets -of_objects $ram_pin]] $ram_pin
 }
 
-set ram_clock_lead 0.75
-set ram_stub_delay 0.2
+set ram_clock_lead 0.75    ;# ns ahead of the mean flip-flop arrival
+set ram_stub_delay 0.2     ;# ns, estimate from the tap's driver to the SRAM pin
 set ram_tap_tries 4
-set near_tap 100.0
+set near_tap 100.0         ;# um, within which a plain wire is tried too
 set ram_count 0
 dict for {pin root} $ram_taps {
     set nets [subtree_nets $root]
@@ -148,7 +148,7 @@ dict for {pin root} $ram_taps {
 detailed_placement
 
 # TIMING BEHIND THE TREE
-# Port budgets count from the mean arrival at the flip-flops, so the constraints are read again.
+# With clock_tree_built set, budgets count from the mean flip-flop arrival, so the SDC is reread.
 set ::clock_tree_built 1
 read_timing $sdc
 read_corner_wire_values

@@ -59,7 +59,6 @@ set ram_height [um [$delay_master getHeight]]
 set mask_width [um [[$mask_inst getMaster] getWidth]]
 set centre_width [expr {$mask_width + 2 * $mask_channel}]
 
-# Utilization counts the cells and the SRAMs over the core, as the plan sizes it.
 set core_area [expr {($cell_area + $ram_area) / $core_utilization}]
 set core_width [expr {sqrt($core_area * $aspect_ratio)}]
 
@@ -85,7 +84,6 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 # COLUMNS
-# The centre column is the mask SRAM and a channel on each side; the lanes share the rest.
 set lane_width [expr {($core_width - $centre_width) / 4.0}]
 set left $core_margin_x
 foreach column {0 1 centre 2 3} {

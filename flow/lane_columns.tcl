@@ -1,11 +1,11 @@
 set block [ord::get_db_block]
 set edges [column_edges $block]
 
-# Column of each lane; the centre is column 2.
+# Column of each lane, with the centre in column 2
 set column_of {0 0 1 1 2 3 3 4}
 
 # LABELS
-# Registers carry their lane in their names; the rest is centre.
+# Cells inside a lane take its column, other hierarchical cells the centre, top-level ones a vote.
 set labels {}
 set movable {}
 foreach inst [$block getInsts] {
@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The logic takes the column that most of its neighbours have, over nets of few pins.
+# An unlabelled cell takes the column that most of its neighbours have, over nets of few pins.
 set nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue

@@ -12,8 +12,8 @@ proc um {value} { expr {double($value) / $::dbu} }
 
 # OUTLINE
 # A thin ring round the two macros holds the port buffers, ties, diodes and the clock trunk.
-# Rows start on the die's row grid, so the margins are whole sites and rows, and so is the ring
-# up to the macros, which puts the macros' pins on the routing tracks.
+# The ring and the core margins are whole sites and rows, so that the rows start on the die's
+# grid and the macros' pins lie on the routing tracks.
 set west [$block findInst u_l1]
 set east [$block findInst u_l5]
 set macro_width [um [[$west getMaster] getWidth]]
@@ -25,10 +25,10 @@ foreach lib [[ord::get_db] getLibs] {
         set row_height [um [$found getHeight]]
     }
 }
-set ring_x 24.0
-set ring_y 26.46
-set core_margin_x 0.96
-set core_margin_y 3.78
+set ring_x 24.0           ;# 50 sites
+set ring_y 26.46          ;# 7 rows
+set core_margin_x 0.96    ;# 2 sites
+set core_margin_y 3.78    ;# 1 row
 foreach {length step} [list $ring_x $site_width $ring_y $row_height $core_margin_x $site_width $core_margin_y $row_height] {
     if {abs($length / $step - round($length / $step)) > 1e-6} { error "$length um is not a whole number of $step um" }
 }
@@ -99,7 +99,7 @@ foreach inst [list $west $east] {
 set middle [expr {([lindex $clock_x 0] + [lindex $clock_x 1]) / 2}]
 set order {core_rst_n core_clk scan_en test_mode}
 if {[lsort $shared] ne [lsort $order]} { error "ports shared by both macros: $shared" }
-set position [expr {$middle - $pin_pitch}]
+set position [expr {$middle - $pin_pitch}]    ;# core_clk, second in the order, on the midpoint
 foreach name $order {
     place_pin -pin_name $name -layer $pin_layer_vertical -location [list $position $die_height] -force_to_die_boundary
     set position [expr {$position + $pin_pitch}]

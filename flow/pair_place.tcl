@@ -21,8 +21,8 @@ foreach layer [array names layer_adjustment] {
 set block [ord::get_db_block]
 
 # PORT BUFFERS
-# Ports under case analysis get no port buffer, so scan_en and test_mode have theirs put in
-# by hand: they switch between the modes.
+# Ports under case analysis get no port buffer, so scan_en and test_mode, which switch
+# between the modes, get theirs here.
 buffer_ports -inputs -outputs
 foreach name {scan_en test_mode} {
     set net [[$block findBTerm $name] getNet]

@@ -2,7 +2,6 @@ source flow/settings.tcl
 source flow/backend.tcl
 
 # MACRO VIEWS
-# The macro's abstract and its timing view at each corner, as handed off by the macro's flow
 set macro_lef $::env(STAGE_MACRO_LEF)
 foreach corner $corners {
     set macro_lib($corner) $::env(STAGE_MACRO_LIB_[string toupper $corner])

@@ -26,8 +26,8 @@ global_placement -incremental -timing_driven -density $place_density -random_see
 source flow/scan_stitch.tcl
 
 # PORTS AND REPAIR
-# Ports under case analysis get no port buffer, so scan_en and test_mode have theirs put in
-# by hand: they switch between the modes.
+# Ports under case analysis get no port buffer, so scan_en and test_mode, which switch
+# between the modes, get theirs here.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 foreach name {scan_en test_mode} {

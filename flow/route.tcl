@@ -19,8 +19,8 @@ file mkdir $out/reports
 global_route -congestion_report_file $out/reports/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
-# The setup margin leaves room for the detailed route: with it the extracted slack came out
-# 0.1 ns better. Hold keeps its margin for the SRAM inputs.
+# The setup margin leaves room for the detailed route. Without it the extracted slack came
+# out 0.1 ns worse (run r05). Hold keeps its margin for the SRAM inputs.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design

@@ -12,8 +12,8 @@ proc region_of {x} {
 }
 
 # SCAN FLOPS
-# Every scan flop by the centre of its placed cell. Placement may have buffered scan_en
-# already, so they are found by their cells.
+# Scan flops are found by their cells, because placement may have buffered scan_en already,
+# and go to the region of their cell's centre.
 set scan_masters {}
 foreach {plain twin} [array get scan_twin] { lappend scan_masters $twin }
 for {set index 0} {$index < 5} {incr index} { set members($index) {} }
@@ -214,7 +214,7 @@ foreach item $ordered {
         set previous [lindex $chain end]
     }
 
-    # The RTL ties scan_out low: hang the port on the last flop and drop the old driver.
+    # The RTL ties scan_out low, so the port moves to the last flop and the old driver goes.
     set port [$block findBTerm "scan_out\[$number\]"]
     set old [$port getNet]
     if {$old ne "NULL"} {
@@ -231,6 +231,5 @@ foreach item $ordered {
 }
 close $report
 
-# The new latches and ties take the supply rules of the grid.
 global_connect
 puts "Scan: $number chains stitched, $lockups lockup latches"

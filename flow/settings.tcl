@@ -36,14 +36,15 @@ proc read_timing {sdc} {
 # Utilization counts the synthesized cells and the SRAMs over the core.
 set core_utilization 0.53
 set aspect_ratio 4.0
+# Core margins and SRAM halos are 10 sites wide and 2 rows high
 set core_margin_x 4.8
 set core_margin_y 7.56
 set mask_channel 100.0
 set ram_halo_x 4.8
 set ram_halo_y 7.56
 
-# Column edges in database units, west to east: lane 0, lane 1, centre, lane 2, lane 3.
-# The centre column is the mask SRAM and a channel on each side; the lanes share the rest.
+# Column edges in database units, west to east (lane 0, lane 1, centre, lane 2, lane 3).
+# The centre is the mask SRAM with a channel on each side, and two lanes share each side.
 proc column_edges {block} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $::mask_ram} { set mask [$inst getBBox] }

@@ -63,7 +63,7 @@ def compare(corner, netlist, model, limit, report):
     worst = {}
     missing = []
     for key in sorted(measured.keys() | modelled.keys()):
-        ours, theirs = measured.get(key), modelled.get(key)
+        ours, theirs = measured.get(key), modelled.get(key)    # netlist, model
         if ours is None and theirs is None:
             continue
         if ours is None or theirs is None:

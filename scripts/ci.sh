@@ -20,7 +20,7 @@ python3 model/gen_cases.py --out build/ci/cases > build/ci/cases.log
 diff -r -q tests/cases build/ci/cases --exclude README.rst
 
 # FUNCTION CHECKS
-# A run with --only ends partial at best; a failed check ends it with exit 1.
+# A run with --only ends partial at best, so partial passes. A failed check exits 1 and stops CI.
 function_checks() {
     local log=$3.log
     signoff run "$1" --only "$2" -j 8 --out "$3" 2>&1 | tee "$log"
@@ -40,7 +40,7 @@ make place
 step "floorplan and scan check"
 make check-floorplan
 
-# The floorplan check must refuse an SRAM turned by 90 degrees.
+# The floorplan check must refuse an SRAM turned by 90 degrees (FS made W in the DEF).
 step "floorplan check refuses a turned SRAM"
 rotated=build/ci/rotated_sram.def
 sed -E '/^ *- u_mask\.u_sram RM_/ s/\) FS ;/) W ;/' build/stap/floorplan/floorplan.def > $rotated

@@ -18,7 +18,7 @@ LANE_UNITS = [
     ("stap_lane_cfg", "Lane settings"),
     ("stap_lane", "Lane control, history and delay line"),
     ("stap_dly_ram", "Delay line SRAM wrappers"),
-    ]
+]
 CENTRE_UNITS = [
     ("stap_combiner", "Combiner"),
     ("stap_solver", "Solver"),

@@ -17,7 +17,7 @@ module scan_flush_tb;
 
   // SETTINGS
   int length [CHAINS];
-  int margin;
+  int margin;    // edges shifted beyond the longest chain
   int edges;
 
   initial begin
@@ -40,8 +40,8 @@ module scan_flush_tb;
   end
 
   // PATTERNS
-  // Each chain gets its own pseudo-random stream, so a chain whose output is
-  // swapped with another of equal length still fails.
+  // Each chain gets its own pseudo-random stream (xorshift32), so a chain whose
+  // output is swapped with another of equal length still fails.
   bit   pattern [CHAINS][MAX_EDGES];
   logic seen [CHAINS][MAX_EDGES];
 

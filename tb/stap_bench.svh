@@ -37,6 +37,7 @@
   int quiet_to;
 
   // LATENCY
+  // lead_* is the excess over 6L through the reference tap, take_* the take to load delay.
   int pulses;
   int lead_count;
   int lead_min;

@@ -10,6 +10,7 @@ module stap_pair_tb;
   localparam logic [7:0] KIND_SAMPLE_L1 = 8'h01;
   localparam logic [7:0] KIND_SAMPLE_L5 = 8'h05;
 
+  // INSTANCES
   localparam int L1 = 0;
   localparam int L5 = 1;
 
@@ -91,9 +92,10 @@ module stap_pair_tb;
   logic [31:0] epoch_west;    // epoch words loaded in u_l1 and u_l5
   logic [31:0] epoch_east;
 
-  // LANE STATE
+  // INSTANCE STATE
+  // Indexed by L1 or L5. In this bench a lane is an instance, not an element's lane.
   int out_index [2];
-  int pair_index [2];
+  int pair_index [2];    // listed output that the next pulse pairs with
   logic [15:0] held_i [2];
   logic [15:0] held_q [2];
   logic        held_blank [2];
@@ -269,8 +271,7 @@ module stap_pair_tb;
     got_scan_l1 = l1_scan_out;
     got_scan_l5 = l5_scan_out;
 
-    // A flop whose reset net starts low from a random start sees no falling
-    // edge, so it clears only at edge 0. Judging starts at edge 1.
+    // Edge 0 is not judged, because a flop whose reset net starts low clears only there.
     if (at_edge == 0)
       return;
 
@@ -283,6 +284,7 @@ module stap_pair_tb;
                                   got_start, got_data, got_epoch, got_scan_l1, got_scan_l5));
 
     quiet = (at_edge >= quiet_from && at_edge <= quiet_to);
+    // The epoch registers clear in reset and load again from edge R + 2.
     loading = !(at_edge >= quiet_from && at_edge < quiet_to);
     if (at_edge >= quiet_from && at_edge < reset_low_until) begin
       epoch_west = '0;

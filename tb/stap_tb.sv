@@ -11,6 +11,7 @@ module stap_tb;
   localparam logic [7:0] KIND_SAMPLE = 8'h01;
 
   // REFERENCE MARKERS
+  // The case zeroes every weight but the reference tap, so a marker leaves at four times its value.
   localparam logic [11:0] MARKER_I = 12'd300;
   localparam logic [11:0] MARKER_Q = -12'sd200;
   localparam logic [15:0] MARKER_OUT_I = 16'd1200;
@@ -33,7 +34,7 @@ module stap_tb;
 
   // OUTPUT STATE
   int out_index;
-  int pair_index;
+  int pair_index;    // listed output that the next pulse pairs with
   logic [31:0] epoch_taken;
   logic [15:0] held_i;
   logic [15:0] held_q;
@@ -144,8 +145,7 @@ module stap_tb;
     got_epoch = epoch_out;
     got_scan = scan_out;
 
-    // A flop whose reset net starts low from a random start sees no falling
-    // edge, so it clears only at edge 0. Judging starts at edge 1.
+    // Edge 0 is not judged, because a flop whose reset net starts low clears only there.
     if (at_edge == 0) begin
       epoch_taken = epoch_in;
       return;
@@ -309,7 +309,7 @@ module stap_tb;
     cases_root = "tests/cases";
     void'($value$plusargs("cases=%s", cases_root));
     open_case();
-    marker_case = (case_name == "reference_latency" || case_name == "directed");
+    marker_case = (case_name == "reference_latency" || case_name == "directed");    // directed includes that case
 
     if (mismatches == 0) begin
       $display("case %s: %0d events, %0d outputs, %0d chain bytes, end at edge %0d, period %.4f ns",

@@ -1,5 +1,3 @@
-# Equuleus-STAP build: reference cases, benches, layout stages and sign-off.
-
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
@@ -37,7 +35,7 @@ help:
 	@echo "make reset-x     four-state reset simulation of the RTL and the netlist"
 	@echo "make taps-bench  every macro case against the model at TAPS 3 and 4"
 	@echo "make review-cases directed cases of the review on the RTL and on faulty copies"
-	@echo "make signoff     every level to GDS, the own checks and the sign-off runs"
+	@echo "make signoff     every level to GDS, the project's checks and the sign-off runs"
 	@echo "make release     the hand-off views and the release runs of sign-off, after make signoff"
 	@echo "make ci          what CI runs"
 
@@ -61,7 +59,8 @@ ci:
 
 # SIGN-OFF
 # Every level from its sources to GDS, the project's own checks, then the sign-off command,
-# the macro first because the pair's run needs the macro's pass.
+# the macro first because the pair's run needs the macro's pass. The pair's layout runs after
+# the macro's views, and its flat timing after the pair's synthesis, which pair-gds makes.
 .PHONY: signoff own-checks release
 own-checks: gds views
 	$(MAKE) scan-flush reset-x taps-bench review-cases check-views check-views-fault check-abstract check-abstract-fault \
@@ -74,7 +73,8 @@ signoff: own-checks
 	signoff run signoff/stap_pair.toml -j 8 --out build/signoff/stap_pair
 
 # RELEASE
-# The release bars of sign-off on the build of 'make signoff', where nothing may be open
+# Sign-off at its release bars, on the build of 'make signoff'. A release allows no row in
+# signoff/pending or tb/pending.
 release: handoff
 	signoff run signoff/stap.toml -j 8 --release --out build/signoff/stap_release
 	signoff run signoff/stap_pair.toml -j 8 --release --out build/signoff/stap_pair_release

@@ -1,3 +1,4 @@
+# Detailed routing takes eight threads. The deadline only stops a route that does not converge.
 BACKEND_ROUTE_THREADS := 8
 BACKEND_ROUTE_SECONDS ?= 5400
 

@@ -2,7 +2,7 @@ VIEWS_BUILD ?= $(FLOW_BUILD)/views
 VIEWS_CORNERS := slow typ fast
 VIEWS_SDC := constraints/$(FLOW_TOP)_views.sdc
 VIEWS_DATABASE := $(FLOW_BUILD)/final/$(FLOW_TOP).odb
-VIEWS_LIMIT_NS := 0.050
+VIEWS_LIMIT_NS := 0.050    # the specification's match of models to the extracted netlist
 
 FLAT_PAIR_BUILD ?= build/stap_pair/flat
 FLAT_PAIR_NETLIST ?= $(PAIR_BUILD)/synth/$(PAIR_TOP).v
@@ -12,6 +12,7 @@ FLAT_PAIR_CORNERS := slow typ fast
 
 CLOCK_BUILD ?= $(FLOW_BUILD)/clock
 TREE_BUILD ?= $(FLOW_BUILD)/trees
+# The specification's insertion delay and skew over the flip-flops
 CLOCK_LATENCY_LIMIT_NS ?= 2.7
 CLOCK_SKEW_LIMIT_NS ?= 0.6
 

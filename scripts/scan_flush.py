@@ -8,7 +8,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CELL_MODELS = "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-SCAN_CELL = re.compile(r"sg13g2_sdfrbpq_\d+$")
+SCAN_CELL = re.compile(r"sg13g2_sdfrbpq?_\d+$")
 LOCKUP_CELL = re.compile(r"sg13g2_dllrq_\d+$")
 BUFFER_CELL = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER_CELL = re.compile(r"sg13g2_inv_\d+$")

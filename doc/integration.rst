@@ -126,8 +126,9 @@ Clock
 -----
 
 ``core_clk`` drives the macro's own tree. The table gives the insertion delay
-from the clock pin to the clock pins of the 5,545 flip-flops (clock gates and
-SRAMs left out) and their skew, the latest minus the earliest arrival, from the
+from the clock pin to the clock pins of the 5,545 flip-flops (the 5,543 scan
+flops and the two of the reset synchronizer, with clock gates and SRAMs left
+out) and their skew, the latest minus the earliest arrival, from the
 extracted netlist with one corner loaded at a time and the function
 constraints' 5% derates (``make clock-report``, run r13). The timing models
 carry the insertion in their arcs.
@@ -241,17 +242,19 @@ requirement of 0.71 ns with the 0.1 ns margin needs four cells of 0.23 ns.
 
 The input paths keep 2.15 ns of setup slack at slow with them. In a chip,
 where the sample and chain drivers sit behind the same trunk with a similar
-clock latency, most of these cells would not be needed: the requirement comes
-from the pair's budget convention, not from the data paths.
+clock latency, most of these cells would not be needed. The requirement comes
+from the way the pair's budgets are counted, not from the data paths.
 
 We tried three changes at the cause, and none was kept:
 
 - A shorter tree in the macro. Building the tree with buffers up to 400 or
   600 um apart, or with sink clusters up to 120 um wide, gave mean insertion
-  delays of 1.94 to 2.26 ns at slow after the tree, against 1.95 ns as built.
+  delays of 1.94 to 2.26 ns at slow after the tree stage, against 1.95 ns
+  for the tree as built at the same stage.
 - Port registers on an earlier branch. Hanging the 157 registers behind the
   sample, chain, epoch and scan inputs 0.35 ns ahead of the mean lowered the
-  hold requirement at ``smp_i[0]`` from 1.06 to 0.84 ns at slow, but only
+  hold requirement at ``smp_i[0]`` from 1.06 to 0.84 ns at slow after the tree
+  stage, but only
   cut the ring by 80 cells (7%), because the fast corner and the other inputs
   still needed the same number of cells. The routed macro then had a skew of
   0.91 ns over its flip-flops, over the specified 0.6 ns, and port registers

@@ -150,6 +150,10 @@ class Case:
             smp_q |= (q & 0xFFF) << (12 * e)
         self.events.append((edge, kind, smp_i << 48 | smp_q))
 
+    def attempt(self, edge, values):
+        """A sample at R + 1, which the block must ignore."""
+        self.sample(edge, values)
+
     def stream(self, scene, first_edge, count, start=0, spacing=6,
                kind=model.KIND_SAMPLE):
         """Regular stream; returns the edge after the last sample."""
@@ -305,6 +309,12 @@ class PairView(Case):
         west, east = values
         self.case.sample(self.base + edge, west, model.KIND_SAMPLE)
         self.case.sample(self.base + edge + 1, east, model.KIND_SAMPLE_L5)
+
+    def attempt(self, edge, values):
+        # The u_l5 copy lags by one edge and so lands on the first accepting
+        # edge, and u_l5 gets an attempt of its own at R + 1.
+        self.sample(edge, values)
+        self.case.sample(self.base + edge, values[1], model.KIND_SAMPLE_L5)
 
     def byte(self, edge, start, data):
         if start and self.focus and data >> 4 == 1:
@@ -552,6 +562,11 @@ def case_gating_toggle(case):
     ]
     for k, lead, address, value in toggles:
         case.write_at(t(k) - lead, address, value)
+
+    # Element 2 off and on again between two slots' first edges, which no
+    # slot sees, so its fill counter must not be cleared.
+    case.write_at(t(2300), ELEM_EN, 0xB)
+    case.write_at(t(2300) + 4, ELEM_EN, 0xF)
     case.reads(t(1100), WEIGHTS[:24])
     case.reads(t(2600) + 6, WEIGHTS + [CONTROL, ELEM_EN])
     return case
@@ -648,12 +663,24 @@ def case_adaptation_readback(case):
     return case
 
 
+def release_attempts(case, released, values):
+    """A sample and a packet start at R + 1, an edge before the block takes any."""
+    case.attempt(released + 1, values)
+    case.byte(released + 1, 1, 0x12)
+
+
 def case_reset_midtraffic(case):
     scene = case.scene(909, noise=120)
     scene.tone(300, 0.015)
     scene.pulse_train(100, 1300, 3, low=1800, high=2600)
-    first, t = start(case, [(LOOKAHEAD, 64), (PRE_GUARD, 10),
-                                  (MU_SHIFT, 3)])
+    spare = 1400    # scene positions past the three runs
+
+    # first accepting edge after the reset at edge 0, ahead of the settings
+    released = case.reset(0)
+    release_attempts(case, released, scene.value(spare))
+    case.sample(released + 2, scene.value(spare + 1))
+    first = configure(case, released + 2, [(LOOKAHEAD, 64), (PRE_GUARD, 10),
+                                           (MU_SHIFT, 3)])
 
     # first run, cut by a reset just after a sample is taken
     count = 500
@@ -666,8 +693,7 @@ def case_reset_midtraffic(case):
     case.sample(reset_edge + 2, scene.value(count))
     released = case.reset(reset_edge, 5)
     case.byte(released, 0, 0x33)
-    case.byte(released + 1, 1, 0x12)
-    case.sample(released + 1, scene.value(count + 1))
+    release_attempts(case, released, scene.value(count + 1))
 
     # second run from the first accepting edge
     second = released + 2
@@ -678,11 +704,17 @@ def case_reset_midtraffic(case):
     case.stream(scene, second, count2, start=count + 2)
     last = second + 6 * (count2 - 1)
 
-    # third run, reset with bytes 2 and 3 of a packet still to come
+    # third run, reset with bytes 2 and 3 of a packet still to come, which
+    # arrive at R + 2 and R + 3 and must be dropped
     case.write(last - 3, LOOKAHEAD, 0x0030, gaps=(1, 11, 1))
     reset_edge = last + 3
     released = case.reset(reset_edge, 4)
+    release_attempts(case, released, scene.value(spare + 2))
     third = released + 2
+    case.sample(third, scene.value(spare + 3))
+
+    # The stream starts three edges after the sample at R + 2, so its first
+    # sample is early and sets STATUS bit 0.
     case.reads(third + 2, [LOOKAHEAD, SAMPLE_COUNT])
     case.stream(scene, third + 3, 300, start=count + 2 + count2)
     case.reads(third + 3 + 6 * 300, [SAMPLE_COUNT, STATUS] + WEIGHTS[:6])
@@ -854,7 +886,16 @@ def case_pair_reset(case):
     west.tone(200, 0.05)
     east = Scene(1515, noise=110)
     east.tone(260, -0.02)
-    edge = case.reset(0) + 2
+    spare = 500    # scene positions past both runs
+
+    # Both instances get a sample at R + 1, which they must ignore, and one
+    # at R + 2. The first sample of the u_l1 stream then comes early.
+    released = case.reset(0)
+    edge = released + 2
+    for offset, k in ((1, spare), (2, spare + 1)):
+        case.sample(released + offset, west.value(k))
+        case.sample(released + offset, east.value(k), kind=model.KIND_SAMPLE_L5)
+    case.byte(released + 1, 1, 0x22)
     edge = case.write(edge, LOOKAHEAD, 32, ident=BROADCAST) + 1
     first = edge + 1
     case.stream(west, first, 200)
@@ -865,6 +906,9 @@ def case_pair_reset(case):
     case.write(last - 2, PRE_GUARD, 3, ident=2)
     released = case.reset(last + 3, 6)
     case.byte(released, 0, 0x00)
+    case.sample(released + 1, west.value(spare + 2))
+    case.sample(released + 1, east.value(spare + 2), kind=model.KIND_SAMPLE_L5)
+    case.byte(released + 1, 1, 0x12)
     second = released + 2
     case.read(second, LOOKAHEAD, ident=2)
     case.reads(second + 5, [LOOKAHEAD, PRE_GUARD, STATUS], ident=1)

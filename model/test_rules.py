@@ -204,5 +204,68 @@ class WritesWhileDisabled(unittest.TestCase):
         self.assertNotEqual(block.forwarded, lost.forwarded)
 
 
+class FirstAcceptingEdge(unittest.TestCase):
+    """After every reset, accesses at R + 1 are ignored and those at R + 2 taken."""
+
+    def check(self, builder, pair):
+        case = gen.Case(builder.__name__[len("case_"):], pair=pair)
+        builder(case)
+        case.events.sort(key=lambda event: (event[0], event[1]))
+        case.events.append((case.end_edge(), model.KIND_END, 0))
+        events = case.events
+        if pair:
+            west, east, forwarded = model.run_pair(events)
+            takes = {model.KIND_SAMPLE: {record[0] for record in west},
+                     model.KIND_SAMPLE_L5: {record[0] for record in east}}
+            chain_delay = 2
+        else:
+            records, forwarded = model.run_single(events)
+            takes = {model.KIND_SAMPLE: {record[0] for record in records}}
+            chain_delay = 1
+        at = {(edge, kind): payload for edge, kind, payload in events}
+        seen = {edge for edge, _, _ in forwarded}
+        releases = [edge + length for edge, kind, length in events
+                    if kind == model.KIND_RESET]
+        self.assertGreaterEqual(len(releases), 2)
+        for released in releases:
+            for kind, taken in takes.items():
+                self.assertIn((released + 1, kind), at, (released, kind))
+                self.assertIn((released + 2, kind), at, (released, kind))
+                self.assertFalse(released + 1 in taken, (released, kind))
+                self.assertTrue(released + 2 in taken, (released, kind))
+
+            # a start byte at R + 1 is dropped, a start at R + 2 is forwarded
+            self.assertEqual(at[released + 1, model.KIND_BYTE] >> 8, 1, released)
+            self.assertFalse(released + 1 + chain_delay in seen, released)
+            first = at[released + 2, model.KIND_BYTE] >> 8
+            self.assertEqual(released + 2 + chain_delay in seen, first == 1, released)
+
+    def test_macro(self):
+        self.check(gen.case_reset_midtraffic, False)
+
+    def test_pair(self):
+        for builder in (gen.case_pair_reset, gen.case_pair_reset_midtraffic):
+            self.check(builder, True)
+
+
+class ZeroEnergy(unittest.TestCase):
+    """An update from a window of zero samples is committed and moves no weight."""
+
+    def test_zero_window(self):
+        case = gen.Case("zero_energy")
+        first, t = gen.start(case, [(gen.LOOKAHEAD, 32), (gen.MU_SHIFT, 15)])
+        case.stream(gen.MarkedStream((0, 0), (0, 0), ()), first, 120)
+        case.events.sort(key=lambda event: (event[0], event[1]))
+        case.events.append((case.end_edge(), model.KIND_END, 0))
+        block, trace = run(case.events)
+        updates = [record["n"] for record in trace
+                   if record["update"] and not any(record["fill"])]
+        self.assertGreater(len(updates), 40)
+        self.assertTrue(all(record["y"] == (0, 0) for record in trace))
+        expected = [[[0, 0] for _ in range(block.taps)] for _ in range(4)]
+        expected[0][block.reference] = [16384, 0]
+        self.assertEqual(block.weight_visible, expected)
+
+
 if __name__ == "__main__":
     unittest.main()

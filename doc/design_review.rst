@@ -6,7 +6,9 @@ had no part in it and were given only the requirements and the plan. Each
 finding below came with a worked failing case. The plan and then the
 specification (``doc/plan.rst``, ``doc/interface.rst``) were changed as the
 table says. A cover names the bench run (``+case=NAME``, vectors in
-``tests/cases/NAME``) or the flow run that exercises the fix.
+``tests/cases/NAME``), the model test (``make model-test``) or the flow run
+that exercises the fix. Each one named passed, and the runs are those
+recorded in ``runs/``.
 
 Serious findings
 ----------------
@@ -45,8 +47,9 @@ Serious findings
        LOOKAHEAD, counts L + TAPS written samples. While it runs the element
        enters as zero with b set, is dropped from the sum, ignored by the
        look-ahead, and freezes the solver.
-     - ``fill_and_l_change``; gate-level runs from random and all-ones starts
-       in sign-off
+     - ``fill_and_l_change``, and the sign-off gate-level check of run r13,
+       which plays every sign-off case on the synthesized and the routed
+       netlist from three random starts and from all ones (24 of 24)
    * - R4
      - With the solver gated its error and step registers hold while lanes
        keep committing. With a lane gated its held partial sum is added to
@@ -55,7 +58,9 @@ Serious findings
        clock (partial sum, energy, flags, mask bits, ``A_MEN``). A commit
        needs the lane and the solver enabled in every slot from m to m + 4.
        Gates change at slot boundaries.
-     - ``gating_toggle``; assertion on ``A_MEN`` in the delay-line wrapper
+     - ``gating_toggle``, and the assertion ``a_ram_idle_when_off`` in
+       ``rtl/stap_lane.sv`` (the delay SRAM's ``A_MEN`` stays low while the
+       lane is disabled), which every Verilator run of the bench evaluates
    * - R5
      - L 32 with pre-guard 40 reads a look-ahead word 8 ahead of the write
        pointer, so real pulses are missed and stale ones blank clean samples.
@@ -72,9 +77,9 @@ Serious findings
        energy.
      - A 12 x 12 squarer per lane, shared with the detector, and q kept with
        each history entry.
-     - synthesis at TAPS 2, 3 and 4 (``runs/r01_first_synthesis.rst``), and
-       ``make taps-bench``: every macro case against the model at TAPS 3 and
-       4, beside the bench at the built TAPS 2
+     - synthesis at TAPS 2, 3 and 4 (run r01), and ``make taps-bench``:
+       every macro case against the model at TAPS 3 and 4, beside the bench
+       at the built TAPS 2 (run r13, 34 of 34)
    * - R7
      - TAPS 3. The error of sample n returns to the lane after x(n+1) has
        shifted in, so the update pairs e(n) with the wrong window.
@@ -86,16 +91,17 @@ Serious findings
        the path between the two instances' registers can take 8.9 ns.
      - Each side's inside path is at most 2.4 ns from the mean clock arrival.
        The constraints set 4.65 ns at the chain and epoch ports.
-     - the pair's sign-off from the macro's timing models at every corner
-       (``runs/r07_pair.rst``), and ``make flat-pair`` (abutment paths
-       +3.64 ns setup at slow, +0.61 ns hold at fast)
+     - the pair's sign-off from the macro's timing models at every corner,
+       and ``make flat-pair`` (run r13: the 59 abutment paths at least
+       +3.769 ns setup at slow and +0.589 ns hold at fast)
    * - R9
      - With 60 um channels the centre column is 297 um by 381 um, and its
        5,600 cells fill it to 79%.
      - Element registers live in the lanes, and the channels beside the mask
        SRAM are about 100 um wide.
-     - first placement's density map and congestion (``runs/r02_first_placement.rst``),
-       no global-route overflow (``runs/r05_back_end.rst``)
+     - ``make check-floorplan`` in CI (centre column 420 to 460 um wide,
+       436.8 um as built), and the routed macro of run r13 (no global-route
+       overflow, 0 router violations)
 
 Second review
 -------------
@@ -166,35 +172,58 @@ Minor findings
      - Cover
    * - An early ``smp_valid`` had no defined outcome.
      - It is ignored and sets STATUS bit 0.
-     - ``chain_corners``
+     - ``chain_corners`` (early valids one, three and five edges after a
+       take, with STATUS reads and clears), ``reset_midtraffic`` (an early
+       valid three edges after the first sample after a reset)
    * - A write of L in mid-slot reached the lanes and the centre two cycles
        apart.
      - Every slot setting is copied at the slot's first edge.
-     - ``fill_and_l_change``
+     - ``fill_and_l_change`` (LOOKAHEAD written with byte 3 one and two
+       edges ahead of a take)
    * - A read to the broadcast ID had both instances replacing the same bytes.
      - A read to ID 15 is forwarded unchanged.
      - ``pair_chain``
    * - The first accepting edge after an asynchronous release was not stated.
      - The interface states R + 2.
-     - ``reset_midtraffic``
+     - ``reset_midtraffic``, ``pair_reset`` and ``pair_reset_midtraffic``
+       (after every reset a sample and a packet start at R + 1, which must be
+       ignored, and a sample and a chain byte at R + 2 on each instance, while
+       the bench checks the epoch word of every edge), and the rule
+       ``FirstAcceptingEdge`` in ``make model-test``
    * - The single-port SRAMs have no ``B_DLY``.
      - Only ``A_DLY`` is tied to 1.
-     - RTL wrappers
+     - the sign-off equivalence check of run r13, which proves every SRAM
+       input pin (``A_DLY`` among them) of the synthesized netlist equal to
+       the RTL, ``make equiv-final`` (run r13), which compares the five SRAMs
+       at their pins in the routed netlist, and the sign-off structure check
+       (no undriven pin). The kit's functional SRAM model ignores ``A_DLY``,
+       so no simulation sees it.
    * - The size estimate left out the squarers and the history.
      - Re-estimated, then set by the first synthesis.
-     - ``runs/r01_first_synthesis.rst``
+     - run r01, and ``make synth-units`` (run r13)
    * - SRAM input hold at the slow corner (0.85 to 0.94 ns) exceeds the
        flip-flop clock-to-output (0.34 ns).
      - The SRAM clock pins lead the flip-flops by about 0.75 ns; skew is
        measured over flip-flops.
-     - ``make clock-report`` (SRAM lead 0.70 to 0.80 ns at slow) and hold at
-       both corners in sign-off (``runs/r06_signoff.rst``)
+     - ``make clock-report`` (run r13: SRAM lead 0.70 to 0.85 ns at slow),
+       and hold at every corner, SRAM inputs included, in sign-off (run r13:
+       +0.278 ns at slow, +0.090 ns at fast)
    * - The port budgets left out variation on the clock insertion.
      - About 0.1 ns is taken off each port budget.
-     - constraints
+     - the sign-off timing of run r13, which times every port from the mean
+       register clock arrival with 5% derates on the clock paths (worst setup
+       +0.436 ns at slow, at a chain input), and its port register skew,
+       within the 0.5 ns limit
    * - ``sg13g2_slgcp_1`` is dont_use in the kit.
      - The gate wrapper instantiates it by hand.
-     - RTL wrapper
+     - ``gating_toggle`` on the RTL with the kit's model of the cell, the
+       sign-off gate-level check of run r13 on the netlists that keep it,
+       and ``make scan-flush`` (run r13), whose shift reaches every gated
+       branch through the cell's test enable
    * - log2 of a zero energy was undefined.
      - It is taken as 0.
-     - model and RTL
+     - ``make model-test``: ``Logarithm`` in ``model/test_arith.py`` and
+       ``ZeroEnergy`` in ``model/test_rules.py`` (an update from a window of
+       zero samples is committed and moves no weight). The outcome cannot be
+       seen at the ports, because every product is zero then, and no bench
+       case commits an update with zero energy.

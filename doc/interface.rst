@@ -149,8 +149,10 @@ the reset) and every element fills again.
 
 With ``test_mode`` high the synchronizer is bypassed and the block leaves
 reset as ``core_rst_n`` rises, so R itself is the first edge that takes a
-sample, a byte or an epoch word. This applies in scan test only, and the
-testbench holds ``test_mode`` low.
+sample, a byte or an epoch word. This applies in scan test only. The
+testbench holds ``test_mode`` low, and ``make reset-x`` checks the first
+epoch word taken after a release with ``test_mode`` low and high, on the RTL
+and on the synthesized netlist.
 
 Samples
 -------

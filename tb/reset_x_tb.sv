@@ -90,6 +90,27 @@ module reset_x_tb;
       check($sformatf("after edge R + %0d", k), k <= 1);
     end
 
+    // FIRST EPOCH WORD
+    // The epoch register is loaded at every edge out of reset, so its first word shows which
+    // edge the block leaves reset at. Through the synchronizer the first word is taken at
+    // R + 2. With test_mode high the synchronizer is bypassed, and the word of R itself is taken.
+    for (int bypass = 0; bypass <= 1; bypass++) begin
+      test_mode = 1'(bypass);
+      core_rst_n = 1'b0;
+      repeat (RESET_EDGES) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      for (int k = 0; k <= 3; k++) begin
+        epoch_in = 32'hE0C0_0000 | (bypass << 8) | k;
+        @(negedge core_clk);
+        checks++;
+        if (epoch_out !== (k >= (bypass ? 0 : 2) ? epoch_in : 32'h0)) begin
+          errors++;
+          $display("ERROR test_mode %0d, after edge R + %0d: epoch_out is %h", bypass, k, epoch_out);
+        end
+      end
+    end
+    test_mode = 1'b0;
+
     // REPORT
     if (!started_unknown) begin
       errors++;
@@ -99,7 +120,7 @@ module reset_x_tb;
     if (errors == 0) begin
       $display("RESET X PASS");
     end else begin
-      $error("outputs unknown or high around the reset");
+      $error("outputs unknown, high or loaded too early around a reset");
       $display("RESET X FAIL");
     end
     $finish;

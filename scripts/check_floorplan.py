@@ -426,6 +426,31 @@ def check_scan(design, sizes, boxes, checker):
     checker.check(latch_cells == lockups, f"every lockup latch on a chain, {len(latch_cells - lockups)} left out")
 
 
+def report_columns(design, sizes, boxes):
+    """Cell area over the area of each column that the SRAMs leave."""
+    edges = columns(design, boxes)
+    row_height = sizes["CoreSite"][1]
+    bottom = min(row[1] for row in design.rows)
+    top = max(row[1] for row in design.rows) + row_height
+    used = [0.0] * 5
+    for master, x, y, orient in design.components.values():
+        if x is None or master in (DELAY_RAM, MASK_RAM) or master not in sizes:
+            continue
+        width, height = sizes[master]
+        centre = x + width / 2
+        index = next((i for i in range(5) if centre < edges[i + 1]), 4)
+        used[index] += width * height
+    free = []
+    for index in range(5):
+        area = (edges[index + 1] - edges[index]) * (top - bottom)
+        for box in boxes.values():
+            overlap = max(0.0, min(box[2], edges[index + 1]) - max(box[0], edges[index]))
+            area -= overlap * (box[3] - bottom)
+        free.append(area)
+    found = ", ".join(f"{REGIONS[i]} {100 * used[i] / free[i]:.1f}%" for i in range(5))
+    print(f"density over the free area of each column: {found}")
+
+
 def check_settings(settings, checker):
     low, high = settings.get("signal_layer_min"), settings.get("signal_layer_max")
     checker.check(low in SIGNAL_LAYERS and high == TOP_SIGNAL_LAYER,
@@ -465,6 +490,7 @@ def main():
             check_keepouts(placed, sizes, placed_boxes, settings, checker, "placement")
             check_pins(placed, placed_boxes, checker)
             check_scan(placed, sizes, placed_boxes, checker)
+            report_columns(placed, sizes, placed_boxes)
 
     print(f"{checker.passes} passed, {len(checker.failures)} failed")
     return 1 if checker.failures else 0

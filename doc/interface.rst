@@ -18,8 +18,8 @@ Ports
 
    * - Port
      - Width
-     - Dir
-     - Edge
+     - Direction
+     - Side
      - Description
    * - ``core_clk``
      - 1

@@ -194,15 +194,15 @@ For each element e and slot n the centre derives:
 - ``fill(n)``: the element is filling (see below);
 - ``la(n)``: det of element e in the look-ahead word, ignored (taken as 0)
   while the element fills or is disabled;
-- the pre-guard counter R: R <- Pe when la(n) = 1, otherwise R counts down to
-  zero. R is updated in every slot;
-- ``b(n)`` = fill(n) or the stored blank bit of sample n - L or R != 0;
+- the pre-guard counter H: H <- Pe when la(n) = 1, otherwise H counts down to
+  zero. H is updated in every slot;
+- ``b(n)`` = fill(n) or the stored blank bit of sample n - L or H != 0;
 - ``s(n)`` = b(n) or the stored freeze bit of sample n - L.
 
 The entered sample is u(n) = 0 when b(n) = 1, and x(n - L) otherwise. Its
 power q(n) = |u(n)|^2 is kept with it. The look-ahead rule blanks the Pe
 samples before each detection, because a detection at sample m is seen by the
-look-ahead read of slot m - Pe + L and R then covers delayed samples m - Pe to
+look-ahead read of slot m - Pe + L and H then covers delayed samples m - Pe to
 m - 1. Sample m itself carries its own stored blank bit.
 
 Fill
@@ -275,7 +275,7 @@ and lg = floor(log2 E), or 0 when E = 0, the step exponent is
 For each element and tap the gradient g = y(m) * conj(u_e(m-k)) (29 bits,
 I and Q) gives the accumulator step
 
-  D = sat(rshift(g, r), 26) for r >= 0, and sat(g * 2^-r, 26) for r < 0.
+  U = sat(rshift(g, r), 26) for r >= 0, and sat(g * 2^-r, 26) for r < 0.
 
 The weight then moves by 2^-MU_SHIFT * y * conj(u) / 2^lg in weight units,
 because y carries 2 fraction bits and A carries 24: 24 - 2 - MU_SHIFT - lg
@@ -290,7 +290,7 @@ The update from m is skipped when any of these holds:
 Otherwise it is committed to element e at the end of cycle 4 of slot m + 4,
 provided element e and the solver were enabled in every slot from m to m + 4:
 
-  A_e,k <- sat(A_e,k - D_e,k, 26),   w_e,k = sat(rshift(A_e,k, 10), 16).
+  A_e,k <- sat(A_e,k - U_e,k, 26),   w_e,k = sat(rshift(A_e,k, 10), 16).
 
 All taps of all elements commit at the same edge, t(m+4) + 5, so outputs
 n <= m + 4 use the weights before the update and outputs n >= m + 5 use them
@@ -415,8 +415,8 @@ Latency and throughput
 Special cases
 -------------
 
-- The pre-guard counter R is not cleared when an element's fill restarts. After
-  L drops, R can still blank a few samples after the fill ends.
+- The pre-guard counter H is not cleared when an element's fill restarts. After
+  L drops, H can still blank a few samples after the fill ends.
 - The look-ahead ignores an element while it fills, so a detection within Pe
   samples after the first sample that enters gets no pre-guard blanking.
 - A disabled element keeps its detector state (floor, guard counters, last

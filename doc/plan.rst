@@ -522,7 +522,8 @@ has 47,180 cells, 5,545 of them registers.
 Floorplan
 ---------
 
-The TAPS 2 netlist has 660,249 um2 of cell area. With the SRAMs (four
+The flat TAPS 2 netlist that the layout takes has 660,249 um2 of cell area
+(run r13), a little less than the kept hierarchy above. With the SRAMs (four
 416.64 x 118.78 um and one 236.8 x 118.78 um, 226,081 um2 together) at 53%
 utilization the core is
 

@@ -100,8 +100,9 @@ Serious findings
      - Element registers live in the lanes, and the channels beside the mask
        SRAM are about 100 um wide.
      - ``make check-floorplan`` in CI (centre column 420 to 460 um wide,
-       436.8 um as built), and the routed macro of run r13 (no global-route
-       overflow, 0 router violations)
+       436.8 um as built; placement density 50.3% in the centre against
+       50.3 to 56.4% in the lanes, CI of commit e491693), and the routed macro
+       of run r13 (no global-route overflow, 0 router violations)
 
 Second review
 -------------

@@ -171,6 +171,16 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 0 (kit deck)
      - as above
      - as above
+   * - r14 release 1.0, make signoff and make release, clean checkout
+     - e491693
+     - both levels, SIGNOFF PASS, also at the release bars
+     - +0.436 / +0.172
+     - 0
+     - +0.090 / +0.241
+     - 0
+     - 0 (kit deck)
+     - as above
+     - as above
 
 Records:
 
@@ -199,10 +209,14 @@ Records:
   trees, the cost of the pair's hold cells and the changes tried against
   them, equivalence, closure by class and the clean-checkout sign-off.
 
+- ``r14_release.rst``: release 1.0, the hand-off views and the release runs
+  of both levels from a clean checkout.
+
 ``stap_routed.png`` is the routed macro of r13. ``stap_pair_routed.png`` is
 the pair of r13 with its top straps hidden, the two macros in green and
 orange and the ring's hold cells highlighted, and ``stap_pair_abutment.png``
 a close-up of the north edge where the macros meet and the clock enters.
-``stap_placed.png`` is the placed macro of r03 (TAPS 3), with each lane's
-cells in its own colour above its delay-line SRAM and the centre above the
-mask SRAM.
+r14 rebuilt the layouts of both levels byte for byte, so these pictures show
+release 1.0 too. ``stap_placed.png`` is the placed macro of r03 (TAPS 3),
+with each lane's cells in its own colour above its delay-line SRAM and the
+centre above the mask SRAM.

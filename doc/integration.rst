@@ -55,7 +55,7 @@ from the pair's own layout.
      - sign-off's drc, lvs and antenna checks at ``stap_pair``
 
 The models agree with the extracted netlist within 3.1 ps at slow, 2.1 ps at
-typical and 1.1 ps at fast (``make check-views``, run r13). The fast corner's
+typical and 1.1 ps at fast (``make check-views``, run r14). The fast corner's
 standard cells are characterized at -40 C and its SRAMs at -55 C, and the
 model is labelled -40 C. The abstract has the layout's 239 signal pins where
 the layout has them and both supply pins on TopMetal1 (``make check-abstract``).
@@ -91,12 +91,12 @@ The pair reaches them with TopMetal2 straps and vias only.
 
 The specification allows 3% of static drop per rail over the whole chip, and
 the drops of the levels add. We give 2.0% to the macro and 1.0% to the level
-above. Sign-off measured 0.064% in the macro and 0.045% in the pair (run r13),
+above. Sign-off measured 0.064% in the macro and 0.045% in the pair (run r14),
 each fed over its own top straps, because no bump map of the chip exists yet.
 
 Power on the sign-off bench's workload (``+case=workload``, the run that also
 measures the throughput), at the typical corner, 1.2 V and 25 C, from sign-off's
-power check (run r13):
+power check (run r14):
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,7 @@ from the clock pin to the clock pins of the 5,545 flip-flops (the 5,543 scan
 flops and the two of the reset synchronizer, with clock gates and SRAMs left
 out) and their skew, the latest minus the earliest arrival, from the
 extracted netlist with one corner loaded at a time and the function
-constraints' 5% derates (``make clock-report``, run r13). The timing models
+constraints' 5% derates (``make clock-report``, run r14). The timing models
 carry the insertion in their arcs.
 
 .. list-table::
@@ -169,7 +169,7 @@ carry the insertion in their arcs.
   hold slack of those paths, and earlier by less than their setup slack.
   Flat timing of the pair with both clock pins driven at once gives +0.589 ns
   of hold at fast and +3.769 ns of setup at slow on the 59 abutment paths
-  (``make flat-pair``, run r13). We suggest a trunk skew of at most 0.3 ns
+  (``make flat-pair``, run r14). We suggest a trunk skew of at most 0.3 ns
   between the two pins, which keeps half of the hold slack.
 - Because of the insertion delay, an input's hold requirement at the macro
   pin is up to 1.04 ns at the slow corner and 0.50 ns at the fast one
@@ -192,7 +192,7 @@ Until then ``smp_valid`` and chain bytes are ignored and every output is low.
 
 The synchronized reset and ``scan_en`` reach the flip-flops through balanced
 buffer trees, one subtree for each lane column and the centre at equal depth
-and fanout 8 at most (``make tree-report``, run r13):
+and fanout 8 at most (``make tree-report``, run r14):
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +224,7 @@ tree before it reaches the capturing registers, so each input needs delay in
 the ring to meet the hold requirement at the macro pin. Hold repair puts it in
 as delay cells, four on most sample inputs, because the fast corner binds: its
 requirement of 0.71 ns with the 0.1 ns margin needs four cells of 0.23 ns.
-``make pair-ring-cost`` gives their cost (run r13):
+``make pair-ring-cost`` gives their cost (run r14):
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +245,7 @@ where the sample and chain drivers sit behind the same trunk with a similar
 clock latency, most of these cells would not be needed. The requirement comes
 from the way the pair's budgets are counted, not from the data paths.
 
-We tried three changes at the cause, and none was kept:
+We tried three changes at the cause in run r13, and none was kept:
 
 - A shorter tree in the macro. Building the tree with buffers up to 400 or
   600 um apart, or with sink clusters up to 120 um wide, gave mean insertion
@@ -360,7 +360,7 @@ clock branch to the next (18 in all).
   every register's clear from ``core_rst_n``, which must be held high while
   the chains shift. In function both are held low.
 - ``make scan-flush`` shifts a pattern through every chain of the final
-  netlist and checks it at ``scan_out`` (run r13).
+  netlist and checks it at ``scan_out`` (run r14).
 
 What is open
 ------------

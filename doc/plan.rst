@@ -200,7 +200,7 @@ For each element e and slot n the centre derives:
 - ``s(n)`` = b(n) or the stored freeze bit of sample n - L.
 
 The entered sample is u(n) = 0 when b(n) = 1, and x(n - L) otherwise. Its
-power q(n) = |u(n)|^2 is kept with it. The look-ahead rule blanks the Pe
+power q(n) = ``|u(n)|^2`` is kept with it. The look-ahead rule blanks the Pe
 samples before each detection, because a detection at sample m is seen by the
 look-ahead read of slot m - Pe + L and H then covers delayed samples m - Pe to
 m - 1. Sample m itself carries its own stored blank bit.

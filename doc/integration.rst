@@ -2,9 +2,9 @@ Integration notes
 =================
 
 ``stap`` is delivered as a hard macro of 2596.32 x 665.28 um, built at
-TAPS 2, and the chip places two of them end to end as ``stap_pair``. This note gives what the chip
-needs to place, power, clock and time the macro. The ports and the register
-map are in ``doc/interface.rst``.
+TAPS 2, and the chip places two of them end to end as ``stap_pair``. This
+note gives what the chip needs to place, power, clock and time the macro. The
+ports and the register map are in ``doc/interface.rst``.
 
 Hand-off views
 --------------
@@ -24,7 +24,7 @@ from the pair's own layout.
      - the merge of the routed DEF with the kit's cell and SRAM layouts
      - sign-off's drc, lvs and antenna checks at ``stap``
    * - ``stap.lef``
-     - the router's abstract writer on the routed database, every layer
+     - the layout tool's abstract writer on the routed database, every layer
        that the macro uses blocked, antenna values on every pin
      - ``make check-abstract``, and the pair's layout and sign-off, which
        place and route against it
@@ -70,7 +70,7 @@ Placement and abutment
   east, each output pin touches the input pin it drives, and no wire is
   needed between them. The pair's route stage still draws a 0.72 um Metal3
   segment inside each pair of touching pins, so that extraction annotates
-  those nets; it adds no metal outside the pins.
+  those nets. It adds no metal outside the pins.
 - Sample pins, ``cfg_id`` and the test inputs are on the north edge on
   Metal4, each element's sample bits above the lane that takes them and the
   rest at the centre. The combined output lies on the south edge in the
@@ -80,7 +80,7 @@ Placement and abutment
   TopMetal2 is free over the macro for the chip. No halo is needed at the
   abutment. Along the other edges the chip should keep standard-cell rows
   two sites (0.96 um) east and west and 1 um north and south away from the
-  macro, because a row's outer rail would otherwise lie on the macro's edge;
+  macro, because a row's outer rail would otherwise lie on the macro's edge.
   ``stap_pair`` cuts its rows so.
 
 Power
@@ -222,8 +222,8 @@ clock port, with a minimum input delay of 0 ns. Behind the port the clock
 passes the pair's trunk (0.40 ns at slow, 0.17 ns at fast) and the macro's own
 tree before it reaches the capturing registers, so each input needs delay in
 the ring to meet the hold requirement at the macro pin. Hold repair puts it in
-as delay cells, four on most sample inputs, because the fast corner binds: its
-requirement of 0.71 ns with the 0.1 ns margin needs four cells of 0.23 ns.
+as delay cells, four on most sample inputs. The fast corner binds, because
+its requirement of 0.71 ns with the 0.1 ns margin needs four cells of 0.23 ns.
 ``make pair-ring-cost`` gives their cost (run r14):
 
 .. list-table::

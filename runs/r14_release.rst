@@ -28,7 +28,7 @@ r13. The changes were:
   ``test_mode`` low (taken at R + 2) and high (taken at R). A copy of the RTL
   without the bypass and one with a single synchronizer flop both fail it.
 - Comments and documents. The constraints and flow scripts changed in their
-  comments only, which reran every stage; the layouts came out the same.
+  comments only. That reran every stage, and the layouts came out the same.
 
 Sign-off
 --------
@@ -63,15 +63,14 @@ Sign-off
      - 16 min
 
 The release run refuses any row in ``signoff/pending`` or ``tb/pending``, and
-neither file exists. It differs from the ordinary run in what it leaves out,
-which it prints::
+neither file exists. It prints what it leaves out::
 
     note: the kit's extra rules were not run: this is a release of over 10,000 cells
     note: density was not checked
 
 The ordinary run leaves the extra rules out as well, because
 ``signoff/stap.toml`` sets ``[decks] extra_rules = false``, and it checks no
-density either, so the two runs checked the same. Neither the kit's extra DRC
+density either. The two runs therefore checked the same. Neither the kit's extra DRC
 rules nor its density rules were run on either level.
 
 Project's checks

@@ -176,9 +176,10 @@ elements fill. After reset ``out_i``, ``out_q`` and ``out_blank`` are 0 until
 the first output.
 
 The latency that the correlators see is that of the reference tap, tap
-c0 = floor((TAPS-1)/2) of element 0 (tap 0 in the TAPS 2 build), which stays at
-1.0 while the solver adapts the other taps. Output n carries x(n - L - c0) in that tap. With a
-regular stream of one sample every six cycles that sample was taken
+c0 = floor((TAPS-1)/2) of element 0 (tap 0 in the TAPS 2 build), which stays
+at 1.0 while the solver adapts the other taps. Output n carries x(n - L - c0)
+in that tap. With a regular stream of one sample every six cycles that sample
+was taken
 6(L + c0) cycles before x(n), so a sample taken at edge t is in the output
 register from edge t + 6L + K, with K = D + 6 c0 = 16 for every TAPS value
 and setting. An observer that samples the ports at rising edges sees

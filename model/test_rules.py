@@ -8,12 +8,17 @@ import gen_cases as gen  # noqa: E402
 import stap_model as model  # noqa: E402
 
 
-def events_of(builder, taps=model.DEFAULT_TAPS):
-    case = gen.Case(builder.__name__[len("case_"):], taps=taps)
-    builder(case)
+def sealed(case):
+    """The case's events in order, with its end event."""
     case.events.sort(key=lambda event: (event[0], event[1]))
     case.events.append((case.end_edge(), model.KIND_END, 0))
     return case.events
+
+
+def events_of(builder, taps=model.DEFAULT_TAPS, pair=False):
+    case = gen.Case(builder.__name__[len("case_"):], taps=taps, pair=pair)
+    builder(case)
+    return sealed(case)
 
 
 def run(events, taps=model.DEFAULT_TAPS, block_class=model.Stap):
@@ -208,11 +213,7 @@ class FirstAcceptingEdge(unittest.TestCase):
     """After every reset, accesses at R + 1 are ignored and those at R + 2 taken."""
 
     def check(self, builder, pair):
-        case = gen.Case(builder.__name__[len("case_"):], pair=pair)
-        builder(case)
-        case.events.sort(key=lambda event: (event[0], event[1]))
-        case.events.append((case.end_edge(), model.KIND_END, 0))
-        events = case.events
+        events = events_of(builder, pair=pair)
         if pair:
             west, east, forwarded = model.run_pair(events)
             takes = {model.KIND_SAMPLE: {record[0] for record in west},
@@ -255,9 +256,7 @@ class ZeroEnergy(unittest.TestCase):
         case = gen.Case("zero_energy")
         first, t = gen.start(case, [(gen.LOOKAHEAD, 32), (gen.MU_SHIFT, 15)])
         case.stream(gen.MarkedStream((0, 0), (0, 0), ()), first, 120)
-        case.events.sort(key=lambda event: (event[0], event[1]))
-        case.events.append((case.end_edge(), model.KIND_END, 0))
-        block, trace = run(case.events)
+        block, trace = run(sealed(case))
         updates = [record["n"] for record in trace
                    if record["update"] and not any(record["fill"])]
         self.assertGreater(len(updates), 40)

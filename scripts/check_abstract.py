@@ -2,11 +2,10 @@
 """Hold the macro's LEF abstract to the floorplan's pin plan, its supply pins and its blockages."""
 
 import argparse
-import os
 import sys
 
-from check_floorplan import Checker, Def, check_pins, check_rams, pin_side, read_lef_sizes, read_settings, \
-    DELAY_RAM, MASK_RAM, SIGNAL_LAYERS, SUPPLY_PIN_LAYER
+from check_floorplan import Checker, Def, check_pins, check_rams, pin_side, read_kit_sizes, read_settings, \
+    SIGNAL_LAYERS, SUPPLY_PIN_LAYER
 
 CHIP_LAYER = "TopMetal2"
 BLOCKED_LAYERS = SIGNAL_LAYERS + [SUPPLY_PIN_LAYER]
@@ -17,7 +16,6 @@ class Abstract:
     def __init__(self, path):
         self.size = None
         self.pins = {}
-        self.directions = {}
         self.blockages = {}
         pin = None
         layer = None
@@ -38,8 +36,6 @@ class Abstract:
                     pin = None
                 elif words[0] == "END" and len(words) == 1 and in_blockage:
                     in_blockage = False
-                elif words[0] == "DIRECTION" and pin:
-                    self.directions[pin] = words[1]
                 elif words[0] == "USE" and pin:
                     self.pins[pin]["use"] = words[1]
                 elif words[0] == "LAYER":
@@ -87,7 +83,7 @@ def check_abstract(abstract, final, settings, boxes, checker):
 
     # Plan of sides and layers, as the floorplan check reads it
     design = Def.__new__(Def)
-    design.die = [0.0, 0.0, abstract.size[0], abstract.size[1]] if abstract.size else die
+    design.die = [0.0, 0.0, abstract.size[0], abstract.size[1]]
     design.rows = final.rows
     design.pins = abstract.as_def_pins()
     check_pins(design, boxes, checker)
@@ -125,10 +121,7 @@ def main():
                         help="move one pin up in a copy of the abstract before the check, to see the check fail")
     arguments = parser.parse_args()
 
-    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
-    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
-    sizes = read_lef_sizes([os.path.join(platform, "sg13g2_stdcell.lef"),
-                            os.path.join(kit, DELAY_RAM + ".lef"), os.path.join(kit, MASK_RAM + ".lef")])
+    sizes = read_kit_sizes()
     checker = Checker()
     abstract = Abstract(arguments.lef)
     if arguments.move:

@@ -46,6 +46,14 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_kit_sizes():
+    """Sizes of the standard cells, the sites and the two SRAMs."""
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+    return read_lef_sizes([os.path.join(platform, "sg13g2_stdcell.lef"),
+                           os.path.join(kit, DELAY_RAM + ".lef"), os.path.join(kit, MASK_RAM + ".lef")])
+
+
 def read_settings(path):
     settings = {}
     with open(path) as text:
@@ -468,10 +476,7 @@ def main():
     parser.add_argument("--placed", help="DEF of the placement stage")
     arguments = parser.parse_args()
 
-    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
-    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
-    sizes = read_lef_sizes([os.path.join(platform, "sg13g2_stdcell.lef"),
-                            os.path.join(kit, DELAY_RAM + ".lef"), os.path.join(kit, MASK_RAM + ".lef")])
+    sizes = read_kit_sizes()
     settings = read_settings(arguments.settings)
     checker = Checker()
 

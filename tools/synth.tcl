@@ -48,14 +48,21 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CONSTRAINTS
+set ::gating_synthesis 1
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Gates placed by hand stay, also one whose enable is always on.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# CLOCK GATES
+# Register banks that share an enable get the kit's gate with a test enable, which the scan
+# swap ties to scan_en. A gate drives up to 32 flops through a small tree of its own.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(SYNTH_GATE_MIN_BITS) -max_bits $::env(SYNTH_GATE_MAX_BITS)
+
 # BUILD
 file mkdir $out/reports
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+write_hints $out/hints
 
 report_results > $out/reports/results.txt
 report_cell_usage > $out/reports/cell_usage.txt

@@ -6,17 +6,19 @@ EQUIV_EXE := eqcheck
 TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>&1; $(PNR_EXE) --version 2>&1)
 
 SYNTH_EFFORT ?= medium
-SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* \
+SYNTH_GATE_MIN_BITS ?= 4
+SYNTH_GATE_MAX_BITS ?= 32
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
     sg13g2_dlygate* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_* \
     sg13g2_dlh* sg13g2_dll*
 SYNTH_MACROS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # $(call synth_run,OUT,TOP,FILE_LIST,SDC,TAPS,BLACK_BOXES)
 define synth_run
-	rm -rf $(1)/stages
+	rm -rf $(1)/stages $(1)/hints
 	SYNTH_OUT=$(1) SYNTH_TOP=$(2) SYNTH_FILE_LIST=$(3) SYNTH_SDC=$(4) SYNTH_TAPS=$(5) SYNTH_BLACKBOX="$(6)" \
 	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(SYNTH_GATE_MAX_BITS) \
 	$(SYNTH_EXE) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(1)/synth.log
 endef
@@ -25,7 +27,7 @@ endef
 define synth_units_run
 	SYNTH_OUT=$(1) SYNTH_TOP=$(2) SYNTH_FILE_LIST=$(3) SYNTH_SDC=$(4) SYNTH_TAPS=$(5) SYNTH_BLACKBOX= \
 	SYNTH_KEEP_HIERARCHY=1 SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(SYNTH_GATE_MAX_BITS) \
 	$(SYNTH_EXE) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(1)/synth.log
 endef

@@ -47,8 +47,16 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # RESET
 # Asserted asynchronously and released through the synchronizer, so the raw pin only gets a
 # bound of half a period to the synchronizer and no hold check.
-set_max_delay 3.6 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+# Synthesis gates a register's clock only where every path into its clear is timed without an
+# exception, and it does not follow the case analysis on test_mode there. It therefore reads
+# the pin and test_mode as inputs with the same half-period budget.
+if {[info exists ::gating_synthesis] && $::gating_synthesis} {
+    set_input_delay {*}$outside -max 3.6 [get_ports {core_rst_n test_mode}]
+    set_input_delay {*}$outside -min 0.0 [get_ports {core_rst_n test_mode}]
+} else {
+    set_max_delay 3.6 -ignore_clock_latency -from [get_ports core_rst_n]
+    set_false_path -hold -from [get_ports core_rst_n]
+}
 
 # INSTANCE ID
 # The strap is tied at the chip top and never changes while the block runs, so it has no

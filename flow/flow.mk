@@ -78,15 +78,15 @@ $(FLOW_BUILD)/units/units.rst: $(FLOW_BUILD)/synth/inputs.sha256 scripts/unit_ta
 # EQUIVALENCE
 # The synthesized netlist, and the last one of placement with its scan chains stitched
 equiv: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
-	$(call equiv_run,$(FLOW_BUILD)/synth/equiv,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_TAPS),$<,$(FLOW_BUILD)/synth/stages,$(FLOW_TOP),)
+	$(call equiv_run,$(FLOW_BUILD)/synth/equiv,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_TAPS),$<,$(FLOW_BUILD)/synth/hints,$(FLOW_TOP),)
 
 equiv-place: $(FLOW_BUILD)/place/$(FLOW_TOP).v
-	$(call equiv_run,$(FLOW_BUILD)/place/equiv,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_TAPS),$<,$(FLOW_BUILD)/synth/stages,$(FLOW_TOP)_place,scan_out)
+	$(call equiv_run,$(FLOW_BUILD)/place/equiv,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_TAPS),$<,$(FLOW_BUILD)/synth/hints,$(FLOW_TOP)_place,scan_out)
 
 # The routed netlist of the hand-off views, with its clock and reset trees, hold cells and
 # lockup latches. It has no rule here, so that the check never starts the macro's own stages.
 equiv-final:
-	$(call equiv_run,$(FLOW_BUILD)/views/equiv,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_TAPS),$(FLOW_BUILD)/views/$(FLOW_TOP).v,$(FLOW_BUILD)/synth/stages,$(FLOW_TOP)_place,scan_out)
+	$(call equiv_run,$(FLOW_BUILD)/views/equiv,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_TAPS),$(FLOW_BUILD)/views/$(FLOW_TOP).v,$(FLOW_BUILD)/synth/hints,$(FLOW_TOP)_place,scan_out)
 
 # FLOORPLAN, SCAN FLOPS AND GRID
 floorplan: $(FLOW_BUILD)/pdn/pdn.odb

@@ -11,6 +11,41 @@ proc region_of {x} {
     return 4
 }
 
+# CLOCK ROOTS
+# A flop's clock branch is its clock root: the first RTL gate behind its clock pin (a lane's
+# or the solver's) or else the clock port. The walk passes buffers, inverters and the bank
+# gates of synthesis, which the clock tree balances with the rest of their root, so that a
+# chain needs no lockup latch between two bank gates.
+set rtl_gate {^(g_lane\[\d+\]\.u_lane\.u_clock_gate|u_solver\.u_gate)\.u_gate$}
+set clock_roots [dict create]
+
+proc clock_root {net} {
+    set start [$net getName]
+    if {[dict exists $::clock_roots $start]} { return [dict get $::clock_roots $start] }
+    for {set step 0} {$step < 64} {incr step} {
+        foreach port [$net getBTerms] {
+            dict set ::clock_roots $start [$port getName]
+            return [$port getName]
+        }
+        set driver NULL
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq "NULL"} { error "clock net [$net getName] has no driver" }
+        set master [[$driver getMaster] getName]
+        set name [string map {\\ {}} [$driver getName]]
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {$master eq "sg13g2_slgcp_1" && ![regexp $::rtl_gate $name]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            dict set ::clock_roots $start [$driver getName]
+            return [$driver getName]
+        }
+    }
+    error "no clock root within $step cells of net $start"
+}
+
 # SCAN FLOPS
 # Scan flops are found by their cells, because placement may have buffered scan_en already,
 # and go to the region of their cell's centre.
@@ -22,7 +57,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend members([region_of $x]) [list $inst $x $y [[$inst findITerm CLK] getNet]]
+    lappend members([region_of $x]) [list $inst $x $y [clock_root [[$inst findITerm CLK] getNet]]]
 }
 
 # CHAINS PER REGION
@@ -50,8 +85,8 @@ for {} {$allotted < $scan_chains} {incr allotted} {
 
 # ORDER
 # A region's flops are split into bands from north to south, one band a chain. Inside a
-# band the flops of each clock branch stay together, the largest branch first, so that a
-# chain changes branch as seldom as it can. Each group snakes along strips four rows high,
+# band the flops of each clock root stay together, the largest group first, so that a
+# chain changes root as seldom as it can. Each group snakes along strips four rows high,
 # southward and northward in turn, so that the next group starts near the last one's end.
 proc snake {flops strip southward} {
     set rows {}
@@ -84,7 +119,7 @@ for {set index 0} {$index < 5} {incr index} {
             dict lappend groups [lindex $flop 3] $flop
         }
         set sizes {}
-        dict for {clock group} $groups { lappend sizes [list $clock [llength $group]] }
+        dict for {root group} $groups { lappend sizes [list $root [llength $group]] }
 
         # The chain ends in the south at its scan_out pin, so with an even number of groups
         # the last one runs southward too.
@@ -92,9 +127,9 @@ for {set index 0} {$index < 5} {incr index} {
         set segments {}
         set position 0
         foreach size [lsort -integer -decreasing -index 1 $sizes] {
-            set clock [lindex $size 0]
+            set root [lindex $size 0]
             set southward [expr {$position % 2 == 0 || $position == $total - 1}]
-            lappend segments [list $clock [snake [dict get $groups $clock] $strip $southward]]
+            lappend segments [list $root [snake [dict get $groups $root] $strip $southward]]
             incr position
         }
         lappend ordered [list $index $segments]
@@ -143,19 +178,10 @@ proc drop_unread {net} {
     foreach input [lsort -unique $inputs] { drop_unread $input }
 }
 
-# The branch of a clock net, by the port or the clock gate that drives it
-proc branch_name {net} {
-    foreach port [$net getBTerms] { return [$port getName] }
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} { return [[$pin getInst] getName] }
-    }
-    return [$net getName]
-}
-
 # LOCKUP LATCHES
-# Where a chain passes from one clock branch to another, a latch after the last flop of the
-# first branch holds its bit for half a period. The latch is clocked from that flop's own
-# branch and open while the clock is low, so it adds no shift cycle and the next branch may
+# Where a chain passes from one clock root to another, a latch after the last flop of the
+# first root holds its bit for half a period. The latch is clocked from that flop's own
+# clock net and open while the clock is low, so it adds no shift cycle and the next root may
 # be late by up to half a period. Each gets its own tie cell, and placement legalizes both.
 set lockup_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
@@ -186,7 +212,7 @@ proc lockup {flop data} {
 }
 
 # Chains are numbered from west to east, as their scan_out pins are along the south edge.
-# The report lists every chain's flops and latches in shift order, with their branches.
+# The report lists every chain's flops and latches in shift order, with their clock roots.
 set report [open $::env(STAGE_OUT)/scan_chains.rpt w]
 set number 0
 foreach item $ordered {
@@ -197,18 +223,17 @@ foreach item $ordered {
     set latches 0
     set previous {}
     foreach segment $segments {
-        lassign $segment clock chain
         if {$previous ne ""} {
             set latch [lockup $previous $net]
             set net [output_net $latch]
-            lappend lines "  lockup [$latch getName] [branch_name [[$previous findITerm CLK] getNet]]"
+            lappend lines "  lockup [$latch getName] $root"
             incr latches
         }
-        set branch [branch_name $clock]
+        lassign $segment root chain
         foreach inst $chain {
             [$inst findITerm SCD] connect $net
             set net [output_net $inst]
-            lappend lines "  flop [$inst getName] $branch"
+            lappend lines "  flop [$inst getName] $root"
             incr length
         }
         set previous [lindex $chain end]

@@ -22,6 +22,10 @@ DELAY_RAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 MASK_RAM = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 SCAN_FLOPS = {"sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2"}
 LOCKUP_LATCHES = {"sg13g2_dllrq_1"}
+CLOCK_GATE = "sg13g2_slgcp_1"
+# The RTL's own gates, one for each lane and one for the solver. Every other gate is a bank
+# gate of synthesis and belongs to the root of the gate or port that feeds it.
+RTL_GATE = re.compile(r"^(g_lane\[\d+\]\.u_lane\.u_clock_gate|u_solver\.u_gate)\.u_gate$")
 REGIONS = ["lane0", "lane1", "centre", "lane2", "lane3"]
 # Legalization after the stitch may push a flop this far over a region's edge.
 REGION_TOLERANCE_UM = 15.0
@@ -366,6 +370,36 @@ def check_scan(design, sizes, boxes, checker):
             if inst == "PIN":
                 pin_net[pin] = net
 
+    roots = {}
+
+    def clock_root(net):
+        """The port or RTL gate behind a clock net, through buffers, inverters and bank gates."""
+        start = net
+        if start in roots:
+            return roots[start]
+        root = None
+        for _ in range(64):
+            ports = [pin for inst, pin in loads[net] if inst == "PIN"]
+            drivers = [(inst, pin) for inst, pin in loads[net] if inst != "PIN" and pin in ("X", "Y", "GCLK")]
+            if ports:
+                root = ports[0]
+                break
+            if len(drivers) != 1:
+                break
+            inst = drivers[0][0]
+            master = design.components[inst][0]
+            if master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+                net = pin_nets.get((inst, "A"))
+            elif master == CLOCK_GATE and not RTL_GATE.match(inst):
+                net = pin_nets.get((inst, "CLK"))
+            else:
+                root = inst
+                break
+            if net is None:
+                break
+        roots[start] = root
+        return root
+
     chained = set()
     lockups = set()
     problems = []
@@ -398,14 +432,17 @@ def check_scan(design, sizes, boxes, checker):
                     if not flops or latched:
                         problems.append(f"chain {number} has lockup {inst} behind no flop")
                     elif pin_nets.get((inst, "GATE_N")) != pin_nets.get((flops[-1], "CLK")):
-                        problems.append(f"chain {number} has lockup {inst} on another branch than {flops[-1]}")
+                        problems.append(f"chain {number} has lockup {inst} on another clock net than {flops[-1]}")
                     latches.append(inst)
                     latched = True
 
-                # Each change of clock branch must pass a lockup latch.
+                # Each change of clock root must pass a lockup latch.
                 else:
-                    if flops and not latched and pin_nets.get((inst, "CLK")) != pin_nets.get((flops[-1], "CLK")):
-                        problems.append(f"chain {number} changes branch at {inst} without a lockup")
+                    root = clock_root(pin_nets.get((inst, "CLK")))
+                    if root is None:
+                        problems.append(f"chain {number} has {inst} on a clock without a root")
+                    elif flops and not latched and root != clock_root(pin_nets[(flops[-1], "CLK")]):
+                        problems.append(f"chain {number} changes clock root at {inst} without a lockup")
                     flops.append(inst)
                     latched = False
                 net = output_net.get((inst, "Q"))

@@ -186,6 +186,7 @@ module stap #(
       .scan_en      (scan_en),
       .smp_i        (smp_i[12*e +: 12]),
       .smp_q        (smp_q[12*e +: 12]),
+      .smp_valid    (smp_valid),
       .accept       (accept),
       .accept_even  (accept_even),
       .en_prog      (elem_en[e]),

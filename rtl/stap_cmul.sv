@@ -2,6 +2,7 @@
 module stap_cmul (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               load,  // operand cycle in use
   input  logic signed [15:0] a_i,
   input  logic signed [15:0] a_q,
   input  logic signed [11:0] b_i,
@@ -42,7 +43,7 @@ module stap_cmul (
       op_imag <= '0;
       op_imag_b <= '0;
       op_conj <= 1'b0;
-    end else begin
+    end else if (load) begin
       op_common <= sum_a;
       op_common_b <= b_i;
       op_real <= a_i;
@@ -58,6 +59,14 @@ module stap_cmul (
   logic signed [28:0] prod_real;
   logic signed [28:0] prod_imag;
   logic               prod_conj;
+  logic               op_loaded;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      op_loaded <= 1'b0;
+    else
+      op_loaded <= load;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -65,7 +74,7 @@ module stap_cmul (
       prod_real <= '0;
       prod_imag <= '0;
       prod_conj <= 1'b0;
-    end else begin
+    end else if (op_loaded) begin
       prod_common <= op_common * op_common_b;
       prod_real <= op_real * op_real_b;
       prod_imag <= op_imag * op_imag_b;

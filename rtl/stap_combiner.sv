@@ -27,6 +27,8 @@ module stap_combiner (
   logic signed [32:0] total_i;
   logic signed [32:0] total_q;
   logic               blank_c8;
+  logic               cycle7;
+  logic               cycle8;
   logic signed [15:0] y_i;
   logic signed [15:0] y_q;
 
@@ -52,20 +54,36 @@ module stap_combiner (
   // ADDER STAGES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cycle7 <= 1'b0;
+      cycle8 <= 1'b0;
+    end else begin
+      cycle7 <= cycle6;
+      cycle8 <= cycle7;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       pair_i[0] <= '0;
       pair_i[1] <= '0;
       pair_q[0] <= '0;
       pair_q[1] <= '0;
       blank_c7  <= 1'b0;
-      total_i   <= '0;
-      total_q   <= '0;
-      blank_c8  <= 1'b0;
-    end else begin
+    end else if (cycle7) begin
       pair_i[0] <= 32'(part_i[0]) + 32'(part_i[1]);
       pair_i[1] <= 32'(part_i[2]) + 32'(part_i[3]);
       pair_q[0] <= 32'(part_q[0]) + 32'(part_q[1]);
       pair_q[1] <= 32'(part_q[2]) + 32'(part_q[3]);
       blank_c7  <= blank_c6;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_i   <= '0;
+      total_q   <= '0;
+      blank_c8  <= 1'b0;
+    end else if (cycle8) begin
       total_i   <= 33'(pair_i[0]) + 33'(pair_i[1]);
       total_q   <= 33'(pair_q[0]) + 33'(pair_q[1]);
       blank_c8  <= blank_c7;

@@ -6,6 +6,7 @@ module stap_dly_ram (
   input  logic        write,
   input  logic        read,
   input  logic [7:0]  address,
+  input  logic        load,        // read data at the macro pins
   input  logic [23:0] write_data,
   output logic [23:0] read_data
 );
@@ -35,12 +36,10 @@ module stap_dly_ram (
   );
 
   // READ REGISTER
-  // The macro holds its output until the next read, so loading every cycle
-  // keeps the last word read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       read_data <= '0;
-    else
+    else if (load)
       read_data <= ram_dout[23:0];
   end
 

@@ -8,6 +8,7 @@ module stap_lane #(
   input  logic               scan_en,
   input  logic [11:0]        smp_i,
   input  logic [11:0]        smp_q,
+  input  logic               smp_valid,
   input  logic               accept,
   input  logic               accept_even,
   input  logic               en_prog,
@@ -54,7 +55,7 @@ module stap_lane #(
     if (!rst_n) begin
       pin_i <= '0;
       pin_q <= '0;
-    end else begin
+    end else if (smp_valid) begin
       pin_i <= smp_i;
       pin_q <= smp_q;
     end
@@ -210,6 +211,7 @@ module stap_lane #(
     .write      (ram_wen),
     .read       (ram_ren),
     .address    (ram_addr),
+    .load       (cycle[2]),
     .write_data ({sample_i, sample_q}),
     .read_data  (delayed)
   );
@@ -246,12 +248,19 @@ module stap_lane #(
 
   assign square_sum = 24'(square_prev) + 24'(square_now);
 
+  // Squares of cycles 1 to 4 are summed in pairs in cycles 3 and 5.
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_now <= '0;
-      square_prev <= '0;
-    end else begin
+    end else if (cycle[1] || cycle[2] || cycle[3] || cycle[4]) begin
       square_now <= square_out;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_prev <= '0;
+    end else if (cycle[2] || cycle[4]) begin
       square_prev <= square_now;
     end
   end
@@ -463,12 +472,30 @@ module stap_lane #(
     end
   end
 
+  // The multiplier loads only in operand cycles that carry a tap. Update taps 2
+  // and 3 of odd slots exist only for larger TAPS.
+  logic       mul_update;
+  logic       mul_load;
+  logic [2:0] update_stage;  // update operand cycle, delayed
+
+  assign mul_update = (cycle[4] && (cycle_even[4] || TAPS > 2))
+                    || (cycle[5] && (cycle_even[5] || TAPS > 3));
+  assign mul_load = mul_update || cycle[2] || cycle[3] || (cycle[1] && TAPS > 2) || (accept && TAPS > 3);
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n)
+      update_stage <= '0;
+    else
+      update_stage <= {update_stage[1:0], mul_update};
+  end
+
   logic signed [PRODUCT_W-1:0] prod_i;
   logic signed [PRODUCT_W-1:0] prod_q;
 
   stap_cmul u_cmul (
     .clk   (lane_clk),
     .rst_n (rst_n),
+    .load  (mul_load),
     .a_i   (mul_a_i),
     .a_q   (mul_a_q),
     .b_i   (mul_b_i),
@@ -526,6 +553,8 @@ module stap_lane #(
     .rst_n      (rst_n),
     .grad_i     (prod_i),
     .grad_q     (prod_q),
+    .grad_load  (update_stage[1]),
+    .delta_load (update_stage[2]),
     .step       (step_hold),
     .update_tap (update_tap),
     .commit     (commit_hold),

@@ -7,6 +7,8 @@ module stap_lane_weights #(
   input  logic                  rst_n,
   input  logic signed [28:0]    grad_i,
   input  logic signed [28:0]    grad_q,
+  input  logic                  grad_load,   // update product at the multiplier output
+  input  logic                  delta_load,
   input  logic signed [5:0]     step,        // r, -8 to 20
   input  logic [TAPS-1:0]       update_tap,  // one-hot, next accumulator stage
   input  logic                  commit,
@@ -59,7 +61,7 @@ module stap_lane_weights #(
     if (!rst_n) begin
       grad_hold_i <= '0;
       grad_hold_q <= '0;
-    end else begin
+    end else if (grad_load) begin
       grad_hold_i <= grad_i;
       grad_hold_q <= grad_q;
     end
@@ -76,7 +78,7 @@ module stap_lane_weights #(
     if (!rst_n) begin
       delta_i <= '0;
       delta_q <= '0;
-    end else begin
+    end else if (delta_load) begin
       delta_i <= scale_grad(grad_hold_i, shift);
       delta_q <= scale_grad(grad_hold_q, shift);
     end

@@ -34,6 +34,7 @@ module stap_solver (
   logic [25:0]       lane_energy [4];
   logic [26:0]       energy_pair [2];
   logic [27:0]       energy_sum;
+  logic [9:7]        energy_stage;  // cycles 7 to 9 of an even slot
   logic [4:0]        log_energy;
   logic signed [6:0] exponent;
   logic [3:0]        update_ok;
@@ -64,22 +65,42 @@ module stap_solver (
     end
   end
 
+  // Only the step of an even slot is taken, in cycle 10, so the sum is formed
+  // in cycles 7 to 9 of even slots alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      energy_stage <= '0;
+    else
+      energy_stage <= {energy_stage[8:7], cycle6 & even_act};
+  end
+
   always_ff @(posedge solver_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < 4; e++) begin
         lane_energy[e] <= '0;
       end
-      energy_pair[0] <= '0;
-      energy_pair[1] <= '0;
-      energy_sum     <= '0;
-    end else begin
+    end else if (energy_stage[7]) begin
       for (int e = 0; e < 4; e++) begin
         lane_energy[e] <= use_lane[e] ? energy[e] : 26'd0;
       end
+    end
+  end
+
+  always_ff @(posedge solver_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_pair[0] <= '0;
+      energy_pair[1] <= '0;
+    end else if (energy_stage[8]) begin
       energy_pair[0] <= 27'(lane_energy[0]) + 27'(lane_energy[1]);
       energy_pair[1] <= 27'(lane_energy[2]) + 27'(lane_energy[3]);
-      energy_sum     <= 28'(energy_pair[0]) + 28'(energy_pair[1]);
     end
+  end
+
+  always_ff @(posedge solver_clk or negedge rst_n) begin
+    if (!rst_n)
+      energy_sum <= '0;
+    else if (energy_stage[9])
+      energy_sum <= 28'(energy_pair[0]) + 28'(energy_pair[1]);
   end
 
   // STEP EXPONENT

@@ -97,3 +97,8 @@ reason = "test_mode bypasses the reset synchronizer, so the tester drives the re
 
 [decks]
 extra_rules = false
+
+# Release 1.1: 30% below release 1.0's 67.3 mW on the same workload at typical
+[[goal]]
+figure = "power_mw"
+max = 47.0

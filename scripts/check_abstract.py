@@ -1,8 +1,14 @@
 #!/usr/bin/env python3
-"""Hold the macro's LEF abstract to the floorplan's pin plan, its supply pins and its blockages."""
+"""Hold the macro's LEF abstract to the floorplan's pin plan, its supply pins, its blockages and the
+pins of a release."""
 
 import argparse
+import hashlib
+import os
+import re
+import shlex
 import sys
+from collections import Counter
 
 from check_floorplan import Checker, Def, check_pins, check_rams, pin_side, read_kit_sizes, read_settings, \
     SIGNAL_LAYERS, SUPPLY_PIN_LAYER
@@ -29,7 +35,7 @@ class Abstract:
                     self.size = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
                     pin = words[1]
-                    self.pins[pin] = {"use": "SIGNAL", "shapes": []}
+                    self.pins[pin] = {"use": "SIGNAL", "direction": None, "shapes": []}
                 elif words[0] == "OBS":
                     in_blockage = True
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
@@ -38,6 +44,8 @@ class Abstract:
                     in_blockage = False
                 elif words[0] == "USE" and pin:
                     self.pins[pin]["use"] = words[1]
+                elif words[0] == "DIRECTION" and pin:
+                    self.pins[pin]["direction"] = words[1]
                 elif words[0] == "LAYER":
                     layer = words[1]
                 elif words[0] == "RECT":
@@ -112,30 +120,169 @@ def check_abstract(abstract, final, settings, boxes, checker):
                   f"{BLOCKED_LAYERS[-1]}, open on {open_layers}")
 
 
+# PINS OF A RELEASE
+def nanometres(value):
+    return round(value * 1000)
+
+
+def microns(value):
+    return f"{value / 1000:.3f}".rstrip("0").rstrip(".")
+
+
+def area_text(width, height):
+    return f"{microns(width)} x {microns(height)}"
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def pin_shapes(abstract):
+    shapes = [(name, pin["direction"], layer, tuple(nanometres(value) for value in box))
+              for name, pin in abstract.pins.items() for layer, box in pin["shapes"]]
+    return sorted(shapes, key=lambda shape: (natural(shape[0]), shape[2], shape[3]))
+
+
+def write_pins(abstract, lef, path, origin):
+    with open(lef, "rb") as data:
+        digest = hashlib.sha256(data.read()).hexdigest()
+    command = shlex.join(["python3"] + sys.argv)
+    lines = [f"# Generated, not to be edited, from the abstract of {origin} (sha256 {digest}) by {command}",
+             "# pin, direction, layer, rectangle x1 y1 x2 y2 (um)",
+             f"die {microns(nanometres(abstract.size[0]))} {microns(nanometres(abstract.size[1]))}"]
+    for name, direction, layer, box in pin_shapes(abstract):
+        corners = " ".join(f"{value / 1000:9.3f}" for value in box)
+        lines.append(f"{name:<16} {direction:<6} {layer:<9} {corners}")
+    with open(path, "w") as table:
+        table.write("\n".join(lines) + "\n")
+    print(f"{path}: {len(lines) - 3} pin shapes of {len(abstract.pins)} pins")
+
+
+def read_pins(path):
+    die = None
+    shapes = []
+    unread = []
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            try:
+                if words[0] == "die" and len(words) == 3:
+                    die = tuple(nanometres(float(value)) for value in words[1:])
+                elif len(words) == 7:
+                    box = tuple(nanometres(float(value)) for value in words[3:])
+                    shapes.append((words[0], words[1], words[2], box))
+                else:
+                    unread.append(number)
+            except ValueError:
+                unread.append(number)
+    return die, shapes, unread
+
+
+def by_pin(shapes):
+    pins = {}
+    for name, direction, layer, box in shapes:
+        directions, boxes = pins.setdefault(name, (set(), Counter()))
+        directions.add(direction)
+        boxes[(layer, box)] += 1
+    return pins
+
+
+def compare_pins(abstract, path, checker):
+    if not checker.check(os.path.isfile(path), f"pin table {path} exists"):
+        return
+    die, reference, unread = read_pins(path)
+    checker.check(die and reference and not unread,
+                  f"{path} has a die line and pin lines, {len(reference)} pin lines, unread lines {unread[:4]}")
+    size = tuple(nanometres(value) for value in abstract.size) if abstract.size else None
+    checker.check(size == die, f"die {area_text(*die) if die else None} um as the reference, "
+                  f"found {area_text(*size) if size else None}")
+
+    was = by_pin(reference)
+    now = by_pin(pin_shapes(abstract))
+    missing = sorted(set(was) - set(now), key=natural)
+    added = sorted(set(now) - set(was), key=natural)
+    checker.check(not missing,
+                  f"every pin of the reference in the abstract, {len(missing)} missing such as {missing[:4]}")
+    checker.check(not added, f"no pin beyond the reference's, {len(added)} added such as {added[:4]}")
+
+    turned, relayered, resized, moved, reshaped = [], [], [], [], []
+    for name in sorted(set(was) & set(now), key=natural):
+        if was[name][0] != now[name][0]:
+            turned.append(f"{name} {'/'.join(sorted(now[name][0]))}, was {'/'.join(sorted(was[name][0]))}")
+        gone = list((was[name][1] - now[name][1]).elements())
+        new = list((now[name][1] - was[name][1]).elements())
+        if not gone and not new:
+            continue
+        if len(gone) != 1 or len(new) != 1:
+            reshaped.append(f"{name} {len(gone)} shapes gone and {len(new)} new")
+            continue
+        (old_layer, old_box), (new_layer, new_box) = gone[0], new[0]
+        if new_layer != old_layer:
+            relayered.append(f"{name} on {new_layer}, was {old_layer}")
+        old_size = (old_box[2] - old_box[0], old_box[3] - old_box[1])
+        new_size = (new_box[2] - new_box[0], new_box[3] - new_box[1])
+        if new_size != old_size:
+            resized.append(f"{name} {area_text(*new_size)} um, was {area_text(*old_size)}")
+        if new_box[:2] != old_box[:2]:
+            moved.append(f"{name} by ({microns(new_box[0] - old_box[0])}, {microns(new_box[1] - old_box[1])}) um")
+    checker.check(not turned, f"pin directions as the reference, {len(turned)} changed such as {turned[:4]}")
+    checker.check(not relayered,
+                  f"pins on the reference's layers, {len(relayered)} changed such as {relayered[:4]}")
+    checker.check(not resized, f"pins of the reference's sizes, {len(resized)} changed such as {resized[:4]}")
+    checker.check(not moved, f"pins at the reference's positions, {len(moved)} moved such as {moved[:4]}")
+    checker.check(not reshaped,
+                  f"pins with the reference's shapes, {len(reshaped)} changed such as {reshaped[:4]}")
+    print(f"{len(now)} pins and {sum(len(boxes) for _, boxes in now.values())} shapes against the reference's "
+          f"{len(was)} pins and {len(reference)} shapes in {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract of the routed macro")
-    parser.add_argument("--final", required=True, help="DEF of the routed macro")
+    parser.add_argument("--final", help="DEF of the routed macro, to hold the abstract to the layout and the plan")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--pins-reference", metavar="FILE",
+                        help="pin table of a release that the abstract must match")
+    parser.add_argument("--write-pins", metavar="FILE", help="write the abstract's pin table and stop")
+    parser.add_argument("--origin", help="release and commit of the abstract, for the pin table's first line")
     parser.add_argument("--move", nargs=2, metavar=("PIN", "MICRONS"),
                         help="move one pin up in a copy of the abstract before the check, to see the check fail")
     arguments = parser.parse_args()
+    checking = arguments.final or arguments.pins_reference or arguments.move
+    if arguments.write_pins and (checking or not arguments.origin):
+        parser.error("--write-pins takes --origin and no check")
+    if not (arguments.write_pins or arguments.final or arguments.pins_reference):
+        parser.error("give --final, --pins-reference or both")
 
-    sizes = read_kit_sizes()
-    checker = Checker()
     abstract = Abstract(arguments.lef)
+    if arguments.write_pins:
+        bare = sorted(name for name, pin in abstract.pins.items()
+                      if not pin["direction"] or not pin["shapes"])
+        if not abstract.size or not abstract.pins or bare:
+            print(f"FAIL {arguments.lef} has a size and pins with a direction and shapes, "
+                  f"found size {abstract.size}, {len(abstract.pins)} pins, {len(bare)} bare such as {bare[:4]}")
+            return 1
+        write_pins(abstract, arguments.lef, arguments.write_pins, arguments.origin)
+        return 0
+
+    checker = Checker()
     if arguments.move:
         name, step = arguments.move[0], float(arguments.move[1])
         checker.check(name in abstract.pins, f"pin {name} to move is in the abstract")
         if name in abstract.pins:
             abstract.pins[name]["shapes"] = [(layer, (box[0], box[1] + step, box[2], box[3] + step))
                                              for layer, box in abstract.pins[name]["shapes"]]
-    final = Def(arguments.final)
-    boxes = check_rams(final, sizes, checker)
-    if boxes and abstract.size:
-        check_abstract(abstract, final, read_settings(arguments.settings), boxes, checker)
-    else:
-        checker.check(False, "abstract has a size and the layout its five SRAMs")
+    if arguments.final:
+        final = Def(arguments.final)
+        boxes = check_rams(final, read_kit_sizes(), checker)
+        if boxes and abstract.size:
+            check_abstract(abstract, final, read_settings(arguments.settings), boxes, checker)
+        else:
+            checker.check(False, "abstract has a size and the layout its five SRAMs")
+    if arguments.pins_reference:
+        compare_pins(abstract, arguments.pins_reference, checker)
 
     print(f"{checker.passes} passed, {len(checker.failures)} failed")
     return 1 if checker.failures else 0

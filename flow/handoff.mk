@@ -28,12 +28,22 @@ $(addprefix handoff-sdc-,$(HANDOFF_MODES)): handoff-sdc-%: $(VIEWS_BUILD)/$(FLOW
 
 # ABSTRACT
 # Pins on their planned sides and layers, chain pins at equal heights west and east, supply pins
-# on TopMetal1, blockages over the macro and TopMetal2 left free.
-check-abstract: $(VIEWS_BUILD)/$(FLOW_TOP).lef
-	python3 scripts/check_abstract.py --lef $< --final $(FLOW_BUILD)/final/$(FLOW_TOP).def
+# on TopMetal1, blockages over the macro and TopMetal2 left free. Every 1.x release must also keep
+# the die size and every pin of release 1.0, so that a chip built on the 1.0 abstract takes it.
+ABSTRACT_PINS := tests/abstract/release_1_0_pins.txt
 
-# The check's own test: a copy with one east pin moved by a track must fail.
+check-abstract: $(VIEWS_BUILD)/$(FLOW_TOP).lef
+	python3 scripts/check_abstract.py --lef $< --final $(FLOW_BUILD)/final/$(FLOW_TOP).def \
+	    --pins-reference $(ABSTRACT_PINS)
+
+# The check's own tests: a copy with one east pin moved by a track must fail against the layout,
+# and against release 1.0's pins with that one failure alone.
 check-abstract-fault: $(VIEWS_BUILD)/$(FLOW_TOP).lef
 	status=0; python3 scripts/check_abstract.py --lef $< --final $(FLOW_BUILD)/final/$(FLOW_TOP).def \
 	    --move 'epoch_out[5]' 0.42 || status=$$?; \
 	test $$status -eq 1 && echo "the moved pin was caught"
+	status=0; report=$$(python3 scripts/check_abstract.py --lef $< --pins-reference $(ABSTRACT_PINS) \
+	    --move 'epoch_out[5]' 0.42) || status=$$?; \
+	printf '%s\n' "$$report"; \
+	test $$status -eq 1 && printf '%s\n' "$$report" | grep -q "^FAIL pins at .*epoch_out\[5\] by (0, 0.42)" \
+	    && printf '%s\n' "$$report" | grep -q ' 1 failed$$' && echo "the moved pin was caught against release 1.0"

@@ -1,12 +1,22 @@
 CHECKS_BUILD ?= build/dft
 
-.PHONY: scan-flush reset-x reset-x-rtl
+.PHONY: scan-flush scan-flush-fault reset-x reset-x-rtl
 
 # SCAN CHAINS
 # Every chain of the final netlist is flushed, with the lengths that the stitch wrote.
 scan-flush: $(FLOW_BUILD)/final/$(FLOW_TOP).def
 	python3 scripts/scan_flush.py --netlist $(FLOW_BUILD)/final/$(FLOW_TOP).v \
 	    --chains $(FLOW_BUILD)/place/scan_chains.rpt --out $(CHECKS_BUILD)/scan_flush
+
+# A copy of the netlist whose first clock gate has its test enable tied low must fail, and the
+# bench must name that gate as shut.
+scan-flush-fault: $(FLOW_BUILD)/final/$(FLOW_TOP).def
+	@mkdir -p $(CHECKS_BUILD)/scan_flush_fault
+	status=0; python3 scripts/scan_flush.py --netlist $(FLOW_BUILD)/final/$(FLOW_TOP).v \
+	    --chains $(FLOW_BUILD)/place/scan_chains.rpt --out $(CHECKS_BUILD)/scan_flush_fault --fault shut:0 \
+	    > $(CHECKS_BUILD)/scan_flush_fault/result.txt || status=$$?; cat $(CHECKS_BUILD)/scan_flush_fault/result.txt; \
+	test $$status -eq 1 && grep -q '^ERROR clock gate' $(CHECKS_BUILD)/scan_flush_fault/result.txt \
+	    && echo "the shut clock gate was caught"
 
 # RESET FROM UNKNOWN
 reset-x-rtl:

@@ -12,6 +12,8 @@ SCAN_CELL = re.compile(r"sg13g2_sdfrbpq?_\d+$")
 LOCKUP_CELL = re.compile(r"sg13g2_dllrq_\d+$")
 BUFFER_CELL = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER_CELL = re.compile(r"sg13g2_inv_\d+$")
+CLOCK_GATE = "sg13g2_slgcp_1"
+GATE_COUNT = re.compile(r"clock gates (\d+) held open in shift, (\d+) shut$")
 FILL_CELL = re.compile(r"^[ \t]*sg13g2_(fill|decap)_\w+[ \t]+\S+[ \t]*\(\);[ \t]*\n", re.M)
 INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)[ \t]*\((.*?)\);[ \t]*$", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)")
@@ -109,7 +111,7 @@ class Netlist:
         spans = sorted((self.instances[name][2], name, pin, net) for (name, pin), net in edits.items())
         for (begin, end), name, pin, net in spans:
             body = self.text[begin:end]
-            target = net if re.fullmatch(r"[\w\[\]]+", net) else "\\" + net + " "
+            target = net if re.fullmatch(r"[\w\[\]]+|1'b[01]", net) else "\\" + net + " "
             body, count = re.subn(r"\." + pin + r"\(\s*(\\\S+\s|[^()\s]+)\s*\)",
                                   lambda _: f".{pin}({target})", body)
             if count != 1:
@@ -139,9 +141,13 @@ def read_report(path):
 
 # FAULTS
 def fault_edits(netlist, traced, fault):
-    """Pin moves for a fault: cut:C:I opens the scan input of flop I of chain C, and
-    swap:C:I:D:J exchanges the scan inputs of flop I of chain C and flop J of chain D."""
+    """Pin moves for a fault: cut:C:I opens the scan input of flop I of chain C,
+    swap:C:I:D:J exchanges the scan inputs of flop I of chain C and flop J of chain D, and
+    shut:G ties low the test enable of clock gate G in the netlist's order."""
     words = fault.split(":")
+    if words[0] == "shut" and len(words) == 2:
+        gates = [name for name, (cell, pins, span) in netlist.instances.items() if cell == CLOCK_GATE]
+        return {(gates[int(words[1])], "SCE"): "1'b0"}
     traced = {chain: [name for kind, name in elements if kind == "flop"] for chain, elements in traced.items()}
     scd = lambda chain, index: netlist.instances[traced[chain][index]][1]["SCD"]
     if words[0] == "cut" and len(words) == 3:
@@ -162,7 +168,7 @@ def main():
     parser.add_argument("--out", default="build/dft/scan_flush")
     parser.add_argument("--margin", type=int, default=64, help="edges after the longest chain")
     parser.add_argument("--sim", default="tools/gate_sim.sh", help="gate-level simulator hook")
-    parser.add_argument("--fault", help="cut:C:I or swap:C:I:D:J, for a run that must fail")
+    parser.add_argument("--fault", help="cut:C:I, swap:C:I:D:J or shut:G, for a run that must fail")
     args = parser.parse_args()
     os.chdir(ROOT)
     os.makedirs(args.out, exist_ok=True)
@@ -174,6 +180,7 @@ def main():
         sys.exit(f"scan_flush: {args.chains} does not list chains 0 to N-1")
     with open(args.netlist) as source:
         netlist = Netlist(source.read())
+    gates = sum(1 for cell, pins, span in netlist.instances.values() if cell == CLOCK_GATE)
     if args.fault:
         traced = {chain["number"]: netlist.trace(chain["number"])[0] for chain in chains}
         netlist = Netlist(netlist.reconnect(fault_edits(netlist, traced, args.fault)))
@@ -227,9 +234,19 @@ def main():
     with open(log_path) as log:
         lines = log.read().splitlines()
     for line in lines:
-        if line.startswith(("chain ", "ERROR", "  scan_out")):
+        if line.startswith(("chain ", "ERROR", "  scan_out", "clock gates")):
             print(line)
     passed = status == 0 and "SCAN FLUSH PASS" in lines and "SCAN FLUSH FAIL" not in lines
+
+    # Every gate of the netlist must be held open in shift, counted by the bench's probes.
+    counts = [match for match in map(GATE_COUNT.match, lines) if match]
+    if len(counts) == 1:
+        gates_open, gates_shut = int(counts[0].group(1)), int(counts[0].group(2))
+        print(f"{gates} clock gates in the netlist, {gates_open} held open in shift")
+    else:
+        gates_open = gates_shut = None
+        print(f"{gates} clock gates in the netlist, and {len(counts)} counts of open gates from the bench")
+    gates_passed = gates_open == gates and gates_shut == 0
 
     seconds = time.time() - started
     longest = max(chain["length"] for chain in chains)
@@ -237,10 +254,13 @@ def main():
           f"{fills} fill cells left out, {seconds:.0f} s")
     if mismatched:
         print(f"netlist trace disagrees with {args.chains} on chains {mismatched}")
+    if not gates_passed:
+        print("clock gates held open in shift differ from the gates in the netlist")
     if not passed:
         print(f"scan flush failed, see {log_path}")
-    print("SCAN FLUSH " + ("PASS" if passed and not mismatched else "FAIL"))
-    return 0 if passed and not mismatched else 1
+    passed = passed and gates_passed and not mismatched
+    print("SCAN FLUSH " + ("PASS" if passed else "FAIL"))
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

@@ -19,6 +19,16 @@ module scan_flush_tb;
   int length [CHAINS];
   int margin;    // edges shifted beyond the longest chain
   int edges;
+  bit shifting;
+
+  // CLOCK GATES
+  // Every gating cell of the netlist gets a probe, which counts it as open or shut once the
+  // shift is over.
+  bind sg13g2_slgcp_1 scan_flush_gate_probe gate_probe (.GCLK(GCLK));
+
+  event tally;
+  int gates_open;
+  int gates_shut;
 
   initial begin
     margin = 64;
@@ -88,6 +98,7 @@ module scan_flush_tb;
     core_rst_n = 1'b1;
 
     // edge k takes the bit driven before it, pattern index k - 1
+    shifting = 1'b1;
     for (int k = 1; k <= edges; k++) begin
       for (int c = 0; c < CHAINS; c++) begin
         scan_in[c] = pattern[c][k - 1];
@@ -97,6 +108,9 @@ module scan_flush_tb;
         seen[c][k] = scan_out[c];
       end
     end
+    shifting = 1'b0;
+    -> tally;
+    #1;
     report();
     $finish;
   end
@@ -146,10 +160,12 @@ module scan_flush_tb;
       end
     end
 
-    if (failed == 0) begin
+    $display("clock gates %0d held open in shift, %0d shut", gates_open, gates_shut);
+
+    if (failed == 0 && gates_shut == 0) begin
       $display("SCAN FLUSH PASS");
     end else begin
-      $error("%0d of %0d chains failed", failed, CHAINS);
+      $error("%0d of %0d chains failed, %0d clock gates shut", failed, CHAINS, gates_shut);
       $display("SCAN FLUSH FAIL");
     end
   endtask
@@ -180,5 +196,35 @@ module scan_flush_tb;
       $display("  scan_out[%0d] carries no input stream at any delay", chain);
     end
   endtask
+
+endmodule
+
+// A gate is held open when its output is high a quarter period after every rising edge of
+// the shift clock. The edge is taken at the bench, because a gate behind a shut one sees none.
+module scan_flush_gate_probe (
+  input logic GCLK
+);
+
+  localparam int DETAIL_LIMIT = 4;
+
+  int shut = 0;
+
+  always @(posedge scan_flush_tb.core_clk) begin
+    if (scan_flush_tb.shifting) begin
+      #(scan_flush_tb.PERIOD_NS / 4.0);
+      if (GCLK !== 1'b1) shut++;
+    end
+  end
+
+  always @(scan_flush_tb.tally) begin
+    if (shut == 0) begin
+      scan_flush_tb.gates_open++;
+    end else begin
+      scan_flush_tb.gates_shut++;
+      if (scan_flush_tb.gates_shut <= DETAIL_LIMIT) begin
+        $display("ERROR clock gate %m shut at %0d of %0d shift edges", shut, scan_flush_tb.edges);
+      end
+    end
+  end
 
 endmodule

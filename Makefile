@@ -29,10 +29,11 @@ help:
 	@echo "make equiv-final           equivalence of the routed netlist of the views with the RTL"
 	@echo "make views                 abstract, netlist, parasitics and timing models of the macro"
 	@echo "make check-views           timing models against the extracted netlist at every corner"
-	@echo "make check-abstract        the abstract's pins, supply pins and blockages"
+	@echo "make check-abstract        the abstract's pins, supply pins and blockages, and its pins against release 1.0"
 	@echo "make clock-report          insertion delay, skew and SRAM clock lead at every corner"
 	@echo "make tree-report           depth, spread, recovery and removal of the reset and scan_en trees"
 	@echo "make scan-flush            shift a pattern through every scan chain of the final netlist"
+	@echo "make scan-flush-fault      the flush with one clock gate held shut, which must fail"
 	@echo "make reset-x               four-state reset and first edge out of reset, RTL and netlist"
 	@echo "make synth-pair            synthesis of the pair with the macro as a black box"
 	@echo "make pair-gds              layout of the pair from its synthesis to GDS (build/stap_pair)"
@@ -40,6 +41,7 @@ help:
 	@echo "make flat-pair             flat timing of the pair from the macro's netlist and parasitics"
 	@echo "make handoff               every hand-off view in build/handoff"
 	@echo "make signoff               every level to GDS, the project's checks and the sign-off runs"
+	@echo "make power-table           power by part, unit and register group from the macro's sign-off run"
 	@echo "make release               the hand-off views and the release runs, after make signoff"
 	@echo "make ci                    what CI runs"
 	@echo "make flow-clean backend-clean pair-clean  remove the stages of the macro or the pair"
@@ -66,16 +68,22 @@ ci:
 # Every level from its sources to GDS, the project's own checks, then the sign-off command,
 # the macro first because the pair's run needs the macro's pass. The pair's layout runs after
 # the macro's views, and its flat timing after the pair's synthesis, which pair-gds makes.
-.PHONY: signoff own-checks release
+.PHONY: signoff own-checks power-table release
 own-checks: gds views
-	$(MAKE) scan-flush reset-x taps-bench review-cases check-views check-views-fault check-abstract check-abstract-fault \
+	$(MAKE) scan-flush scan-flush-fault reset-x taps-bench review-cases check-views check-views-fault check-abstract check-abstract-fault \
 	    clock-report tree-report equiv-final
 	$(MAKE) pair-gds pair-ring-cost synth-units
 	$(MAKE) flat-pair
 
 signoff: own-checks
 	signoff run signoff/stap.toml -j 8 --out build/signoff/stap
+	$(MAKE) power-table
 	signoff run signoff/stap_pair.toml -j 8 --out build/signoff/stap_pair
+
+power-table:
+	python3 scripts/power_table.py --tsv build/signoff/stap/power/instances.tsv --netlist $(FLOW_BUILD)/final/$(FLOW_TOP).v \
+	    --top $(FLOW_TOP) --min-mw 0.1 > build/signoff/stap/power_table.rst
+	head -14 build/signoff/stap/power_table.rst
 
 # RELEASE
 # Sign-off at its release bars, on the build of 'make signoff'. A release allows no row in

@@ -75,7 +75,7 @@ proc range_of {values} {
 
 # TREES
 # The reset starts behind its synchronizer, and scan_en at its port. Only the flip-flops'
-# clear and scan enable pins are counted.
+# clear pins and the scan enable pins of flip-flops and clock gates are counted.
 set flop_clear [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*dfrbp*"] -filter "lib_pin_name == RESET_B"]
 set reset_sources {}
 foreach pin $flop_clear {
@@ -107,7 +107,7 @@ foreach {tree net pin_name} [list reset $reset_net RESET_B scan_en $enable_net S
         lappend arrivals {*}$arrival
     }
     lassign [range_of $arrivals] first last
-    set line [format "%-5s %-5s %-8s %5d flip-flops  depth %2d to %2d  arrival %6.3f to %6.3f ns  spread %.3f ns" \
+    set line [format "%-5s %-5s %-8s %5d pins  depth %2d to %2d  arrival %6.3f to %6.3f ns  spread %.3f ns" \
         $corner $mode $tree [llength $pins] $shallow $deep $first $last [expr {$last - $first}]]
     if {$tree eq "reset"} {
         set recovery [worst_slack $pins max]

@@ -260,8 +260,9 @@ def read_power(path):
                     figures = [float(field) for field in fields[2:]]
                 except ValueError:
                     fail(f"{path}:{number}: a power figure is not a number")
-                if not all(math.isfinite(figure) and figure >= 0 for figure in figures):
-                    fail(f"{path}:{number}: a power figure is negative or not finite")
+                # An antenna diode's internal power comes out a few pW below zero.
+                if not all(math.isfinite(figure) and figure > -1e-9 for figure in figures):
+                    fail(f"{path}:{number}: a power figure is below -1 nW or not finite")
                 internal, switching, leakage, total = figures
                 if abs(total - internal - switching - leakage) > 1e-6 * total + 1e-15:
                     fail(f"{path}:{number}: total is not the sum of its parts")
@@ -413,11 +414,13 @@ def table(title, header, rows, right):
 
 
 def milliwatts(value):
-    return f"{value * 1e3:.3f}"
+    text = f"{value * 1e3:.3f}"
+    return "0.000" if text == "-0.000" else text
 
 
+# Antenna diodes belong to no unit, and their few pW stay within the 1 nW allowed here.
 def check_sum(name, value, total):
-    if abs(value - total) > 1e-9 * total + 1e-12:
+    if abs(value - total) > 1e-9:
         fail(f"{name} add up to {value * 1e3:.6f} mW, the power table to {total * 1e3:.6f} mW")
 
 
@@ -528,7 +531,7 @@ def main():
         elif kind == "ram":
             part = "SRAMs"
         elif kind == "physical":
-            part = "Fill cells"
+            part = "Fill and antenna cells"
         else:
             part = "Logic"
         row = parts[part]
@@ -566,10 +569,10 @@ def main():
 
     # PARTS
     rows = []
-    for part in ("Flops and latches", "Clock network", "Logic", "SRAMs", "Fill cells"):
+    for part in ("Flops and latches", "Clock network", "Logic", "SRAMs", "Fill and antenna cells"):
         count, internal, switching, leakage, watts = parts[part]
         rows.append((part, f"{count:,}", milliwatts(internal), milliwatts(switching),
-                     milliwatts(leakage), milliwatts(watts), f"{100 * watts / total:.1f}"))
+                     milliwatts(leakage), milliwatts(watts), f"{abs(100 * watts / total):.1f}" if abs(watts) < 1e-9 else f"{100 * watts / total:.1f}"))
     sums = [sum(parts[part][column] for part in parts) for column in range(5)]
     check_sum("the parts", sums[4], total)
     rows.append(None)

@@ -34,17 +34,17 @@ combinational 14.45 and macros 2.76 mW).
 
 .. table:: Power by part
 
-   =================  =======  =============  ==============  ============  ==========  =========
-   Part                 Cells  Internal (mW)  Switching (mW)  Leakage (mW)  Total (mW)  Share (%)
-   =================  =======  =============  ==============  ============  ==========  =========
-   Flops and latches    5,563         33.066           2.371         0.004      35.441       52.7
-   Clock network        1,183          7.368           7.280         0.000      14.648       21.8
-   Logic               45,463          4.746           9.696         0.006      14.447       21.5
-   SRAMs                    5          2.754           0.010         0.000       2.765        4.1
-   Fill cells          69,388          0.000           0.000         0.000       0.000        0.0
-   -----------------  -------  -------------  --------------  ------------  ----------  ---------
-   Macro in all       121,602         47.934          19.356         0.011      67.301      100.0
-   =================  =======  =============  ==============  ============  ==========  =========
+   ======================  =======  =============  ==============  ============  ==========  =========
+   Part                      Cells  Internal (mW)  Switching (mW)  Leakage (mW)  Total (mW)  Share (%)
+   ======================  =======  =============  ==============  ============  ==========  =========
+   Flops and latches         5,563         33.066           2.371         0.004      35.441       52.7
+   Clock network             1,183          7.368           7.280         0.000      14.648       21.8
+   Logic                    45,463          4.746           9.696         0.006      14.447       21.5
+   SRAMs                         5          2.754           0.010         0.000       2.765        4.1
+   Fill and antenna cells   69,388          0.000           0.000         0.000       0.000        0.0
+   ----------------------  -------  -------------  --------------  ------------  ----------  ---------
+   Macro in all            121,602         47.934          19.356         0.011      67.301      100.0
+   ======================  =======  =============  ==============  ============  ==========  =========
 
 In the unit table, "rest" is the lane's own registers outside the named
 sub-units: input and sample registers, strobes, delay-line control, squarer,

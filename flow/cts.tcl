@@ -15,10 +15,13 @@ set dbu [$block getDbUnitsPerMicron]
 # Each lane gate moves to just above the clock pin of its lane's SRAM and is fixed there, since
 # the tree builder moves gates too. The SRAM then takes its clock from the gate's output, the
 # earliest point of the lane's clock, and the trunk carries the free clock out to the lanes.
+# Only the RTL's own lane gates are matched, by their path. The bank gates of synthesis stay
+# where placement put them, beside their registers.
+set lane_gate {lane\[([0-3])\]\.u_lane\.u_clock_gate\.u_gate$}
 set lane_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    if {![regexp {lane\W*([0-3])\W} [$inst getName] -> lane]} continue
+    if {![regexp $lane_gate [string map {\\ {}} [$inst getName]] -> lane]} continue
     foreach ram [$block getInsts] {
         if {[[$ram getMaster] getName] eq $delay_ram && [regexp "lane\\W*${lane}\\W" [$ram getName]]} {
             set pin [[$ram findITerm A_CLK] getBBox]
@@ -30,6 +33,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
     lappend lane_gates $inst
 }
+set delay_rams [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] $delay_ram]]
+if {[llength $lane_gates] != $delay_rams} { error "[llength $lane_gates] lane clock gates for $delay_rams delay SRAMs" }
 detailed_placement
 foreach inst $lane_gates { $inst setPlacementStatus FIRM }
 
@@ -54,10 +59,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # HANG THE SRAMS
-# Candidate taps are the nets of the subtree that the SRAM was on. The few whose estimate is
-# nearest the wanted lead are tried, through a buffer beside the tap or, where the tap is near,
-# by a plain wire, and the one that comes nearest is kept.
-proc subtree_nets {root} {
+# Candidate taps are the nets of the subtree that the SRAM was on, reached through buffers
+# alone, so that the SRAM keeps the gating it had. The few whose estimate is nearest the wanted
+# lead are tried, through a buffer beside the tap or, where the tap is near, by a plain wire,
+# and the one that comes nearest is kept. The lead counts from the mean arrival of every
+# flip-flop behind the SRAM's clock, also those behind bank gates, since a lane can have all
+# its flip-flops gated.
+proc subtree_nets {root {through_gates 0}} {
     set nets [list $root]
     set queue [list $root]
     while {[llength $queue]} {
@@ -65,7 +73,9 @@ proc subtree_nets {root} {
         set queue [lrange $queue 1 end]
         foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
             set cell [get_cells -of_objects $pin]
-            if {![string match sg13g2_buf_* [get_property $cell ref_name]]} continue
+            set master [get_property $cell ref_name]
+            set gate [expr {[string match sg13g2_*gcp_* $master] && [get_property $pin name] eq "CLK"}]
+            if {![string match sg13g2_buf_* $master] && !($through_gates && $gate)} continue
             foreach output [get_pins -of_objects $cell -filter "direction == output"] {
                 set next [get_full_name [get_nets -of_objects $output]]
                 lappend nets $next
@@ -79,7 +89,9 @@ proc subtree_nets {root} {
 proc flop_arrivals {net} {
     set times {}
     foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-        if {[get_property $pin is_register_clock]} { lappend times [get_property $pin arrival_max_rise] }
+        if {![get_property $pin is_register_clock]} continue
+        if {[string match sg13g2_*gcp_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend times [get_property $pin arrival_max_rise]
     }
     return $times
 }
@@ -114,7 +126,8 @@ set ram_count 0
 dict for {pin root} $ram_taps {
     set nets [subtree_nets $root]
     set leaf_times {}
-    foreach net $nets { lappend leaf_times {*}[flop_arrivals $net] }
+    foreach net [subtree_nets $root 1] { lappend leaf_times {*}[flop_arrivals $net] }
+    if {![llength $leaf_times]} { error "no flip-flop behind $pin" }
     set target [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times] - $ram_clock_lead}]
     set ram_pin [get_pins $pin]
     lassign [location_of $ram_pin] ram_x ram_y

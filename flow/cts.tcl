@@ -38,6 +38,52 @@ if {[llength $lane_gates] != $delay_rams} { error "[llength $lane_gates] lane cl
 detailed_placement
 foreach inst $lane_gates { $inst setPlacementStatus FIRM }
 
+# BANK GATES
+# The tree builder may move a bank gate, so its distance from the flip-flops it clocks (the
+# centre of their origins, through buffers) is logged before and after the tree.
+set rtl_gate {(u_clock_gate|u_gate)\.u_gate$}
+
+proc bank_gate_distances {} {
+    set distances {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_*gcp_* [[$inst getMaster] getName]]} continue
+        if {[regexp $::rtl_gate [string map {\\ {}} [$inst getName]]]} continue
+        set nets [list [[$inst findITerm GCLK] getNet]]
+        if {$nets eq "NULL"} continue
+        set xs {}
+        set ys {}
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set load [$pin getInst]
+                if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                    lappend nets [[$load findITerm X] getNet]
+                } elseif {[[$pin getMTerm] getName] eq "CLK"} {
+                    lassign [$load getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+        if {![llength $xs]} continue
+        lassign [$inst getLocation] x y
+        lappend distances [expr {(abs($x - [tcl::mathop::+ {*}$xs] / double([llength $xs])) + \
+            abs($y - [tcl::mathop::+ {*}$ys] / double([llength $ys]))) / $::dbu}]
+    }
+    return $distances
+}
+
+proc log_bank_gates {when} {
+    set distances [bank_gate_distances]
+    set far [llength [lmap distance $distances { if {$distance <= 100} continue; set distance }]]
+    lassign [spread $distances] nearest mean farthest
+    puts [format "Bank gates %s: %d, %.0f um from their flip-flops on average, %.0f um at most, %d over 100 um" \
+        $when [llength $distances] $mean $farthest $far]
+}
+
+log_bank_gates "as placed"
+
 # SRAM CLOCK PINS
 # The SRAMs stay off the tree while it is built and are hung on it afterwards, at a point that
 # clocks them ahead of the flip-flops. Their inputs need up to 0.94 ns of hold at the slow
@@ -167,10 +213,106 @@ read_timing $sdc
 read_corner_wire_values
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# FREE TO GATED TRANSFERS
+# A flip-flop on the free clock that hands its data straight to one behind a lane or solver gate
+# shares only the first levels of the trunk with it, since each RTL gate takes its clock near
+# the root. Under the 5% derates such transfers keep 0.09 to 0.2 ns of hold at the fast corner,
+# and routing takes some of that. The launching leaf is made later instead of padding the data:
+# by a larger leaf buffer, which loads the bank gate in front of it more (about 25 ps at fast),
+# else by one more buffer (about 45 ps).
+set transfer_hold 0.14    ;# ns at the fast corner, the repair's margin and what routing took
+set behind_gate [dict create]
+
+# Whether an RTL gate is behind the pin, passing buffers and the bank gates of synthesis
+proc gated {pin} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[dict exists $::behind_gate $net]} { return [dict get $::behind_gate $net] }
+    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]]
+    if {![llength $driver]} {
+        set found 0
+    } elseif {[string match sg13g2_buf_* [get_property $driver ref_name]]} {
+        set found [gated [get_pins -of_objects $driver -filter "direction == input"]]
+    } elseif {[string match sg13g2_*gcp_* [get_property $driver ref_name]]} {
+        set found [expr {[regexp $::rtl_gate [get_full_name $driver]] || [gated [get_pins [get_full_name $driver]/CLK]]}]
+    } else {
+        set found 0
+    }
+    dict set ::behind_gate $net $found
+    return $found
+}
+
+proc clock_pin {pin} {
+    if {![llength [get_cells -quiet -of_objects $pin]]} { return {} }
+    get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK
+}
+
+proc leaf_driver {leaf} {
+    get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets $leaf] -filter "direction == output"]
+}
+
+# Worst hold slack at fast from the leaf's flip-flops to gated ones
+proc transfer_slack {leaf} {
+    set worst ""
+    set launch [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]
+    foreach end [find_timing_paths -path_delay min -scenes fast -from $launch -group_path_count 1000 -endpoint_path_count 1] {
+        set capture [clock_pin [get_property $end endpoint]]
+        if {![llength $capture] || ![gated $capture]} continue
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+set flops [dict create]
+foreach pin [flop_clock_pins] { dict set flops [get_full_name $pin] 1 }
+set leaves {}
+foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $transfer_hold] {
+    set launch [clock_pin [get_property $end startpoint]]
+    set capture [clock_pin [get_property $end endpoint]]
+    if {![llength $launch] || ![llength $capture] || [gated $launch] || ![gated $capture]} continue
+    set leaf [get_full_name [get_nets -of_objects $launch]]
+    set driver [leaf_driver $leaf]
+    if {![llength $driver] || ![string match sg13g2_buf_* [get_property $driver ref_name]]} continue
+    set loads [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]
+    if {[llength [lmap pin $loads { if {[dict exists $flops [get_full_name $pin]]} continue; set pin }]]} continue
+    dict set leaves $leaf 1
+}
+
+set delay_count 0
+foreach leaf [dict keys $leaves] {
+    set before [transfer_slack $leaf]
+    set driver [leaf_driver $leaf]
+    set master [get_property $driver ref_name]
+    if {$master ne "sg13g2_buf_16"} {
+        replace_cell $driver sg13g2_buf_16
+        estimate_parasitics -placement
+        set after [transfer_slack $leaf]
+        if {$after >= $transfer_hold} {
+            set_dont_touch $driver
+            puts [format "Clock delay: %s, %s to sg13g2_buf_16, hold %.3f to %.3f ns" $leaf $master $before $after]
+            continue
+        }
+        replace_cell $driver $master
+    }
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $leaf] \
+        -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count]
+    set_dont_touch $buffer
+    incr delay_count
+    estimate_parasitics -placement
+    set after [transfer_slack [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]]
+    puts [format "Clock delay: %s, one more buffer, hold %.3f to %.3f ns" $leaf $before $after]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# REPAIR
 repair_design
 repair_timing -setup -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
+log_bank_gates "after the tree"
 
 # REPORTS
 estimate_parasitics -placement

@@ -214,13 +214,15 @@ read_corner_wire_values
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# FREE TO GATED TRANSFERS
+# HOLD INTO GATED FLIP-FLOPS AND OUTPUTS
 # A flip-flop on the free clock that hands its data straight to one behind a lane or solver gate
 # shares only the first levels of the trunk with it, since each RTL gate takes its clock near
-# the root. Under the 5% derates such transfers keep 0.09 to 0.2 ns of hold at the fast corner,
-# and routing takes some of that. The launching leaf is made later instead of padding the data:
-# by a larger leaf buffer, which loads the bank gate in front of it more (about 25 ps at fast),
-# else by one more buffer (about 45 ps).
+# the root. Under the 5% derates such transfers keep 0.07 to 0.2 ns of hold at the fast corner,
+# and routing takes some of that. Free output registers that the tree ends early meet their
+# output budget, which counts from the mean that the gated flip-flops set, just as narrowly.
+# The launching leaf is made later instead of padding the data: by a larger leaf buffer, which
+# loads the bank gate in front of it more (about 25 ps at fast), else by one more buffer (about
+# 45 ps).
 set transfer_hold 0.14    ;# ns at the fast corner, the repair's margin and what routing took
 set behind_gate [dict create]
 
@@ -247,17 +249,23 @@ proc clock_pin {pin} {
     get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK
 }
 
+# Whether a path's endpoint is an output or a flip-flop behind an RTL gate
+proc late_capture {pin} {
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} { return 1 }
+    set clock [clock_pin $pin]
+    expr {[llength $clock] && [gated $clock]}
+}
+
 proc leaf_driver {leaf} {
     get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets $leaf] -filter "direction == output"]
 }
 
-# Worst hold slack at fast from the leaf's flip-flops to gated ones
+# Worst hold slack at fast from the leaf's flip-flops to gated ones and outputs
 proc transfer_slack {leaf} {
     set worst ""
     set launch [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]
     foreach end [find_timing_paths -path_delay min -scenes fast -from $launch -group_path_count 1000 -endpoint_path_count 1] {
-        set capture [clock_pin [get_property $end endpoint]]
-        if {![llength $capture] || ![gated $capture]} continue
+        if {![late_capture [get_property $end endpoint]]} continue
         set slack [get_property $end slack]
         if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
@@ -270,8 +278,7 @@ set leaves {}
 foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $transfer_hold] {
     set launch [clock_pin [get_property $end startpoint]]
-    set capture [clock_pin [get_property $end endpoint]]
-    if {![llength $launch] || ![llength $capture] || [gated $launch] || ![gated $capture]} continue
+    if {![llength $launch] || [gated $launch] || ![late_capture [get_property $end endpoint]]} continue
     set leaf [get_full_name [get_nets -of_objects $launch]]
     set driver [leaf_driver $leaf]
     if {![llength $driver] || ![string match sg13g2_buf_* [get_property $driver ref_name]]} continue

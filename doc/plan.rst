@@ -326,6 +326,45 @@ enable history above, so a stopped register never feeds a running one.
 The gate cell is ``sg13g2_slgcp_1``, which the kit marks dont_use, so the gate
 wrapper instantiates it by hand with ``scan_en`` on its test enable.
 
+Register banks
+~~~~~~~~~~~~~~
+
+Most registers take new data at most once in a six-cycle slot, so the clock
+of every register bank is gated by its enable as well. The RTL gives each
+pipeline an enable that is set only in the cycles whose data is used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Load in slot cycle
+   * - Input registers (``pin_i``, ``pin_q``)
+     - ``smp_valid`` high
+   * - Multiplier operands
+     - 2 and 3, and 4 and 5 of even slots. TAPS 3 adds 1, and 4 of odd
+       slots. TAPS 4 adds 0, and 5 of odd slots, to those.
+   * - Multiplier products
+     - one cycle after the operands
+   * - ``grad_hold``, ``delta``
+     - two and three cycles after an update operand
+   * - ``square_now``, ``square_prev``
+     - 1 to 4, and 2 and 4
+   * - Delay-line read register
+     - 2
+   * - Combiner adder stages
+     - 7 and 8
+   * - Solver energy sum
+     - 7 to 9 of even slots
+
+Synthesis turns the enable of every bank of at least four bits into a gate
+of the same cell, in front of at most 32 flops (in practice about eight,
+which is the cell's fanout limit). A bank inside a lane sits behind its
+bank gate and the lane gate in series. The scan swap puts every gate's test
+enable on ``scan_en``, so that shift holds all of them open. Each gate's
+latch holds its enable while the clock is high, so an enable that settles
+late in the cycle cannot glitch the gated clock, and its setup to the gate is
+timed like a data path.
+
 Slot schedule
 -------------
 
@@ -594,9 +633,11 @@ column, and the three remaining chains split the longest ones north and
 south. Chains are numbered west to east, and chain c ends at ``scan_out[c]``
 next to its column.
 
-Inside a chain the flops of one clock branch (the free-running tree, a lane's
-gate or the solver's gate) are kept together, so that a chain changes branch
-as seldom as its flops allow. At each change a lockup latch
+Inside a chain the flops of one clock branch are kept together, so that a
+chain changes branch as seldom as its flops allow. A branch is a clock root:
+the free-running tree, a lane's gate or the solver's gate. The bank gates of
+synthesis below a root do not start a branch of their own, since shift holds
+them open and the tree balances them against their root's other leaves. At each change a lockup latch
 (``sg13g2_dllrq_1``, reset tied off) follows the last flop of the branch. It is
 clocked from that branch and open while its clock is low, so it adds no shift
 cycle and lets the next branch be late by up to half a period.

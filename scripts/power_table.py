@@ -11,6 +11,7 @@ FLOP = re.compile(r"sg13g2_s?df")
 LATCH = re.compile(r"sg13g2_dl[hl]")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
 RAM = re.compile(r"RM_")
+RTL_GATE = re.compile(r"(^|\.)u_(clock_)?gate\.u_gate$")
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate|clkbuf|clkinv)_")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
 
@@ -610,6 +611,49 @@ def main():
     check_sum("the units", sum(sum(columns.values()) for columns in by_unit.values()), total)
     tables.append(table("Power by unit", ("Unit", "Registers", "Flops (mW)", "Clock (mW)", "Logic (mW)",
                             "SRAM (mW)", "Total (mW)"), rows, range(1, 7)))
+
+    # CLOCK GATES
+    # The RTL's own lane and solver gates are told from the bank gates of
+    # synthesis by their instance path.
+    def merged(unit):
+        lane = re.match(r"g_lane\[\d+\] (.*)", unit)
+        return f"lanes, {lane.group(1)}" if lane else unit
+
+    gating = defaultdict(Counter)
+    for register, driver in clocked.items():
+        if kinds[register] == "ram":
+            continue
+        above = []
+        cell = driver
+        while cell is not None:
+            if kinds[cell] == "gate":
+                above.append(cell)
+            cell = parent[cell]
+        unit = merged(units[register])
+        gating[unit]["registers"] += 1
+        if any(not RTL_GATE.search(gate) for gate in above):
+            gating[unit]["bank"] += 1
+        elif above:
+            gating[unit]["rtl"] += 1
+        else:
+            gating[unit]["free"] += 1
+    for name in order:
+        if kinds[name] == "gate" and not RTL_GATE.search(name):
+            gating[merged(unit_count[name].most_common(1)[0][0])]["gates"] += 1
+    gate_units = HEAD_UNITS + [f"lanes, {part}" for part in LANE_PARTS] + TAIL_UNITS
+    if set(gating) - set(gate_units):
+        fail(f"registers in no unit of the gate table: {sorted(set(gating) - set(gate_units))}")
+    rows = []
+    for unit in gate_units + [None, "Macro in all"]:
+        if unit is None:
+            rows.append(None)
+            continue
+        counts = gating[unit] if unit != "Macro in all" else sum(gating.values(), Counter())
+        rows.append((unit, f"{counts['registers']:,}", f"{counts['bank']:,}", f"{counts['rtl']:,}",
+                     f"{counts['free']:,}", f"{counts['gates']:,}"))
+    tables.append(table("Clock gating by unit", ("Unit", "Registers", "Behind a bank gate",
+                                                 "Behind a lane or solver gate alone", "Free",
+                                                 "Bank gates"), rows, range(1, 6)))
 
     # REGISTER GROUPS
     check_sum("the register groups", sum(sum(columns.values()) for columns in by_group.values()), total)

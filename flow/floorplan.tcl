@@ -70,6 +70,15 @@ if {$core_width < $least_width} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+
+lassign $frozen_core frozen_width frozen_height
+if {$core_width > $frozen_width + 0.001 || $core_height > $frozen_height + 0.001} {
+    error "core of [format {%.2f x %.2f} $core_width $core_height] um does not fit the frozen outline"
+}
+puts [format "Floorplan: %.2f x %.2f um at the starting utilization, %.2f x %.2f um frozen" \
+    $core_width $core_height $frozen_width $frozen_height]
+set core_width $frozen_width
+set core_height $frozen_height
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 

@@ -36,6 +36,9 @@ proc read_timing {sdc} {
 # Utilization counts the synthesized cells and the SRAMs over the core.
 set core_utilization 0.53
 set aspect_ratio 4.0
+# Release 1.0's core, which its abstract and the chips built on it fix. The core that the
+# utilization gives may be smaller, never larger.
+set frozen_core {2586.72 650.16}
 # Core margins and SRAM halos are 10 sites wide and 2 rows high
 set core_margin_x 4.8
 set core_margin_y 7.56

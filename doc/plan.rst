@@ -573,6 +573,12 @@ and a 4:1 outline gives 2586.7 x 646.7 um, rounded up to whole rows:
 north and south, 2596.32 x 665.28 um or 1.727 mm2, within the limit of
 1.76 mm2.
 
+This outline is frozen from release 1.0 on, because chips are built on its
+abstract. Release 1.1's gated netlist has 622,559 um2 of cells, which
+at 53% would give a core of 2531.04 x 635.04 um. The layout keeps the 1.0
+core instead and starts at 50.5% utilization. A netlist that no longer
+fits the core at 53% stops the floorplan stage.
+
 .. code-block:: text
 
     north: smp e0      smp e1     clk valid id scan_in     smp e2      smp e3

@@ -228,3 +228,98 @@ Minor findings
        zero samples is committed and moves no weight). The outcome cannot be
        seen at the ports, because every product is zero then, and no bench
        case commits an update with zero energy.
+
+Release 1.1 power recovery
+--------------------------
+
+The plan for release 1.1, which cuts power by enables and clock gating at the
+same outline, pins, clock and function, was reviewed once in the same way,
+by reading only. Rows P1 to P5 are its findings. The last three rows are
+risks of the change that the plan itself names, with the check that covers
+each. Run r17 is the release 1.1 run from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 28 22 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - P1
+     - serious
+     - About 2,040 flops load in every cycle with no enable (multiplier
+       operand and product stages, ``grad_hold`` and ``delta``, the combiner's
+       adder stages, the solver's energy sum, the squarers, the SRAM read
+       registers, the input registers). Gating only the enables that exist
+       reaches about 54 mW, not 47.
+     - RTL enables on these pipelines, set only in the slot cycles whose data
+       is used, then synthesis gates on every enable.
+     - the power tables of runs r15 and r16 (gating alone 51.1 mW, with the
+       enables 36.5 mW) and sign-off's power in run r17 (36.7 mW, goal
+       47 mW)
+   * - P2
+     - serious
+     - Behind a drive-1 gate and its buffer a gated leaf is deeper than a
+       free port register, which then sits about 0.3 ns ahead of the mean and
+       needs hold cells on free-to-gated transfers.
+     - The input registers are gated by ``smp_valid``, so most port registers
+       sit behind bank gates. After the tree a free leaf that feeds gated
+       flops or outputs with under 0.14 ns of hold at fast is made later by a
+       larger or one more buffer.
+     - sign-off's clocks and slack checks in run r17 (port registers within
+       0.23 ns of the mean, limit 0.5 ns), ``make clock-report``, and
+       ``make pair-ring-cost`` (1,068 hold cells, 1,088 in release 1.0). The
+       released layout still has 41 hold cells on free-to-gated transfers,
+       which the README lists as open.
+   * - P3
+     - serious
+     - The tree script takes every gate under ``g_lane[N]`` as that lane's
+       gate and fixes it at the SRAM, and collects leaf arrivals through
+       buffers only, which gives an empty list for an all-gated lane.
+     - The lane gate is matched by its path. Leaf arrivals are collected
+       through bank gates, and bank gates stay where placement put them.
+     - ``make clock-report`` (SRAM lead 0.66 to 0.87 ns at slow) and sign-off's
+       clocks check in run r17
+   * - P4
+     - serious
+     - Grouping scan flops by their own clock net puts a lockup latch at
+       every change, about 600 with gates of eight flops.
+     - A branch is a clock root (free tree, lane gate, solver gate); the
+       stitch and the floorplan check changed together.
+     - ``make check-floorplan`` (20 lockup latches, and a copy of the
+       placed DEF with one lockup removed fails), ``make scan-flush`` in run
+       r17
+   * - P5
+     - serious
+     - Both kit gates are dont_use, so synthesis gates nothing; freed without
+       a name it takes ``sg13g2_lgcp_1``, which has no test enable, so banks
+       stay shut in shift; the test enable of a named gate is tied low,
+       because the scan swap connects flops only.
+     - Synthesis names ``sg13g2_slgcp_1`` and bars ``sg13g2_lgcp_1``. The
+       scan swap moves every gate's test enable to ``scan_en``, whose buffer
+       tree then reaches the gates.
+     - ``make scan-flush`` (707 of 707 gates held open in shift, run r17),
+       ``make scan-flush-fault`` (one gate shut is caught), and
+       ``make tree-report``
+   * - 
+     - risk
+     - An enable that is late or glitches clocks a bank in a wrong cycle.
+     - The gate's latch holds the enable while the clock is high, and the
+       enable's setup and hold to the gate are timed.
+     - sign-off's slack check at every corner and in both modes (run r17),
+       and its gate-level check of the bench on the final netlist
+   * - 
+     - risk
+     - A gate stays shut in shift, so its flops drop out of their chain.
+     - Every gate's test enable is on ``scan_en``.
+     - ``make scan-flush`` on the final netlist of run r17, which counts the
+       gates held open against the netlist
+   * - 
+     - risk
+     - A gate shuts a bank in a cycle in which the model updates it.
+     - Each enable is set in every cycle whose data is used.
+     - ``make equiv``, ``make equiv-place`` and ``make equiv-final`` (each
+       gate stands for its enable), and the locked bench on the RTL and on
+       the synthesized and final netlists at both levels (run r17)

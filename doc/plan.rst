@@ -474,9 +474,11 @@ difference from the estimate is in the registers: each lane keeps a history of
 TAPS + 2 samples with their powers and flags, 26-bit accumulators and the
 pending updates, and every register of the RTL is kept under its own name.
 
-The table gives the TAPS 2 netlist by unit, from a synthesis that keeps every
-module (``make synth-units``, run r13). The flat netlist that the layout takes
-has 47,180 cells, 5,545 of them registers.
+Release 1.1 gates the clock of every register bank (Enables and clock
+gating), which takes out the hold multiplexers, so the flat netlist that the
+layout takes has 40,768 cells, 5,566 of them registers, against 47,180 in
+release 1.0. The table gives the TAPS 2 netlist by unit, from a synthesis
+that keeps every module (``make synth-units``, run r17).
 
 .. list-table::
    :header-rows: 1
@@ -486,57 +488,57 @@ has 47,180 cells, 5,545 of them registers.
      - Registers
      - Area (um2)
    * - Lane multipliers
-     - 13,541
-     - 704
-     - 157,546
+     - 13,526
+     - 708
+     - 159,745
    * - Lane weights and NLMS update
-     - 9,621
+     - 7,604
      - 1,392
-     - 142,983
+     - 130,303
    * - Lane detectors
-     - 8,248
+     - 7,490
      - 444
-     - 94,159
+     - 89,103
    * - Lane squarers
-     - 981
+     - 964
      - 0
-     - 9,549
+     - 9,402
    * - Lane settings
-     - 1,327
+     - 1,061
      - 172
-     - 19,013
+     - 17,021
    * - Lane control, history and delay line
-     - 8,553
-     - 1,684
-     - 144,615
+     - 6,137
+     - 1,696
+     - 129,034
    * - Delay line SRAM wrappers
-     - 172
+     - 184
      - 96
-     - 5,254
+     - 5,625
    * - Combiner
-     - 2,250
-     - 479
-     - 39,967
+     - 2,003
+     - 481
+     - 39,343
    * - Solver
-     - 1,036
-     - 256
-     - 19,820
+     - 961
+     - 259
+     - 20,002
    * - Mask line and look-ahead
-     - 720
+     - 570
      - 93
-     - 10,450
+     - 9,479
    * - Mask SRAM wrapper
      - 24
      - 12
      - 673
    * - Configuration chain and registers
-     - 367
+     - 277
      - 76
-     - 6,362
+     - 5,718
    * - Slot counter
-     - 293
+     - 240
      - 64
-     - 5,275
+     - 4,940
    * - Clock gates of the lanes and the solver
      - 5
      - 0
@@ -546,13 +548,13 @@ has 47,180 cells, 5,545 of them registers.
      - 2
      - 111
    * - Top level
-     - 240
+     - 163
      - 71
-     - 4,903
+     - 4,384
    * - Standard cells in all
-     - 47,381
-     - 5,545
-     - 660,834
+     - 41,212
+     - 5,566
+     - 625,035
    * - SRAMs (5)
      - 
      - 
@@ -624,6 +626,14 @@ Clocking
 lane clock gates and to the centre. Targets over the flip-flops are an
 insertion delay of at most 2.7 ns and a skew of at most 0.6 ns at every
 corner, which lets the chip feed both instances from one trunk.
+
+Bank gates sit beside their flops, behind a lane gate or on the free tree,
+and the tree builder balances their leaves against the free ones. Because each
+lane gate takes its clock near the root, a transfer from a free flop to one
+behind a lane gate shares little of the tree. After the tree, a free leaf
+whose flops hand data to gated flops or to outputs with under 0.14 ns of hold
+at the fast corner is made later, by a larger buffer or one more, so that the
+repair need not pad the data.
 
 The SRAM clock pins are taken off the trunk about 0.75 ns early at the slow
 corner. Their input hold times are 0.85 to 0.94 ns against a flip-flop

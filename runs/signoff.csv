@@ -2,31 +2,31 @@ name,figure,value
 stap,bench_clocks_per_output,6
 stap,bench_latency_excess_clocks,16
 stap,bench_reference_latency_excess_clocks,16
-stap,cell_area_um2,795972
+stap,cell_area_um2,782420
 stap,core_area_um2,1.68178e+06
 stap,die_area_um2,1.72728e+06
-stap,excepted_endpoints,11168
+stap,excepted_endpoints,11210
 stap,exceptions,12
-stap,hold_slack_ns,0.089816
+stap,hold_slack_ns,0.090579
 stap,latency_excess_spread_clocks,0
 stap,max_delays_ns,30.6
 stap,period_ns,7.2727
-stap,power_mw,67.3011
-stap,setup_slack_ns,0.435857
-stap,synth_cells,47175
-stap,timed_endpoints,33797
-stap,wire_length_um,2.4895e+06
+stap,power_mw,36.7346
+stap,setup_slack_ns,0.511224
+stap,synth_cells,40763
+stap,timed_endpoints,35323
+stap,wire_length_um,2.43139e+06
 stap_pair,bench_latency_excess_clocks,16
-stap_pair,cell_area_um2,22061.3
+stap_pair,cell_area_um2,22373.4
 stap_pair,core_area_um2,3.72284e+06
 stap_pair,die_area_um2,3.76383e+06
 stap_pair,excepted_endpoints,16
 stap_pair,exceptions,8
-stap_pair,hold_slack_ns,0.241187
+stap_pair,hold_slack_ns,0.236003
 stap_pair,max_delays_ns,23.6
 stap_pair,period_ns,7.2727
-stap_pair,power_mw,136.623
-stap_pair,setup_slack_ns,0.172441
+stap_pair,power_mw,75.5103
+stap_pair,setup_slack_ns,0.126247
 stap_pair,synth_cells,2
 stap_pair,timed_endpoints,848
-stap_pair,wire_length_um,41374.3
+stap_pair,wire_length_um,41037.6

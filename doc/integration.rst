@@ -2,7 +2,11 @@ Integration notes
 =================
 
 ``stap`` is delivered as a hard macro of 2596.32 x 665.28 um, built at
-TAPS 2, and the chip places two of them end to end as ``stap_pair``. This
+TAPS 2, and the chip places two of them end to end as ``stap_pair``. Release
+1.1 keeps release 1.0's outline, pins and blockages, so a chip built on 1.0
+takes it unchanged. Only the antenna figures of the abstract's pins changed,
+with the wiring behind them. Its power, clock and timing figures below are
+new. This
 note gives what the chip needs to place, power, clock and time the macro. The
 ports and the register map are in ``doc/interface.rst``.
 
@@ -26,8 +30,9 @@ from the pair's own layout.
    * - ``stap.lef``
      - the layout tool's abstract writer on the routed database, every layer
        that the macro uses blocked, antenna values on every pin
-     - ``make check-abstract``, and the pair's layout and sign-off, which
-       place and route against it
+     - ``make check-abstract``, which also holds every pin shape to release
+       1.0's table in ``tests/abstract``, and the pair's layout and sign-off,
+       which place and route against it
    * - ``stap_slow.lib``, ``stap_typ.lib``, ``stap_fast.lib``
      - the timing-model writer, one corner loaded in each session, from
        ``constraints/stap_views.sdc`` (no driving cell, no uncertainty) with
@@ -54,11 +59,13 @@ from the pair's own layout.
        GDS
      - sign-off's drc, lvs and antenna checks at ``stap_pair``
 
-The models agree with the extracted netlist within 3.1 ps at slow, 2.1 ps at
-typical and 1.1 ps at fast (``make check-views``, run r14). The fast corner's
+The models agree with the extracted netlist within 6.5 ps at slow, 5.8 ps at
+typical and 3.8 ps at fast (``make check-views``, run r17). The fast corner's
 standard cells are characterized at -40 C and its SRAMs at -55 C, and the
 model is labelled -40 C. The abstract has the layout's 239 signal pins where
 the layout has them and both supply pins on TopMetal1 (``make check-abstract``).
+Its 241 pins and 548 shapes, supply shapes included, are those of release
+1.0, in name, direction, layer, place and size.
 
 Placement and abutment
 ----------------------
@@ -91,32 +98,45 @@ The pair reaches them with TopMetal2 straps and vias only.
 
 The specification allows 3% of static drop per rail over the whole chip, and
 the drops of the levels add. We give 2.0% to the macro and 1.0% to the level
-above. Sign-off measured 0.064% in the macro and 0.045% in the pair (run r14),
+above. Sign-off measured 0.060% in the macro and 0.038% in the pair (run r17),
 each fed over its own top straps, because no bump map of the chip exists yet.
 
 Power on the sign-off bench's workload (``+case=workload``, the run that also
 measures the throughput), at the typical corner, 1.2 V and 25 C, from sign-off's
-power check (run r14):
+power check (run r17, release 1.1, beside run r14, release 1.0):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power (mW)
+     - 1.1 (mW)
+     - 1.0 (mW)
    * - Total of one macro
+     - 36.7
      - 67.3
    * - Internal, switching, leakage
+     - 25.2, 11.6, 0.011
      - 47.9, 19.4, 0.011
    * - Clock tree and gates
+     - 12.0
      - 14.6
    * - Flip-flops and latches
+     - 13.2
      - 35.4
    * - Combinational logic
+     - 8.8
      - 14.4
    * - Five SRAMs
      - 2.8
+     - 2.8
    * - ``stap_pair``, both macros and the ring
+     - 75.5
      - 136.6
+
+Release 1.1 gates the clock of every register bank by its enable (702 gates
+of ``sg13g2_slgcp_1``), so the clock power follows the activity. A macro whose
+elements or solver are disabled draws less again, and one held in reset or
+with no samples arriving draws little beyond its free-running tree and gates.
 
 The workload runs for 263.5 us: 6,000 samples on all four elements, one every
 six cycles, with three interferers, ten pulses and the solver adapting, and a
@@ -125,12 +145,13 @@ new epoch word every cycle. Power at the slow corner was not computed.
 Clock
 -----
 
-``core_clk`` drives the macro's own tree. The table gives the insertion delay
-from the clock pin to the clock pins of the 5,545 flip-flops (the 5,543 scan
-flops and the two of the reset synchronizer, with clock gates and SRAMs left
-out) and their skew, the latest minus the earliest arrival, from the
+``core_clk`` drives the macro's own tree, with the five lane and solver gates
+and 702 bank gates in it. The table gives the insertion delay from the clock
+pin to the clock pins of the 5,566 flip-flops (the 5,564 scan flops and the
+two of the reset synchronizer, with clock gates, lockup latches and SRAMs
+left out) and their skew, the latest minus the earliest arrival, from the
 extracted netlist with one corner loaded at a time and the function
-constraints' 5% derates (``make clock-report``, run r14). The timing models
+constraints' 5% derates (``make clock-report``, run r17). The timing models
 carry the insertion in their arcs.
 
 .. list-table::
@@ -143,23 +164,23 @@ carry the insertion in their arcs.
      - Skew (ns)
      - SRAM lead (ns)
    * - slow
-     - 1.716
-     - 1.837
-     - 1.893
-     - 0.177
-     - 0.70 to 0.85
+     - 1.840
+     - 2.002
+     - 2.240
+     - 0.400
+     - 0.66 to 0.87
    * - typical
-     - 1.092
-     - 1.181
-     - 1.223
-     - 0.131
-     - 0.43 to 0.54
+     - 1.169
+     - 1.277
+     - 1.420
+     - 0.250
+     - 0.42 to 0.56
    * - fast
-     - 0.742
-     - 0.805
-     - 0.837
-     - 0.095
-     - 0.29 to 0.36
+     - 0.774
+     - 0.856
+     - 0.942
+     - 0.168
+     - 0.29 to 0.38
 
 - The SRAMs take their clock ahead of the mean flip-flop arrival by the lead
   in the last column, which helps their read paths and their input hold.
@@ -167,13 +188,15 @@ carry the insertion in their arcs.
   from ``u_l1``'s chain and epoch registers to ``u_l5``'s, so the trunk may
   deliver the clock to ``u_l5`` later than to ``u_l1`` by less than the
   hold slack of those paths, and earlier by less than their setup slack.
-  Flat timing of the pair with both clock pins driven at once gives +0.589 ns
-  of hold at fast and +3.769 ns of setup at slow on the 59 abutment paths
-  (``make flat-pair``, run r14). We suggest a trunk skew of at most 0.3 ns
+  Flat timing of the pair with both clock pins driven at once gives +0.501 ns
+  of hold at fast and +3.693 ns of setup at slow on the 54 abutment paths
+  (``make flat-pair``, run r17). We suggest a trunk skew of at most 0.25 ns
   between the two pins, which keeps half of the hold slack.
 - Because of the insertion delay, an input's hold requirement at the macro
-  pin is up to 1.04 ns at the slow corner and 0.50 ns at the fast one
-  against the clock pin (``smp_*``), and its setup requirement is negative.
+  pin is up to 1.40 ns at the slow corner and 0.58 ns at the fast one
+  against the clock pin (``smp_*``, the largest entries of the models' hold
+  tables, against 1.15 and 0.52 ns in release 1.0), and its setup
+  requirement is negative.
   A driver clocked from the same trunk with a similar latency meets it. In
   ``stap_pair``, whose port budgets count from its clock port, the ring
   carries hold delay cells for it (see below).
@@ -192,7 +215,8 @@ Until then ``smp_valid`` and chain bytes are ignored and every output is low.
 
 The synchronized reset and ``scan_en`` reach the flip-flops through balanced
 buffer trees, one subtree for each lane column and the centre at equal depth
-and fanout 8 at most (``make tree-report``, run r14):
+and fanout 8 at most (``make tree-report``, run r17). The ``scan_en`` tree
+also reaches the test enable of every clock gate:
 
 .. list-table::
    :header-rows: 1
@@ -203,11 +227,11 @@ and fanout 8 at most (``make tree-report``, run r14):
      - Recovery, removal slack at slow (ns)
    * - reset behind its synchronizer
      - 5
-     - 1.06 / 0.65 / 0.42
-     - 3.83, 1.92 (function)
+     - 1.05 / 0.68 / 0.46
+     - 3.52, 2.23 (function)
    * - ``scan_en`` from its port
      - 6, the port buffer included
-     - 0.44 / 0.32 / 0.25
+     - 0.48 / 0.34 / 0.25
      - none, held constant in each mode
 
 ``cfg_id`` is a static strap, tied at the chip top (1 for ``u_l1``, 2 for
@@ -224,23 +248,32 @@ tree before it reaches the capturing registers, so each input needs delay in
 the ring to meet the hold requirement at the macro pin. Hold repair puts it in
 as delay cells, four on most sample inputs. The fast corner binds, because
 its requirement of 0.71 ns with the 0.1 ns margin needs four cells of 0.23 ns.
-``make pair-ring-cost`` gives their cost (run r14):
+``make pair-ring-cost`` gives their cost (run r17, with release 1.0's run
+r14 beside it):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 1.1
+     - 1.0
    * - Hold cells (delay cells and hold buffers)
+     - 1,068
      - 1,088
-   * - Their area
-     - 16,961 um2, 77% of the ring's cell area
-   * - Their power at slow, inputs toggling once in six cycles
-     - 0.447 mW of the ring's 0.613 mW
-   * - Delay that they add to an input path at slow
-     - up to 2.85 ns, 2.52 ns on average over 252 inputs
+   * - Their area (um2)
+     - 17,244
+     - 16,961
+   * - Their power at slow, inputs toggling once in six cycles (mW)
+     - 0.452 of the ring's 0.623
+     - 0.447 of the ring's 0.613
+   * - Delay that they add to an input path at slow, most and mean (ns)
+     - 3.02, 2.61
+     - 2.85, 2.52
 
-The input paths keep 2.15 ns of setup slack at slow with them. In a chip,
+The input paths keep 1.89 ns of setup slack at slow with them (2.15 ns in
+release 1.0). The macro's mean insertion at slow grew from 1.84 to 2.00 ns
+with the bank gates, and the longest delay in the ring grew with it, while
+the count of cells stayed within 2% of release 1.0's. In a chip,
 where the sample and chain drivers sit behind the same trunk with a similar
 clock latency, most of these cells would not be needed. The requirement comes
 from the way the pair's budgets are counted, not from the data paths.
@@ -318,10 +351,11 @@ same at every TAPS value. ``doc/interface.rst`` gives the edge of each output.
 Test
 ----
 
-The macro has full scan: 5,543 scan flops in eight chains, with the reset
+The macro has full scan: 5,564 scan flops in eight chains, with the reset
 synchronizer left out. Each chain lies in one lane column or the centre and
 is stitched by placement. A lockup latch sits wherever a chain passes from one
-clock branch to the next (18 in all).
+clock root (the free-running tree, a lane gate or the solver gate) to the
+next, 20 in all. The bank gates below a root start no branch.
 
 .. list-table::
    :header-rows: 1
@@ -332,46 +366,47 @@ clock branch to the next (18 in all).
      - Lockup latches
    * - 0
      - lane 0
-     - 977
+     - 999
      - 2
    * - 1, 2
      - lane 1
-     - 592, 592
-     - 3, 2
-   * - 3
+     - 597, 598
+     - 2, 2
+   * - 3, 4
      - centre
-     - 1,075
-     - 4
-   * - 4, 5
+     - 528, 528
+     - 3, 3
+   * - 5, 6
      - lane 2
-     - 599, 600
-     - 3, 2
-   * - 6, 7
+     - 634, 634
+     - 3, 3
+   * - 7
      - lane 3
-     - 554, 554
-     - 1, 1
+     - 1,046
+     - 2
 
 - Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` without inversion.
-  A load takes 1,075 shift cycles, 43 us at 25 MHz.
+  A load takes 1,046 shift cycles, 42 us at 25 MHz.
 - In shift ``scan_en`` and ``test_mode`` are high and ``core_clk`` runs at up
-  to 25 MHz. The clock gates have ``scan_en`` on their test enable, so every
-  register shifts.
+  to 25 MHz. All 707 clock gates have ``scan_en`` on their test enable, so
+  every register shifts. ``make scan-flush`` counts the gates held open in
+  shift against the netlist.
 - ``test_mode`` high bypasses the reset synchronizer, so the tester drives
   every register's clear from ``core_rst_n``, which must be held high while
   the chains shift. In function both are held low.
 - ``make scan-flush`` shifts a pattern through every chain of the final
-  netlist and checks it at ``scan_out`` (run r14).
+  netlist and checks it at ``scan_out`` (run r17).
 
 What is open
 ------------
 
-- The pair's ring carries 1,088 hold cells because its port budgets count
+- The pair's ring carries 1,068 hold cells because its port budgets count
   from its own clock port (Hold cells in stap_pair, above).
 - Static drop is computed with each level fed over its own top straps. The
   chip must check the drop again from its bump map, against the 1.0% left to
   it.
 - The kit's extra DRC rules and its density rules were not run on the macro,
   because sign-off leaves them out of a release over 10,000 cells.
-- The reset tree's arrival spreads by 1.06 ns at the slow corner, with 3.8 ns
+- The reset tree's arrival spreads by 1.05 ns at the slow corner, with 3.5 ns
   of recovery slack left.
 - The README lists what is open in the design itself.

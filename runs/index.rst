@@ -181,6 +181,36 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 0 (kit deck)
      - as above
      - as above
+   * - r16 gating of the existing enables, working build
+     - fc3afb3
+     - GDS, sign-off's power check (51.1 mW)
+     - +0.596 (flow)
+     - 0
+     - +0.082 (flow)
+     - 0
+     - 0 (router)
+     - 46,691 (flow)
+     - 768,794 (flow)
+   * - r16 gating and RTL enables, working build
+     - c0e1051
+     - GDS, sign-off's power, slack and clocks checks (36.5 mW)
+     - +0.554
+     - 0
+     - +0.087
+     - 0
+     - 0 (router)
+     - 46,634 (flow)
+     - 781,513 (flow)
+   * - r17 release 1.1, make signoff and make release, clean checkout
+     - 6045cc0
+     - both levels, SIGNOFF PASS, also at the release bars (36.7 mW)
+     - +0.511 / +0.126
+     - 0
+     - +0.091 / +0.236
+     - 0
+     - 0 (kit deck)
+     - 47,214 / 1,849 in the ring
+     - 782,420 / 22,373
 
 Records:
 
@@ -212,11 +242,18 @@ Records:
 - ``r14_release.rst``: release 1.0, the hand-off views and the release runs
   of both levels from a clean checkout.
 
-``stap_routed.png`` is the routed macro of r13. ``stap_pair_routed.png`` is
-the pair of r13 with its top straps hidden, the two macros in green and
-orange and the ring's hold cells highlighted, and ``stap_pair_abutment.png``
-a close-up of the north edge where the macros meet and the clock enters.
-r14 rebuilt the layouts of both levels byte for byte, so these pictures show
-release 1.0 too. ``stap_placed.png`` is the placed macro of r03 (TAPS 3),
+- ``r15_power_before.rst``: release 1.0's power on the workload by part, unit
+  and register group, with the slot cycles in which each group takes used
+  data.
+- ``r16_power_recovery.rst``: synthesis gating, the RTL enables, the budget by
+  unit, the clock tree and scan with bank gates, and the frozen outline.
+- ``r17_release.rst``: release 1.1, the hand-off views and the release runs
+  of both levels from a clean checkout.
+
+``stap_routed.png`` is the routed macro of r17, release 1.1.
+``stap_pair_routed.png`` is the pair of r17 with its top straps hidden, the
+two macros in green and orange and the ring's hold cells highlighted, and
+``stap_pair_abutment.png`` a close-up of the north edge where the macros meet
+and the clock enters. ``stap_placed.png`` is the placed macro of r03 (TAPS 3),
 with each lane's cells in its own colour above its delay-line SRAM and the
 centre above the mask SRAM.

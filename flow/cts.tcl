@@ -41,8 +41,6 @@ foreach inst $lane_gates { $inst setPlacementStatus FIRM }
 # BANK GATES
 # The tree builder may move a bank gate, so its distance from the flip-flops it clocks (the
 # centre of their origins, through buffers) is logged before and after the tree.
-set rtl_gate {(u_clock_gate|u_gate)\.u_gate$}
-
 proc bank_gate_distances {} {
     set distances {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -224,24 +222,9 @@ estimate_parasitics -placement
 # loads the bank gate in front of it more (about 25 ps at fast), else by one more buffer (about
 # 45 ps).
 set transfer_hold 0.14    ;# ns at the fast corner, the repair's margin and what routing took
-set behind_gate [dict create]
-
-# Whether an RTL gate is behind the pin, passing buffers and the bank gates of synthesis
+# Whether an RTL gate is behind the pin
 proc gated {pin} {
-    set net [get_full_name [get_nets -of_objects $pin]]
-    if {[dict exists $::behind_gate $net]} { return [dict get $::behind_gate $net] }
-    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]]
-    if {![llength $driver]} {
-        set found 0
-    } elseif {[string match sg13g2_buf_* [get_property $driver ref_name]]} {
-        set found [gated [get_pins -of_objects $driver -filter "direction == input"]]
-    } elseif {[string match sg13g2_*gcp_* [get_property $driver ref_name]]} {
-        set found [expr {[regexp $::rtl_gate [get_full_name $driver]] || [gated [get_pins [get_full_name $driver]/CLK]]}]
-    } else {
-        set found 0
-    }
-    dict set ::behind_gate $net $found
-    return $found
+    expr {[lindex [gates_behind $pin] 0] > 0}
 }
 
 proc clock_pin {pin} {

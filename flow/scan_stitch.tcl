@@ -16,7 +16,6 @@ proc region_of {x} {
 # or the solver's) or else the clock port. The walk passes buffers, inverters and the bank
 # gates of synthesis, which the clock tree balances with the rest of their root, so that a
 # chain needs no lockup latch between two bank gates.
-set rtl_gate {^(g_lane\[\d+\]\.u_lane\.u_clock_gate|u_solver\.u_gate)\.u_gate$}
 set clock_roots [dict create]
 
 proc clock_root {net} {

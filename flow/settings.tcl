@@ -80,6 +80,11 @@ set top_strap_width 2.2
 set top_strap_pitch 50.4
 set top_strap_offset 12.6
 
+# CLOCK GATES
+# The RTL's own gates, one for each lane and the solver's. Every other gate is a bank gate of
+# synthesis.
+set rtl_gate {^(g_lane\[\d+\]\.u_lane\.u_clock_gate|u_solver\.u_gate)\.u_gate$}
+
 # SCAN
 set scan_chains 8
 set scan_exclude {{^u_rst_sync\.}}

@@ -35,31 +35,7 @@ if {[dict size $rams] != [llength $ram_pins] || ![dict size $rams]} {
 }
 
 # CLOCK BRANCHES
-# Gates passed from the clock port to a pin: the RTL's own (the lane and solver gates) and the
-# bank gates of synthesis, which the tree balances against the rest of their branch.
-set rtl_gate {(u_clock_gate|u_gate)\.u_gate$}
-set gates_behind [dict create]
-
-proc gates_behind {pin} {
-    set net [get_full_name [get_nets -of_objects $pin]]
-    if {[dict exists $::gates_behind $net]} { return [dict get $::gates_behind $net] }
-    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]]
-    if {![llength $driver]} {
-        if {![llength [get_ports -quiet -of_objects [get_nets $net]]]} { error "clock net $net has no driver" }
-        set found {0 0}
-    } elseif {[string match sg13g2_buf_* [get_property $driver ref_name]]} {
-        set found [gates_behind [get_pins -of_objects $driver -filter "direction == input"]]
-    } elseif {[string match sg13g2_*gcp_* [get_property $driver ref_name]]} {
-        lassign [gates_behind [get_pins [get_full_name $driver]/CLK]] rtl bank
-        if {[regexp $::rtl_gate [get_full_name $driver]]} { incr rtl } else { incr bank }
-        set found [list $rtl $bank]
-    } else {
-        error "clock net $net is driven by [get_full_name $driver] ([get_property $driver ref_name])"
-    }
-    dict set ::gates_behind $net $found
-    return $found
-}
-
+# The bank gates of synthesis are balanced against the rest of their branch by the tree.
 set branches {}
 dict for {pin time} $flops {
     lassign [gates_behind [get_pins $pin]] rtl bank

@@ -6,12 +6,13 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from check_floorplan import RTL_GATE
+
 # CELL CLASSES
 FLOP = re.compile(r"sg13g2_s?df")
 LATCH = re.compile(r"sg13g2_dl[hl]")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
 RAM = re.compile(r"RM_")
-RTL_GATE = re.compile(r"(^|\.)u_(clock_)?gate\.u_gate$")
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate|clkbuf|clkinv)_")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
 

@@ -199,3 +199,14 @@ Not checked
 - No bench case commits a weight update from a window of zero energy. The
   model's rule test covers it, and it cannot show at the ports.
 - The RTL of release 1.1 was not proved equal to release 1.0's RTL.
+
+After the release
+-----------------
+
+Two later commits took out copies without changing a result. 1558e25 defines
+the RTL's own clock gates once in ``flow/settings.tcl`` and moves the clock
+walk of the clock report into ``flow/backend.tcl``, where the tree stage uses
+it too. A rebuild from that commit gave a final DEF byte-identical to r17's,
+the same scan chains and the same clock report. 06fd29a makes the power table
+take the floorplan check's gate pattern, and its tables of r17 came out the
+same.

@@ -1,0 +1,111 @@
+include = "signoff/stap.limits.toml"
+design = "designs/stap_eco.json"
+patience = 3
+
+[files]
+synth = "build/stap_eco/synth/stap.v"
+def = "build/stap_eco/final/stap.def"
+gds = "build/stap_eco/final/stap.gds"
+
+# Release 1.1's routed layout, rebuilt by make from the frozen sources, is the ECO's start.
+[frozen]
+start = "build/stap/final/stap.def"
+keep = ["pins", "outline", "placement", "clock_tree"]
+except = ["spare_*"]
+reason = "spare cells are added to the base, with their clocks tied off"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stap_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stap_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched into eight chains in the layout"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to the next, open while the launching branch's clock is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, released through the two-flop synchronizer"
+
+# In function the scan chain ends are plain register pins next to the sample and output pins.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.3]
+
+# In shift the tester reaches the chains through the chip's pads and test multiplexers,
+# which take up to 16 ns each way of the 40 ns shift period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+# The neighbouring blocks keep their function timing while this one shifts.
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "epoch_*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+[[crossing]]
+scheme = "static"
+from = ["cfg_id"]
+reason = "instance ID strap tied at the chip top and never changed while the block runs"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives the reset directly"
+
+[decks]
+extra_rules = false
+
+# Release 1.2 keeps release 1.1's power goal
+[[goal]]
+figure = "power_mw"
+max = 47.0

@@ -8,6 +8,7 @@ include flow/checks.mk
 include flow/views.mk
 include flow/pair.mk
 include flow/handoff.mk
+include flow/eco_source.mk
 
 .PHONY: help cases bench bench-sim model-test ci
 
@@ -43,6 +44,7 @@ help:
 	@echo "make signoff               every level to GDS, the project's checks and the sign-off runs"
 	@echo "make power-table           power by part, unit and register group from the macro's sign-off run"
 	@echo "make release               the hand-off views and the release runs, after make signoff"
+	@echo "make eco-source             release 1.2 copy in build/eco/src, with the patches of eco/ and its vectors"
 	@echo "make ci                    what CI runs"
 	@echo "make flow-clean backend-clean pair-clean  remove the stages of the macro or the pair"
 

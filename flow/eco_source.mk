@@ -1,0 +1,33 @@
+ECO_BUILD := build/eco
+ECO_SOURCE := $(ECO_BUILD)/src
+
+.PHONY: eco-source
+
+# PATCHED COPY
+# The tracked files of the frozen folders, every patch of eco/ applied in name order, and the
+# vectors that the patched generator writes into the copy. The patches of eco/faults/ stay out.
+eco_folders := rtl model tb tests scripts
+eco_patches := $(sort $(wildcard eco/*.patch))
+eco_source_inputs := $(shell git ls-files $(eco_folders)) $(eco_patches) flow/eco_source.mk
+
+eco-source: $(ECO_BUILD)/src.log
+
+$(ECO_BUILD)/src.sha256: $(eco_source_inputs) FORCE
+	$(call flow_stamp,$(eco_source_inputs),)
+
+# The copy is built beside its place and moved there only when complete, so that a failed
+# patch or generator run leaves no copy that looks finished.
+$(ECO_BUILD)/src.log: $(ECO_BUILD)/src.sha256
+	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new
+	git ls-files -z $(eco_folders) | xargs -0 cp --parents -t $(ECO_SOURCE).new
+	set -e; for patch in $(eco_patches); do \
+	    echo "applying $$patch"; \
+	    patch -d $(ECO_SOURCE).new -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -r - -s < $$patch; \
+	done
+	find $(ECO_SOURCE).new/tests/cases -mindepth 1 -maxdepth 1 -type d -exec rm -r {} +
+	cd $(ECO_SOURCE).new && python3 model/gen_cases.py > ../src.log.new 2>&1 || { tail -20 ../src.log.new; exit 1; }
+	mv $(ECO_SOURCE).new $(ECO_SOURCE)
+	mv $(ECO_BUILD)/src.log.new $@
+	tail -1 $@
+

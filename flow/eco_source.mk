@@ -1,7 +1,7 @@
 ECO_BUILD := build/eco
 ECO_SOURCE := $(ECO_BUILD)/src
 
-.PHONY: eco-source
+.PHONY: eco-source eco-bench
 
 # PATCHED COPY
 # The tracked files of the frozen folders, every patch of eco/ applied in name order, and the
@@ -30,4 +30,10 @@ $(ECO_BUILD)/src.log: $(ECO_BUILD)/src.sha256
 	mv $(ECO_SOURCE).new $(ECO_SOURCE)
 	mv $(ECO_BUILD)/src.log.new $@
 	tail -1 $@
+
+# BENCHES OF THE COPY
+# Every case of the copy at TAPS 2, then every macro case written afresh at TAPS 3 and 4.
+eco-bench: $(ECO_BUILD)/src.log
+	cd $(ECO_SOURCE) && tb/run.sh
+	cd $(ECO_SOURCE) && scripts/taps_bench.sh --taps 3 --taps 4
 

@@ -44,7 +44,7 @@ help:
 	@echo "make signoff               every level to GDS, the project's checks and the sign-off runs"
 	@echo "make power-table           power by part, unit and register group from the macro's sign-off run"
 	@echo "make release               the hand-off views and the release runs, after make signoff"
-	@echo "make eco-source eco-bench   release 1.2 copy in build/eco/src and its benches at TAPS 2, 3 and 4"
+	@echo "make eco-source eco-bench eco-shadow-fault  release 1.2 copy in build/eco/src, its benches and its fill shadow check"
 	@echo "make ci                    what CI runs"
 	@echo "make flow-clean backend-clean pair-clean  remove the stages of the macro or the pair"
 

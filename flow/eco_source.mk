@@ -1,7 +1,7 @@
 ECO_BUILD := build/eco
 ECO_SOURCE := $(ECO_BUILD)/src
 
-.PHONY: eco-source eco-bench
+.PHONY: eco-source eco-bench eco-shadow eco-shadow-fault
 
 # PATCHED COPY
 # The tracked files of the frozen folders, every patch of eco/ applied in name order, and the
@@ -37,3 +37,24 @@ eco-bench: $(ECO_BUILD)/src.log
 	cd $(ECO_SOURCE) && tb/run.sh
 	cd $(ECO_SOURCE) && scripts/taps_bench.sh --taps 3 --taps 4
 
+# FILL SHADOW MONITOR
+# Every macro case of the copy with the monitor bound into the DUT, then each patch of
+# eco/faults/ on a copy of the RTL, where the monitor's assertion must stop the run of
+# late_enable, the case of an element enabled while the others run.
+eco_faults := $(sort $(wildcard eco/faults/*.patch))
+
+eco-shadow: $(ECO_BUILD)/src.log
+	cd $(ECO_SOURCE) && scripts/shadow_bench.sh
+
+eco-shadow-fault: eco-shadow
+	test -n "$(eco_faults)"
+	set -e; for patch in $(eco_faults); do \
+	    copy=$(ECO_BUILD)/fault/$$(basename $$patch .patch); \
+	    echo "fault copy $$copy"; \
+	    rm -rf $$copy; \
+	    mkdir -p $$copy; \
+	    cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/scripts $$copy/; \
+	    ln -s ../../src/tests $$copy/tests; \
+	    patch -d $$copy -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -r - -s < $$patch; \
+	    (cd $$copy && scripts/shadow_bench.sh --fault late_enable); \
+	done

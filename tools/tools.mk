@@ -104,3 +104,17 @@ endef
 define check_views_run
 	python3 scripts/check_views.py --timer "$(PNR_EXE) -exit -no_splash -threads 1" --jobs 3 $(1)
 endef
+
+# ECO
+# The frozen and the changed synthesized netlists, registers paired by name. They must differ,
+# and the report lists every register whose next state does.
+# $(call eco_diff_run,FOLDER,TOP,FROZEN_NETLIST,CHANGED_NETLIST)
+define eco_diff_run
+	rm -rf $(1) && mkdir -p $(1)/inputs
+	cp $(3) $(1)/inputs/frozen.v
+	cp $(4) $(1)/inputs/changed.v
+	sed -e 's|@TOP@|$(2)|g' -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" tools/eqcheck/$(2)_eco_diff.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && { $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	    echo "equivalence exit $$status after $$SECONDS s" | tee -a equiv.log; \
+	    test $$status -eq 1 || { echo "the netlists must differ (exit 1)"; exit 1; }; }
+endef

@@ -9,6 +9,7 @@ include flow/views.mk
 include flow/pair.mk
 include flow/handoff.mk
 include flow/eco_source.mk
+include flow/eco.mk
 
 .PHONY: help cases bench bench-sim model-test ci
 

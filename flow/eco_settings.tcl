@@ -28,3 +28,12 @@ set spare_edge 50.0
 set spare_reach 100.0   ;# largest distance from a logic cell to its nearest cluster
 set spare_spread 25.0   ;# largest distance of a spare from its cluster's widest cell
 set spare_extra 0.25    ;# clusters added off the lattice, as a share of its count
+
+# PATCH
+# Cells that the sweep of dead logic may remove: every kit cell but storage, gates, diodes
+# and fill.
+set eco_kept_cells {^sg13g2_(s?dfrbp|dll|dlh|s?lgcp|antennanp|fill|decap)}
+set eco_place_rounds 8
+set eco_max_displacement {200 20}
+set eco_setup_margin 0.15
+set eco_hold_margin 0.1

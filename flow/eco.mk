@@ -12,7 +12,7 @@ ECO_SETTINGS := flow/eco_settings.tcl $(FLOW_SETTINGS)
 ECO_LIBS := $(EQUIV_LIBS)
 
 .PHONY: eco-base eco-synth eco-diff eco-patch eco-place eco-route eco-finish eco-gds eco-pictures eco-views \
-    eco-checks eco-equiv eco-scan-flush eco-scan-flush-fault eco-abstract eco-reset-x eco-pair eco-power-table
+    eco-frozen-list eco-checks eco-equiv eco-scan-flush eco-scan-flush-fault eco-abstract eco-reset-x eco-pair eco-power-table
 
 # BASE
 # The frozen database must be release 1.1's, or the ECO would patch another layout.
@@ -156,3 +156,10 @@ eco-power-table:
 	python3 scripts/power_table.py --tsv build/signoff/$(FLOW_TOP)_eco/power/instances.tsv \
 	    --netlist $(ECO_OUT)/final/$(FLOW_TOP).v --top $(FLOW_TOP) --min-mw 0.1 > build/signoff/$(FLOW_TOP)_eco/power_table.rst
 	head -14 build/signoff/$(FLOW_TOP)_eco/power_table.rst
+
+# FROZEN TABLE
+# The committed list of allowed changes must be the one that this ECO gives.
+eco-frozen-list: $(ECO_OUT)/place/eco_place.odb
+	python3 scripts/eco_frozen.py --removed $(ECO_OUT)/place/reports/removed.txt --out $(ECO_OUT)/frozen_except.toml
+	diff -u signoff/$(FLOW_TOP)_eco_frozen.toml $(ECO_OUT)/frozen_except.toml \
+	    || { echo "the ECO removes other cells than signoff/$(FLOW_TOP)_eco_frozen.toml lists"; exit 1; }

@@ -1,4 +1,4 @@
-include = "signoff/stap.limits.toml"
+include = ["signoff/stap.limits.toml", "signoff/stap_eco_frozen.toml"]
 design = "designs/stap_eco.json"
 patience = 3
 
@@ -7,12 +7,12 @@ synth = "build/stap_eco/synth/stap.v"
 def = "build/stap_eco/final/stap.def"
 gds = "build/stap_eco/final/stap.gds"
 
-# Release 1.1's routed layout, rebuilt by make from the frozen sources, is the ECO's start.
+# Release 1.1's routed layout, rebuilt by make from the frozen sources, is the ECO's start. The
+# allowed changes are listed in signoff/stap_eco_frozen.toml.
 [frozen]
 start = "build/stap/final/stap.def"
 keep = ["pins", "outline", "placement", "clock_tree"]
-except = ["spare_*"]
-reason = "spare cells are added to the base, with their clocks tied off"
+reason = "the spare cells add clock sinks whose clocks are tied off, and the sweep removes the cells of the old fan-in cones that the patch left without loads"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -109,3 +109,20 @@ extra_rules = false
 [[goal]]
 figure = "power_mw"
 max = 47.0
+
+# The ECO's size: the patch's 542 cone cells with about 60 buffers of its repair, and 1,330 spare
+# cells (95 clusters of 14), within 3%
+[[goal]]
+figure = "cells_added"
+max = 2000
+
+# The old fan-in cones of the changed registers and gate enables, swept as dead logic
+[[goal]]
+figure = "cells_removed"
+max = 400
+
+# The nets of the patch, the spares' tie nets, the nets that gained or lost a pin, and those that
+# the router moved beside them
+[[goal]]
+figure = "nets_rerouted"
+max = 1900

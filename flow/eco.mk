@@ -12,7 +12,7 @@ ECO_SETTINGS := flow/eco_settings.tcl $(FLOW_SETTINGS)
 ECO_LIBS := $(EQUIV_LIBS)
 
 .PHONY: eco-base eco-synth eco-diff eco-patch eco-place eco-route eco-finish eco-gds eco-pictures eco-views \
-    eco-frozen-list eco-checks eco-equiv eco-scan-flush eco-scan-flush-fault eco-abstract eco-reset-x eco-pair eco-power-table
+    eco-handoff eco-frozen-list eco-checks eco-equiv eco-scan-flush eco-scan-flush-fault eco-abstract eco-reset-x eco-pair eco-power-table
 
 # BASE
 # The frozen database must be release 1.1's, or the ECO would patch another layout.
@@ -163,3 +163,18 @@ eco-frozen-list: $(ECO_OUT)/place/eco_place.odb
 	python3 scripts/eco_frozen.py --removed $(ECO_OUT)/place/reports/removed.txt --out $(ECO_OUT)/frozen_except.toml
 	diff -u signoff/$(FLOW_TOP)_eco_frozen.toml $(ECO_OUT)/frozen_except.toml \
 	    || { echo "the ECO removes other cells than signoff/$(FLOW_TOP)_eco_frozen.toml lists"; exit 1; }
+
+# HAND-OFF
+# The views of the ECO'd macro and the pair's GDS, as the release's hand-off folder
+eco-handoff:
+	$(MAKE) eco-gds eco-views
+	$(MAKE) $(addprefix handoff-sdc-,$(HANDOFF_MODES)) eco-abstract $(eco_view_folders)
+	$(MAKE) eco-pair
+	rm -rf $(HANDOFF_BUILD) && mkdir -p $(HANDOFF_BUILD)
+	cp $(ECO_OUT)/final/$(FLOW_TOP).gds $(ECO_VIEWS)/$(FLOW_TOP).lef $(ECO_VIEWS)/$(FLOW_TOP).v $(HANDOFF_BUILD)/
+	cp $(foreach corner,$(VIEWS_CORNERS),$(ECO_VIEWS)/$(FLOW_TOP)_$(corner).lib $(ECO_VIEWS)/$(FLOW_TOP)_$(corner).spef) \
+	    $(HANDOFF_BUILD)/
+	cp $(foreach mode,$(HANDOFF_MODES),$(ECO_VIEWS)/modes/$(FLOW_TOP)_$(mode).sdc) $(HANDOFF_BUILD)/
+	cp $(ECO_PAIR_BUILD)/final/$(PAIR_TOP).gds $(HANDOFF_BUILD)/
+	cd $(HANDOFF_BUILD) && sha256sum * > SHA256SUMS
+	@cat $(HANDOFF_BUILD)/SHA256SUMS

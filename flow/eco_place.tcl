@@ -250,6 +250,13 @@ foreach inst [$block getInsts] {
 foreach name [dict keys $touched] {
     if {[$block findNet $name] eq "NULL"} { dict unset touched $name }
 }
+set channel [open $out/marked.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $frozen $name] && ![string match spare_* $name]} { puts $channel $name }
+}
+close $channel
+
 set channel [open $out/touched_nets.txt w]
 foreach name [dict keys $touched] { puts $channel $name }
 close $channel

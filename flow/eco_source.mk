@@ -16,19 +16,22 @@ $(ECO_BUILD)/src.sha256: $(eco_source_inputs) FORCE
 	$(call flow_stamp,$(eco_source_inputs),)
 
 # The copy is built beside its place and moved there only when complete, so that a failed
-# patch or generator run leaves no copy that looks finished.
+# patch or generator run leaves no copy that looks finished. Other stages start this rule
+# too, so a lock keeps two builds of the copy from running at once.
 $(ECO_BUILD)/src.log: $(ECO_BUILD)/src.sha256
-	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new
-	mkdir -p $(ECO_SOURCE).new
-	git ls-files -z $(eco_folders) | xargs -0 cp --parents -t $(ECO_SOURCE).new
-	set -e; for patch in $(eco_patches); do \
+	exec 9> $(ECO_BUILD)/src.lock; flock 9; set -e; \
+	if [ $@ -nt $< ]; then echo "$(ECO_SOURCE) was built meanwhile"; exit 0; fi; \
+	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new; \
+	mkdir -p $(ECO_SOURCE).new; \
+	git ls-files -z $(eco_folders) | xargs -0 cp --parents -t $(ECO_SOURCE).new; \
+	for patch in $(eco_patches); do \
 	    echo "applying $$patch"; \
 	    patch -d $(ECO_SOURCE).new -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -r - -s < $$patch; \
-	done
-	find $(ECO_SOURCE).new/tests/cases -mindepth 1 -maxdepth 1 -type d -exec rm -r {} +
-	cd $(ECO_SOURCE).new && python3 model/gen_cases.py > ../src.log.new 2>&1 || { tail -20 ../src.log.new; exit 1; }
-	mv $(ECO_SOURCE).new $(ECO_SOURCE)
-	mv $(ECO_BUILD)/src.log.new $@
+	done; \
+	find $(ECO_SOURCE).new/tests/cases -mindepth 1 -maxdepth 1 -type d -exec rm -r {} +; \
+	(cd $(ECO_SOURCE).new && python3 model/gen_cases.py) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }; \
+	mv $(ECO_SOURCE).new $(ECO_SOURCE); \
+	mv $@.new $@
 	tail -1 $@
 
 # BENCHES OF THE COPY

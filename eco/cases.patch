@@ -185,7 +185,7 @@
      case.reads(t(1000) + 6, WEIGHTS + [STATUS])
      return case
  
-@@ -1029,12 +1117,185 @@
+@@ -1029,12 +1117,205 @@
      return case
  
  
@@ -359,33 +359,54 @@
 +    return case
 +
 +
++def case_step_gaps(case):
++    # Odd samples followed by a gap of two slots, each with a MU_SHIFT write
++    # that reaches its slot. Cycle 10 of the odd slot then comes before the
++    # next take, and the step of the update from the even sample before must
++    # still carry that sample's exponent.
++    scene = four_tones(case, 2828)
++    first, _ = start(case, [(LOOKAHEAD, 32), (MU_SHIFT, 3)]
++                     + every_element(THRESH, 0xC0))
++    edges = []
++    edge = first
++    for k in range(1400):
++        edges.append(edge)
++        edge += 12 if k >= 200 and k % 100 == 51 else 6
++    case.stream_edges(scene, edges)
++    for index, k in enumerate(range(251, 1400, 100)):
++        case.write_at(edges[k] - 2, MU_SHIFT, (6, 3)[index % 2])
++    case.reads(edges[-1] + 6, WEIGHTS + [MU_SHIFT])
++    return case
++
++
  def case_directed(case):
      # The sign-off bench takes twelve runs, so the directed cases of the
 -    # second review and the smoke case also run there as one case.
-+    # second review, those of the fill clears and the smoke case also run
-+    # there as one case.
++    # second review, those of the fill clears, step_gaps and the smoke case
++    # also run there as one case.
      return in_sequence(case, case_smoke, case_reference_latency,
                         case_preguard_elements, case_fill_boundary,
 -                       case_disabled_writes)
 +                       case_disabled_writes, case_preguard_after_clear_32,
 +                       case_preguard_after_clear_255, case_fill_end,
-+                       case_reset_noise)
++                       case_reset_noise, case_step_gaps)
  
  
  # PAIR CASES
-@@ -1196,7 +1457,10 @@
+@@ -1196,7 +1477,11 @@
                   case_adaptation_readback, case_reset_midtraffic,
                   case_chain_corners, case_reference_latency,
                   case_preguard_elements, case_fill_boundary,
 -                 case_disabled_writes, case_directed, case_pair_chain,
 +                 case_disabled_writes, case_preguard_after_clear_32,
 +                 case_preguard_after_clear_255, case_fill_end,
-+                 case_reset_noise, case_late_enable, case_directed,
++                 case_reset_noise, case_late_enable, case_step_gaps,
++                 case_directed,
 +                 case_pair_chain,
                   case_pair_reset, case_pair_workload, case_pair_lookahead,
                   case_pair_staggered_lookahead, case_pair_disable_element,
                   case_pair_gating_toggle, case_pair_fill_and_l_change,
-@@ -1216,7 +1480,11 @@
+@@ -1216,7 +1501,11 @@
          if args.names and name not in args.names:
              continue
          case = Case(name, pair=name.startswith("pair_"), taps=args.taps)
@@ -426,7 +447,7 @@
  
  The ``pair_*`` folders are for the ``stap_pair`` testbench. Their stimulus
  uses kind 01 for samples of ``u_l1`` (ID 1, first on the chain) and kind 05
-@@ -29,11 +29,49 @@
+@@ -29,10 +29,53 @@
  small and very large step exponents, guard timers of 0 and 200, and writes to
  every element register address through IDs 1, 2 and 15.
  
@@ -434,11 +455,17 @@
 +``directed`` plays ``smoke``, the four directed cases of the second review
  (``reference_latency``, ``preguard_elements``, ``fill_boundary`` and
 -``disabled_writes``) one after another, each from its own reset, because the
-+``disabled_writes``) and four cases of the fill clears
+-sign-off bench takes at most twelve runs.
++``disabled_writes``), four cases of the fill clears
 +(``preguard_after_clear_32``, ``preguard_after_clear_255``, ``fill_end`` and
-+``reset_noise``) one after another, each from its own reset, because the
- sign-off bench takes at most twelve runs.
- 
++``reset_noise``) and ``step_gaps`` one after another, each from its own
++reset, because the sign-off bench takes at most twelve runs.
++
++``step_gaps`` follows some odd samples with a gap of 12 edges and changes
++MU_SHIFT at each of them. Cycle 10 of such a slot comes before the next take,
++where the lanes copy the step of the update from the even sample before, and
++that step must keep the exponent of its own slot.
++
 +Fill clears
 +-----------
 +
@@ -474,7 +501,6 @@
 +``late_enable`` runs elements 0, 1 and 3 at L 128 and enables element 2 for
 +the first time at slot 1000, with a pulse on it three samples later. It is
 +the case that ``scripts/shadow_bench.sh`` runs with the fill shadow monitor.
-+
+ 
  Resets
  ------
- 

@@ -34,6 +34,18 @@ function_checks signoff/stap.toml lock,design,bench,coverage,mutants build/ci/st
 step "function checks of stap_pair"
 function_checks signoff/stap_pair.toml lock,design,bench,coverage,mutants build/ci/pair_function
 
+# RELEASE 1.2 COPY
+# The frozen sources with the patches of eco/, its vectors from the patched generator, and the
+# fill shadow monitor, which must pass every macro case and stop each fault copy itself.
+step "release 1.2 copy and its vectors"
+make eco-source
+step "function checks of stap_eco"
+function_checks signoff/stap_eco.toml lock,design,bench build/ci/stap_eco_function
+step "function checks of stap_pair_eco"
+function_checks signoff/stap_pair_eco.toml lock,design,bench build/ci/pair_eco_function
+step "fill shadow monitor on the copy and on its faults"
+make eco-shadow-fault
+
 # LAYOUT THROUGH PLACEMENT
 step "flow through detailed placement"
 make place

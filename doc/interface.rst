@@ -394,9 +394,20 @@ takes byte 3 of a write, t(n) the edge that takes sample n.
    * - A write to an element register while the element is disabled
      - kept, and used by the element from its enable on
    * - A write of LOOKAHEAD (any value, also unchanged)
-     - every element's fill counter is cleared at that slot
+     - every element's fill counter is cleared at that slot, c. Release 1.2
+       also clears every pre-guard counter and fills slots c to c + L - 1, so
+       with no detection near the first output with ``out_blank`` clear is
+       c + L + TAPS - 1 (c + L + 2 TAPS - 2 in release 1.1)
    * - An element enabled (0 to 1)
-     - its fill counter is cleared at that slot
+     - its fill counter is cleared at that slot, c, and release 1.2 clears its
+       pre-guard counter and ends its fill as for a LOOKAHEAD write. After a
+       reset or its first enable its floor is zero, so sample c is a
+       detection, and the first output with ``out_blank`` clear is
+       c + L + POST_GUARD + TAPS unless a later sample is detected too
+   * - A detection at sample m, 1 to Pe - 1 samples after a clear in slot c
+     - release 1.2 blanks every output that carries a sample from c to m.
+       Release 1.1 ignores the look-ahead while the element fills, so no
+       sample before m is blanked by the pre-guard
    * - A write of LOOKAHEAD and an enable that reach the same slot
      - one clear of the counters, as for either alone
    * - An element disabled and enabled again by two writes that both reach

@@ -230,6 +230,97 @@ and the freeze last until every tap in the window holds a sample written since
 the clear. With no detection nearby, the first output with ``out_blank`` clear
 after a clear in slot c is output c + L + 2 TAPS - 2.
 
+This is release 1.1's rule, which stays as the frozen release's.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.1 waits for L + TAPS written words, although a slot reads only one
+delay-line word, x(n - L), and the history then holds what earlier slots
+entered. Release 1.2 ends the fill in the first slot whose delay-line read is
+of a word written since the clear, and lets the look-ahead act on every
+look-ahead word written since the clear. It needs no new register:
+
+- the fill target is L + 1, so the element fills while its counter is below
+  L + 1;
+- la(n) of the element is taken once its counter exceeds L - Pe, whether the
+  element still fills or not;
+- the clear that restarts the counter also clears the pre-guard counter H.
+
+Everything else that follows the fill (the zero entries, the fast floor shift,
+the STATUS filling bits and the solver's use of the lane) follows the shorter
+fill.
+
+The counter is loaded at the first edge of each slot, t(n) + 1, so after a
+clear in slot c it reads n - c + 1 in slot n. In slot n the delay-line read
+and the stored mask word are those of sample n - L, which was written in
+slot n - L, since the clear when n - L >= c, that is when the counter is at
+least L + 1. The look-ahead word is that of sample n - L + Pe, written since
+the clear when n - L + Pe >= c, that is when the counter exceeds L - Pe. This
+is the distance between the mask line's write and look-ahead pointers, which
+are both loaded at the slot's first edge, so the RTL compares the counter with
+their difference. Because Pe <= L - 1, the look-ahead starts at a counter of
+at least 2, in the slot after the clear or later.
+
+.. list-table:: Fill and look-ahead after a clear in slot c
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Fill target
+     - L + TAPS
+     - L + 1
+   * - Slots that fill
+     - c to c + L + TAPS - 2
+     - c to c + L - 1
+   * - First slot that enters a sample, and that sample
+     - c + L + TAPS - 1, sample c + TAPS - 1
+     - c + L, sample c
+   * - First slot in which the look-ahead acts, counter there
+     - c + L + TAPS - 1, L + TAPS
+     - c + L - Pe, L - Pe + 1
+   * - Pre-guard counter H at the clear
+     - kept
+     - cleared in slot c
+   * - First clean output after a LOOKAHEAD write or a re-enable
+     - c + L + 2 TAPS - 2
+     - c + L + TAPS - 1
+
+In slot cycles, the fill flag and STATUS bit 4 + e fall at edge t(c + L) + 1,
+where the counter is loaded with L + 1. The look-ahead word of sample c is
+read in cycle 1 of slot c + L - Pe, is in the read register in cycle 3, and
+loads H, b and s at edge t(c + L - Pe) + 4. H is cleared by the same cycle 3
+load in slot c. Both words of sample c are written by edge t(c) + 6, before
+either read.
+
+After a LOOKAHEAD write or a re-enable, output n has ``out_blank`` clear when,
+for every enabled element, slots n - TAPS + 1 to n are past the fill, carry no
+stored blank bit and have H = 0. The first output past the fill is
+c + L + TAPS - 1. Slot k has H != 0 when the look-ahead acted on a detection
+in samples k - L + 1 to k - L + Pe, so that output is clean, and the solver
+free in its slot, when samples c to c + TAPS - 1 carry no blank or freeze bit
+and samples c + 1 to c + TAPS - 1 + Pe hold no detection. A detection before
+the clear matters only through post and freeze guards that reach sample c,
+because its H is cleared and its own bits are never entered. The fill and the blanking thus end
+TAPS - 1 slots earlier than in release 1.1, one slot at TAPS 2.
+
+After a reset or an element's first enable, the detector's floor starts at
+zero, so sample c is a detection whenever its power is nonzero. Its post-guard
+blanks samples c to c + POST_GUARD and its freeze guard freezes samples c to
+c + FREEZE_GUARD. Its look-ahead in slot c + L - Pe sets H only over slots
+inside the fill. The first clean output is then c + L + POST_GUARD + TAPS, and
+the solver is free from slot c + L + max(POST_GUARD, FREEZE_GUARD) + TAPS,
+because b also sets s. With L 32, TAPS 2 and the reset values of POST_GUARD
+(4) and FREEZE_GUARD (16) these are c + 38 and c + 50, the same as in release
+1.1, whose fill ends before the post-guard does.
+
+A detection first seen at sample m = c + j, with 1 <= j <= Pe - 1, is seen by
+the look-ahead in slot m + L - Pe, where the counter is j + L - Pe + 1, so H
+covers slots m + L - Pe to m + L - 1. The slots before c + L fill anyway, so
+every output that carries a sample from c to m is blanked. With POST_GUARD 0
+the first clean output after it is m + L + TAPS.
+
 Combiner
 --------
 
@@ -454,10 +545,20 @@ Latency and throughput
 Special cases
 -------------
 
-- The pre-guard counter H is not cleared when an element's fill restarts. After
-  L drops, H can still blank a few samples after the fill ends.
-- The look-ahead ignores an element while it fills, so a detection within Pe
-  samples after the first sample that enters gets no pre-guard blanking.
+- In release 1.1 the pre-guard counter H is not cleared when an element's fill
+  restarts. After L drops, H can still blank a few samples after the fill
+  ends. Release 1.2 clears H with the fill counter.
+- In release 1.1 the look-ahead ignores an element while it fills, so a
+  detection within Pe samples after the first sample that enters gets no
+  pre-guard blanking. In release 1.2 a detection at samples c + 1 to
+  c + Pe - 1 after a clear in slot c blanks back to sample c.
+- After a reset or an element's first enable, a later sample can also be
+  detected while the floor settles. At THRESH 8.0 sample c + 1 is detected
+  when its power is over twice that of sample c, and its guards then end the
+  blanking and the freeze later than the Fill section gives.
+- The mask bits written for an element in slots in which it is disabled are
+  never read by it, because its enable clears the fill, so the zeros written
+  there cannot be seen at the ports.
 - A disabled element keeps its detector state (floor, guard counters, last
   detection) and resumes from it.
 - An element is enabled when the active copy of its enable changes from 0 to 1,

@@ -185,7 +185,7 @@
      case.reads(t(1000) + 6, WEIGHTS + [STATUS])
      return case
  
-@@ -1029,12 +1117,205 @@
+@@ -1029,12 +1117,206 @@
      return case
  
  
@@ -334,7 +334,8 @@
 +        expect(run, "the first clean output after the reset",
 +               first_clean(run, t, 0, 110), lookahead + post + taps)
 +        expect(run, "the first slot with the solver free after the reset",
-+               first_free(run, t, 0, 110, taps), lookahead + freeze + taps)
++               first_free(run, t, 0, 110, taps),
++               lookahead + max(post, freeze) + taps)
 +    case.verify(check)
 +    case.reads(t(120) + 6, DETECTOR + [STATUS])
 +    return case
@@ -393,7 +394,7 @@
  
  
  # PAIR CASES
-@@ -1196,7 +1477,11 @@
+@@ -1196,7 +1478,10 @@
                   case_adaptation_readback, case_reset_midtraffic,
                   case_chain_corners, case_reference_latency,
                   case_preguard_elements, case_fill_boundary,
@@ -401,8 +402,7 @@
 +                 case_disabled_writes, case_preguard_after_clear_32,
 +                 case_preguard_after_clear_255, case_fill_end,
 +                 case_reset_noise, case_late_enable, case_step_gaps,
-+                 case_directed,
-+                 case_pair_chain,
++                 case_directed, case_pair_chain,
                   case_pair_reset, case_pair_workload, case_pair_lookahead,
                   case_pair_staggered_lookahead, case_pair_disable_element,
                   case_pair_gating_toggle, case_pair_fill_and_l_change,
@@ -447,7 +447,7 @@
  
  The ``pair_*`` folders are for the ``stap_pair`` testbench. Their stimulus
  uses kind 01 for samples of ``u_l1`` (ID 1, first on the chain) and kind 05
-@@ -29,10 +29,53 @@
+@@ -29,10 +29,54 @@
  small and very large step exponents, guard timers of 0 and 200, and writes to
  every element register address through IDs 1, 2 and 15.
  
@@ -495,12 +495,13 @@
 +the other settings at their reset values. Sample 0 is a detection, because
 +the floor starts at zero, so the first clean output must be
 +c + L + POST_GUARD + TAPS and the first slot with the solver free
-+c + L + FREEZE_GUARD + TAPS. The noise seed is one in which no later sample
-+crosses while the floor settles.
++c + L + max(POST_GUARD, FREEZE_GUARD) + TAPS. The noise seed is one in which
++no later sample crosses while the floor settles.
 +
 +``late_enable`` runs elements 0, 1 and 3 at L 128 and enables element 2 for
-+the first time at slot 1000, with a pulse on it three samples later. It is
-+the case that ``scripts/shadow_bench.sh`` runs with the fill shadow monitor.
++the first time at slot 1000, with a pulse on it three samples later. The
++fill shadow monitor's fault check runs it on each faulty copy of the RTL
++(``scripts/shadow_bench.sh --fault late_enable``).
  
  Resets
  ------

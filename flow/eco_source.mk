@@ -1,7 +1,7 @@
 ECO_BUILD := build/eco
 ECO_SOURCE := $(ECO_BUILD)/src
 
-.PHONY: eco-source eco-bench eco-shadow eco-shadow-fault
+.PHONY: eco-source eco-model-test eco-bench eco-shadow eco-shadow-fault
 
 # PATCHED COPY
 # The tracked files of the frozen folders, every patch of eco/ applied in name order, and the
@@ -34,9 +34,13 @@ $(ECO_BUILD)/src.log: $(ECO_BUILD)/src.sha256
 	mv $@.new $@
 	tail -1 $@
 
-# BENCHES OF THE COPY
-# Every case of the copy at TAPS 2, then every macro case written afresh at TAPS 3 and 4.
-eco-bench: $(ECO_BUILD)/src.log
+# MODEL AND BENCHES OF THE COPY
+# The patched model's self-tests, every case of the copy at TAPS 2, then every macro case
+# written afresh at TAPS 3 and 4.
+eco-model-test: $(ECO_BUILD)/src.log
+	cd $(ECO_SOURCE)/model && python3 -m unittest -q test_arith test_rules
+
+eco-bench: eco-model-test
 	cd $(ECO_SOURCE) && tb/run.sh
 	cd $(ECO_SOURCE) && scripts/taps_bench.sh --taps 3 --taps 4
 

@@ -39,6 +39,8 @@ function_checks signoff/stap_pair.toml lock,design,bench,coverage,mutants build/
 # fill shadow monitor, which must pass every macro case and stop each fault copy itself.
 step "release 1.2 copy and its vectors"
 make eco-source
+step "model self-tests of the copy"
+make eco-model-test
 step "function checks of stap_eco"
 function_checks signoff/stap_eco.toml lock,design,bench build/ci/stap_eco_function
 step "function checks of stap_pair_eco"

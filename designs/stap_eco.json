@@ -67,7 +67,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/flow.mk",
+    "config": "flow/eco.mk",
     "sdc": [
       "constraints/stap_func.sdc"
     ]

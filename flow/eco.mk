@@ -6,8 +6,8 @@ ECO_VIEWS := $(ECO_OUT)/views
 ECO_BASE := $(FLOW_BUILD)/final/$(FLOW_TOP)
 # Release 1.1's final DEF, which a rebuild from the frozen sources must reproduce byte for byte
 ECO_BASE_SUM := eco/release_1_1_def.sha256
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-    $(FLOW_DESIGN)))
+ECO_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    designs/$(FLOW_TOP)_eco.json)
 ECO_SETTINGS := flow/eco_settings.tcl $(FLOW_SETTINGS)
 ECO_LIBS := $(EQUIV_LIBS)
 

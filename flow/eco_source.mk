@@ -21,7 +21,7 @@ $(ECO_BUILD)/src.sha256: $(eco_source_inputs) FORCE
 $(ECO_BUILD)/src.log: $(ECO_BUILD)/src.sha256
 	exec 9> $(ECO_BUILD)/src.lock; flock 9; set -e; \
 	if [ $@ -nt $< ]; then echo "$(ECO_SOURCE) was built meanwhile"; exit 0; fi; \
-	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new; \
+	rm -rf $(ECO_SOURCE).new; \
 	mkdir -p $(ECO_SOURCE).new; \
 	git ls-files -z $(eco_folders) | xargs -0 cp --parents -t $(ECO_SOURCE).new; \
 	for patch in $(eco_patches); do \
@@ -30,6 +30,7 @@ $(ECO_BUILD)/src.log: $(ECO_BUILD)/src.sha256
 	done; \
 	find $(ECO_SOURCE).new/tests/cases -mindepth 1 -maxdepth 1 -type d -exec rm -r {} +; \
 	(cd $(ECO_SOURCE).new && python3 model/gen_cases.py) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }; \
+	rm -rf $(ECO_SOURCE); \
 	mv $(ECO_SOURCE).new $(ECO_SOURCE); \
 	mv $@.new $@
 	tail -1 $@

@@ -323,3 +323,118 @@ each. Run r17 is the release 1.1 run from a clean checkout.
      - ``make equiv``, ``make equiv-place`` and ``make equiv-final`` (each
        gate stands for its enable), and the locked bench on the RTL and on
        the synthesized and final netlists at both levels (run r17)
+
+Release 1.2 functional ECO
+--------------------------
+
+Release 1.2 ends an element's fill in the first slot that reads a word written
+since its clear and lets the look-ahead act on every word written since then.
+It is built as an ECO on release 1.1's routed database, with spare cells
+placed in the same pass. The plan of the change and of the ECO was reviewed
+once in the same way, by reading only, and rows E1 to E5 are its findings. A
+cover names the case, make target or sign-off check that exercises the fix.
+Where it gives a result, the commit whose run gave it is named. Run r18 is
+release 1.2's record and its run from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 28 22 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - E1
+     - serious
+     - After a reset the shorter fill gains nothing, so a test of the first
+       clean output at c + L + TAPS - 1 after a reset cannot pass. Take
+       TAPS 2, L 32 and the reset values (THRESH 8.0, POST_GUARD 4,
+       FREEZE_GUARD 16). The floor restarts at zero, so any nonzero sample c
+       is a detection. b is set for outputs c + 32 to c + 36, the first clean
+       output is c + L + POST_GUARD + TAPS = c + 38, and the freeze lasts to
+       c + 50, in release 1.1 as with the change.
+     - The rule c + L + TAPS - 1 is stated for a LOOKAHEAD write and a
+       re-enable. The rule after a reset or a first enable is stated as such,
+       with the first clean output at c + L + POST_GUARD + TAPS and the
+       solver free from c + L + max(POST_GUARD, FREEZE_GUARD) + TAPS.
+     - ``reset_noise`` and ``fill_end``, whose figures the case generator
+       checks against the model, in ``make eco-bench`` at TAPS 2, 3 and 4,
+       and in sign-off's bench and gate-level simulation through
+       ``directed``. With release 1.1's model ``fill_end`` stops the
+       generator (first clean output 234 against 233, commit 0b230d2).
+   * - E2
+     - serious
+     - The look-ahead stayed ignored to the end of the shorter fill, so a
+       pulse just after a clear leaked its leading edge. LOOKAHEAD written,
+       clear in slot c, L 32, pre-guard 8, TAPS 2, and a pulse first
+       detected at sample c + 3. Its look-ahead word is read in slot c + 27,
+       while the element still fills, so samples c to c + 2 enter
+       unblanked.
+     - The look-ahead acts on every word written since the element's clear
+       (fill counter above L - Pe), and the element's pre-guard counter is
+       cleared at the clear.
+     - ``preguard_after_clear_32`` and ``preguard_after_clear_255`` (a pulse
+       first detected at each of samples c + 1 to c + Pe - 1 after a reset,
+       an enable and a LOOKAHEAD write), in the same runs as E1. With release
+       1.1's model both stop the generator (commit 0b230d2).
+   * - E3
+     - serious
+     - Spares placed in the same ECO fail the frozen check's clock-tree item,
+       because the 95 spare flops are new clock sinks, and their 1,330 cells
+       and tie nets swamp the patch's own figures in ``cells_added`` and
+       ``nets_rerouted``.
+     - Spare cells are named by the prefix ``spare_``, which the frozen
+       table lists under ``except`` with a reason, beside the swept cells.
+       The goals on ``cells_added``, ``cells_removed`` and ``nets_rerouted``
+       are set as the patch plus the spares, and the run record gives the
+       split.
+     - sign-off's frozen check of ``stap_eco`` with
+       ``signoff/stap_eco_frozen.toml``, and ``make eco-frozen-list``, which
+       holds that table equal to the ECO's own list of swept cells (a list
+       short of one cell fails it, commit 49bb10e); sign-off's goals in run
+       r18
+   * - E4
+     - serious
+     - A fill shadow monitor with one shadow bit per mask word false-fires
+       or goes blind when one element is enabled alone. Elements
+       0, 1 and 3 run at L 128 and element 2 is enabled in slot 1000. If its
+       clear drops the bit of every word, the words that elements 0, 1 and 3
+       still read are flagged. If it drops none, element 2 can read words
+       written before its clear unseen.
+     - One shadow bit per element in each mask word and delay-line word, set
+       by the write, cleared by that element's clear, and checked on every
+       read that the element uses.
+     - ``make eco-shadow``, every macro case with the monitor bound in and
+       every variable, SRAM contents included, starting random, ``late_enable``
+       among them. ``make eco-shadow-fault``, where the monitor must stop
+       ``late_enable`` on ``eco/faults/fill_early.patch`` (fill target L) and
+       ``eco/faults/lookahead_early.patch`` (look-ahead one slot early).
+       Commit 5488afa: 22 of 22 cases pass and both faults are caught.
+   * - E5
+     - serious
+     - ``make signoff`` from a clean checkout cannot pass the new
+       configurations in one run, because sign-off's record check needs their
+       rows in ``runs/signoff.csv``, which a clean checkout lacks.
+     - A ``--record`` run of both ECO configurations on a clean build, whose
+       rows are committed before the clean ``make signoff`` and
+       ``make release``.
+     - the rows of ``stap_eco`` and ``stap_pair_eco`` in
+       ``runs/signoff.csv``, and sign-off's record check in the clean
+       ``make signoff`` and ``make release`` of run r18
+
+The review also noted three minor points:
+
+- The ECO'd netlist exists at TAPS 2 only. Release 1.2 at TAPS 3 and 4 is
+  checked on the RTL alone, by ``make eco-bench``, with no synthesis, layout
+  or gate-level run at those sizes.
+- Synthesis folds a counter's saturation hold into the enable of the bank gate
+  in front of it, so that enable is part of the changed cone. The ECO rewires
+  the gate's enable as well as the registers' D pins, 9 gate enables in this
+  ECO. Sign-off's equivalence check of the ECO'd netlist against the patched
+  synthesis, which compares every register's clock as well as its next state,
+  covers it.
+- The ECO reuses the release's finishing stage, which writes the DEF before
+  extraction because extraction drops the router's patches. The DEF that
+  sign-off and the GDS merge take keeps them, and sign-off's routing, drc and
+  lvs checks of ``stap_eco`` read that DEF.

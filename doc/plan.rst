@@ -564,6 +564,104 @@ Special cases
 - An element is enabled when the active copy of its enable changes from 0 to 1,
   so a 1-0-1 sequence of writes between two slots does nothing.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes only the fill and the look-ahead of the mask line (Fill,
+Release 1.2). Release 1.1's layout is signed off and chips are built on its
+abstract, so we make the change as a functional ECO on release 1.1's routed
+database instead of running the flow again. A new run would place, build the
+clock tree and stitch the chains afresh for a change in one unit, and every
+path would have to be closed again. The ECO keeps release 1.1's pins,
+outline, placement, clock tree and scan chains, and places and routes only
+the new logic and the nets that it touches.
+
+Before the ECO starts, make rebuilds release 1.1's routed database from the
+frozen sources and checks its DEF against release 1.1's SHA-256 sum, so the
+patch always lands on the signed-off layout.
+
+Finding the patch
+~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with release 1.1's settings. An equivalence
+run of the frozen and the new synthesized netlist, with registers paired by
+name, must fail, and it lists every register whose next state differs. All 80
+are in the mask line (``u_mask_line``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+   * - ``fill_count``
+     - 36, 9 per element
+   * - ``filling``
+     - 4
+   * - ``guard``
+     - 32, 8 per element
+   * - ``blk_b``
+     - 4
+   * - ``blk_s``
+     - 4
+
+Synthesis folds part of a register's next state into the enable of the bank
+gate in front of it, such as a counter's hold at its end. Nine bank-gate
+enables differ for that reason. The layout's gate takes the new enable only
+when every register behind it stands behind a gate with that enable in the
+new netlist, and the patch stops otherwise.
+
+The patch copies into the layout the fan-in cone of each changed register's D
+pin and of each new gate enable, from the new netlist back to registers, SRAM
+outputs and ports. A cone net whose structure the layout already has is taken
+from the layout and ends the cone there. A net's structure is its driving
+cell's function over the structures of its inputs, with drive strength left
+out and buffers passed through, so nets that the layout resized or buffered
+still match. A changed register keeps its name and its clock, reset and scan
+pins, and takes the new D. The old cones left without loads are then swept
+back along their inputs. Storage cells, clock gates, SRAMs, diodes and
+dont_touch cells are never removed.
+
+.. list-table:: The patch in run r18
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Registers that change
+     - 80
+   * - Bank-gate enables moved
+     - 9
+   * - Cells copied from the new netlist
+     - 542
+   * - Cone nets taken from the layout
+     - 146
+   * - Cells swept
+     - 384
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+- Every cell of release 1.1's layout is locked. A new cell starts at the
+  mean place of the placed cells on its nets, in eight rounds so that cells
+  fed only by new cells follow their neighbours, and is then legalized into
+  free sites.
+- Timing repair runs with every frozen cell dont_touch, so only new cells are
+  resized and only new buffers are added, with 0.15 ns of setup and 0.1 ns of
+  hold margin. After repair 605 cells are new outside the spares.
+- The spare cells are placed next (below). The stage stops if a frozen cell
+  moved or was removed outside the sweep.
+- The router takes out the wires of every net that the patch touched (1,075
+  nets) and routes them again. Every other wire stays. Antenna repair places
+  diodes with every other cell locked.
+- The release's own finishing stage adds fill, extracts, and writes the
+  database, DEF, netlist and parasitics.
+
+Sign-off's frozen check compares the ECO'd layout with release 1.1's routed
+DEF and must find the pins, outline, placement and clock tree unchanged. Its
+table allows the swept cells and the spare cells (``spare_*``) alone, and
+``make eco-frozen-list`` holds it equal to the ECO's own list of swept cells.
+Sign-off's goals bound the ECO with the spares included, at 2,000 cells added,
+400 removed and 1,900 nets rerouted (1,935, 384 and 1,838 in run r18).
+
 Size
 ----
 

@@ -662,6 +662,101 @@ table allows the swept cells and the spare cells (``spare_*``) alone, and
 Sign-off's goals bound the ECO with the spares included, at 2,000 cells added,
 400 removed and 1,900 nets rerouted (1,935, 384 and 1,838 in run r18).
 
+Spare cells
+~~~~~~~~~~~
+
+The ECO also places spare cells, so that the next functional fix can be
+made in metal alone. They stand in clusters of 14 cells:
+
+.. list-table:: Spare cells in run r18
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Per cluster
+     - In all
+   * - Inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - 190
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 2
+     - 190
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 2
+     - 190
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 1
+     - 95
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 1
+     - 95
+   * - A21O
+     - ``sg13g2_a21o_1``
+     - 1
+     - 95
+   * - Buffer
+     - ``sg13g2_buf_2``
+     - 1
+     - 95
+   * - Scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 95
+   * - Tie-low
+     - ``sg13g2_tielo``
+     - 3
+     - 285
+   * - All
+     -
+     - 14
+     - 1,330
+
+Every input of a cluster, clock and reset included, is tied low, and each of
+the three tie cells drives eight of the 24 inputs, the fanout limit.
+The flop therefore rests in reset with its clock and scan enable low, and it
+stays out of the scan chains and the clock tree. Every spare cell and tie net
+is dont_touch, so no repair or sweep removes them. Their names start with
+``spare_`` (``spare_c12_nand2_1``), which the frozen table and a later ECO go
+by.
+
+A cluster should lie within 100 um of every logic cell, so that the wire to a
+spare stays short. Clusters stand on a staggered lattice, every other row
+shifted by half the x pitch p_x, with the outer rows e = 50 um inside the core
+and an odd row count, so that both outer rows carry points at the core's west
+and east edges. A lattice point then serves a disc of radius
+
+  r = (p_y^2 + p_x^2 / 4) / (2 p_y),
+
+the circumradius of two neighbours in one row and the nearest point of the
+next, and the core's edge midway between two outer points lies
+sqrt(p_x^2 / 4 + e^2) away. The edge alone needs
+p_x <= 2 sqrt(100^2 - 50^2) = 173.2 um. The settings give pitches of
+180 x 150 um, which the lattice rounds down to whole steps of the
+2586.72 x 650.16 um core. That gives 15 columns of 172.45 um, and four row
+steps of 137.54 um over the 550.16 um between the outer rows, so five rows and
+78 points. Then
+
+  r = (137.54^2 + 86.22^2) / (2 x 137.54) = 95.8 um
+
+and the edge lies sqrt(86.22^2 + 50^2) = 99.7 um from its nearest points.
+
+A point that falls on an SRAM or its halo moves to the nearest free row span,
+and a cluster forms around its widest cell in the nearest free sites, which in
+dense logic can lie tens of microns off its point. Where a logic cell is still
+over 100 um from every cluster, a cluster is added at that cell, up to a
+quarter of the lattice's count. Run r18 adds 17 clusters to the 78, and its
+largest distance from a logic cell to the nearest cluster is 100.0 um
+(140.1 um Manhattan).
+
+The 95 clusters take 17,064 um2, 2.18% of the 784,416 um2 of the other
+cells, a little over the 1 to 2% that we aimed at. The lattice alone would
+take 1.79%, and the 17 added clusters bring it over 2%.
+
 Size
 ----
 

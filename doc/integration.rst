@@ -5,10 +5,54 @@ Integration notes
 TAPS 2, and the chip places two of them end to end as ``stap_pair``. Release
 1.1 keeps release 1.0's outline, pins and blockages, so a chip built on 1.0
 takes it unchanged. Only the antenna figures of the abstract's pins changed,
-with the wiring behind them. Its power, clock and timing figures below are
-new. This
-note gives what the chip needs to place, power, clock and time the macro. The
-ports and the register map are in ``doc/interface.rst``.
+with the wiring behind them. Release 1.2 is a functional ECO on release 1.1's
+routed layout and keeps the same abstract. This note gives what the chip needs
+to place, power, clock and time the macro. The ports and the register map are
+in the Equuleus-STAP interface.
+
+Release 1.2
+-----------
+
+Release 1.2 changes what ``out_blank`` and the solver's freeze do after a
+clear, and nothing else at the ports. Its layout is release 1.1's routed
+database with a patch of the mask line and 95 clusters of spare cells added
+(Equuleus-STAP implementation plan, Release 1.2 ECO). The outline, pins,
+placement, clock tree and scan chains are release 1.1's.
+
+.. list-table:: After a clear in slot c, with no detection near unless stated
+   :header-rows: 1
+
+   * - Case
+     - Release 1.1
+     - Release 1.2
+   * - First output with ``out_blank`` clear, and first slot with the solver
+       free, after a LOOKAHEAD write or a re-enable
+     - c + L + 2 TAPS - 2
+     - c + L + TAPS - 1
+   * - A detection first seen at sample m, 1 to Pe - 1 samples after the
+       clear
+     - no sample before m is blanked by the pre-guard
+     - every output that carries a sample from c to m is blanked
+
+After a reset or an element's first enable the detector's floor starts at
+zero, so sample c is a detection whenever its power is nonzero. The first
+clean output is then c + L + POST_GUARD + TAPS, and the solver is free from
+slot c + L + max(POST_GUARD, FREEZE_GUARD) + TAPS. At L 32 and the reset
+values these are c + 38 and c + 50, as in release 1.1. A later sample that is
+detected while the floor settles moves both later. The Equuleus-STAP interface
+gives these rules in Where requests meet.
+
+The abstract is unchanged. ``make eco-abstract`` holds the ECO'd LEF to
+release 1.0's 241 pins and 548 shapes, in name, direction, layer, place and
+size, and it passed on the ECO'd views (run r18). A chip built on the 1.0 or
+1.1 abstract therefore takes release 1.2 as it is.
+
+The netlist, parasitics and timing models are rebuilt from the ECO'd layout
+by the same writer, constraints and checks as release 1.1's. The power,
+clock, timing, scan and ring figures in the sections below are release 1.1's
+(run r17), and run r18 records release 1.2's. The 95 spare flops are held in
+reset with every input tied low, clock included, so they are no sinks of the
+clock tree. A later fix that uses the spares needs new metal masks only.
 
 Hand-off views
 --------------
@@ -59,12 +103,12 @@ from the pair's own layout.
        GDS
      - sign-off's drc, lvs and antenna checks at ``stap_pair``
 
-The models agree with the extracted netlist within 6.5 ps at slow, 5.8 ps at
-typical and 3.8 ps at fast (``make check-views``, run r17). The fast corner's
-standard cells are characterized at -40 C and its SRAMs at -55 C, and the
-model is labelled -40 C. The abstract has the layout's 239 signal pins where
-the layout has them and both supply pins on TopMetal1 (``make check-abstract``).
-Its 241 pins and 548 shapes, supply shapes included, are those of release
+Release 1.1's models agree with the extracted netlist within 6.5 ps at slow,
+5.8 ps at typical and 3.8 ps at fast (``make check-views``, run r17). The
+fast corner's standard cells are characterized at -40 C and its SRAMs at
+-55 C, and the model is labelled -40 C. The abstract has the layout's 239
+signal pins where the layout has them and both supply pins on TopMetal1
+(``make check-abstract``). Its 241 pins and 548 shapes, supply shapes included, are those of release
 1.0, in name, direction, layer, place and size.
 
 Placement and abutment

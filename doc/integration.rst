@@ -57,10 +57,18 @@ clock tree. A later fix that uses the spares needs new metal masks only.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the sources and collects them in
-``build/handoff`` with a list of their SHA-256 sums (``SHA256SUMS``). It runs
-the macro's stages first, as ``make signoff`` does, and takes the pair's GDS
-from the pair's own layout.
+``make release`` builds release 1.2's views from the ECO'd layout
+(``make eco-handoff``) and collects them in ``build/handoff`` with a list of
+their SHA-256 sums (``SHA256SUMS``). It runs the ECO's stages first, as
+``make signoff`` does, and takes the pair's GDS from the pair built on the
+ECO'd views. ``make handoff`` still builds release 1.1's views from release
+1.1's layout into the same folder.
+
+The table gives how each view is made and checked. For release 1.2 the
+checks run on the ECO'd views through ``make eco-checks``, with
+``make eco-abstract``, ``make eco-equiv`` (against the patched RTL) and
+``make eco-scan-flush`` in place of ``make check-abstract``,
+``make equiv-final`` and ``make scan-flush``.
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +448,9 @@ next, 20 in all. The bank gates below a root start no branch.
   the chains shift. In function both are held low.
 - ``make scan-flush`` shifts a pattern through every chain of the final
   netlist and checks it at ``scan_out`` (run r17).
+- Release 1.2 adds 95 spare scan flops (``sg13g2_sdfrbpq_1``) in no chain,
+  so the chains are release 1.1's. ``make eco-scan-flush`` shifts release
+  1.1's chains through the ECO'd netlist.
 
 What is open
 ------------

@@ -13,9 +13,12 @@ set spare_mix {
 }
 
 # Every input of a cluster is tied low, reset and clock included, so the flop rests in reset.
-# Each tie cell takes at most Liberty's fanout limit.
+# A tie cell takes six inputs, under Liberty's fanout limit of eight. With eight, one tie net
+# of a cluster at the core's east edge was routed with a via on a four-way Metal2 junction,
+# which sign-off's extractor read as two pieces (run r18), while the router, LVS and the
+# flow's extraction saw one net. Shorter tie nets route without such junctions.
 set spare_tie sg13g2_tielo
-set spare_tie_fanout 8
+set spare_tie_fanout 6
 
 # Clusters stand on a staggered lattice, every other row shifted by half the x pitch, and the
 # outer rows, which keep the points on the core's edges, stand inside the core by the edge

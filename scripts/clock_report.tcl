@@ -19,7 +19,17 @@ read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
 # FLIP-FLOPS
-set flop_pins [flop_clock_pins]
+# Spare flip-flops of an ECO have their clock tied off. They are counted and left out.
+set flop_pins {}
+set tied_flops 0
+foreach pin [flop_clock_pins] {
+    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[llength $driver] && [string match sg13g2_tie* [get_property $driver ref_name]]} {
+        incr tied_flops
+    } else {
+        lappend flop_pins $pin
+    }
+}
 set flops [rise_arrivals $flop_pins $corner]
 if {[dict size $flops] != [llength $flop_pins]} {
     error "[expr {[llength $flop_pins] - [dict size $flops]}] flip-flops have no rising arrival from core_clk"
@@ -98,7 +108,7 @@ if {$skew > $skew_limit} { lappend failures [format "skew %.3f ns over %.3f ns" 
 
 # TABLE
 set channel [open $out/$corner.txt w]
-puts $channel "$corner corner, [dict size $flops] flip-flops, [dict size $rams] SRAMs"
+puts $channel "$corner corner, [dict size $flops] flip-flops, [dict size $rams] SRAMs, $tied_flops spare flip-flops with a tied clock left out"
 puts $channel [format "  %-44s %8s %8s %8s %8s" "flip-flops (ns)" min mean max limit]
 puts $channel [format "  %-44s %8.3f %8.3f %8.3f %8.3f" "insertion delay" $first $mean $last $latency_limit]
 puts $channel [format "  %-44s %8s %8s %8.3f %8.3f" skew "" "" $skew $skew_limit]

@@ -110,19 +110,19 @@ extra_rules = false
 figure = "power_mw"
 max = 47.0
 
-# The ECO's size: the patch's 542 cone cells with about 60 buffers of its repair, and 1,330 spare
-# cells (95 clusters of 14), within 3%
+# The ECO's size: the patch's 542 cone cells with about 60 buffers of its repair, and 1,410 spare
+# cells (94 clusters of 15), within 3%
 [[goal]]
 figure = "cells_added"
-max = 2000
+max = 2080
 
 # The old fan-in cones of the changed registers and gate enables, swept as dead logic
 [[goal]]
 figure = "cells_removed"
 max = 400
 
-# The nets of the patch, the spares' tie nets, the nets that gained or lost a pin, and those that
-# the router moved beside them
+# The nets of the patch and its repair (about 890), the spares' 376 tie nets, the nets that
+# gained or lost a pin, and those that the router moved beside them, within 3%
 [[goal]]
 figure = "nets_rerouted"
-max = 1900
+max = 1990

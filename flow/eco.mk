@@ -120,9 +120,12 @@ eco-checks: eco-views
 	$(MAKE) check-views check-views-fault clock-report tree-report $(eco_view_folders)
 	$(MAKE) eco-scan-flush eco-scan-flush-fault eco-abstract eco-equiv eco-reset-x
 
-# Equivalence of the routed netlist of the views with the patched RTL
+# Equivalence of the routed netlist of the views with the patched RTL. The spare cells are
+# taken out of a copy first, after a check that no other cell reads them, and the hints are
+# those of the patched synthesis, whose cones the patch copied.
 eco-equiv:
-	$(call equiv_run,$(ECO_VIEWS)/equiv,$(FLOW_TOP),$(ECO_OUT)/synth/files.f,$(FLOW_TAPS),$(ECO_VIEWS)/$(FLOW_TOP).v,$(FLOW_BUILD)/synth/hints,$(FLOW_TOP)_eco,scan_out)
+	python3 scripts/strip_spares.py --netlist $(ECO_VIEWS)/$(FLOW_TOP).v --out $(ECO_VIEWS)/$(FLOW_TOP)_without_spares.v
+	$(call equiv_run,$(ECO_VIEWS)/equiv,$(FLOW_TOP),$(ECO_OUT)/synth/files.f,$(FLOW_TAPS),$(ECO_VIEWS)/$(FLOW_TOP)_without_spares.v,$(ECO_OUT)/synth/hints,$(FLOW_TOP)_place,scan_out)
 
 # The chains are those of release 1.1; the spare flops stay out of them.
 eco-scan-flush:

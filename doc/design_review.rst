@@ -381,7 +381,7 @@ release 1.2's record and its run from a clean checkout.
    * - E3
      - serious
      - Spares placed in the same ECO fail the frozen check's clock-tree item,
-       because the 95 spare flops are new clock sinks, and their 1,330 cells
+       because the 94 spare flops are new clock sinks, and their 1,410 cells
        and tie nets swamp the patch's own figures in ``cells_added`` and
        ``nets_rerouted``.
      - Spare cells are named by the prefix ``spare_``, which the frozen

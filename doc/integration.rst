@@ -15,7 +15,7 @@ Release 1.2
 
 Release 1.2 changes what ``out_blank`` and the solver's freeze do after a
 clear, and nothing else at the ports. Its layout is release 1.1's routed
-database with a patch of the mask line and 95 clusters of spare cells added
+database with a patch of the mask line and 94 clusters of spare cells added
 (Equuleus-STAP implementation plan, Release 1.2 ECO). The outline, pins,
 placement, clock tree and scan chains are release 1.1's.
 
@@ -50,7 +50,7 @@ size, and it passed on the ECO'd views (run r18). A chip built on the 1.0 or
 The netlist, parasitics and timing models are rebuilt from the ECO'd layout
 by the same writer, constraints and checks as release 1.1's. The power,
 clock, timing, scan and ring figures in the sections below are release 1.1's
-(run r17), and run r18 records release 1.2's. The 95 spare flops are held in
+(run r17), and run r18 records release 1.2's. The 94 spare flops are held in
 reset with every input tied low, clock included, so they are no sinks of the
 clock tree. A later fix that uses the spares needs new metal masks only.
 
@@ -448,7 +448,7 @@ next, 20 in all. The bank gates below a root start no branch.
   the chains shift. In function both are held low.
 - ``make scan-flush`` shifts a pattern through every chain of the final
   netlist and checks it at ``scan_out`` (run r17).
-- Release 1.2 adds 95 spare scan flops (``sg13g2_sdfrbpq_1``) in no chain,
+- Release 1.2 adds 94 spare scan flops (``sg13g2_sdfrbpq_1``) in no chain,
   so the chains are release 1.1's. ``make eco-scan-flush`` shifts release
   1.1's chains through the ECO'd netlist.
 

@@ -649,8 +649,8 @@ Placement and routing
   hold margin. After repair 605 cells are new outside the spares.
 - The spare cells are placed next (below). The stage stops if a frozen cell
   moved or was removed outside the sweep.
-- The router takes out the wires of every net that the patch touched (1,075
-  nets) and routes them again. Every other wire stays. Antenna repair places
+- The router takes out the wires of every net that the patch touched (1,166
+  nets with the spares' tie nets) and routes them again. Every other wire stays. Antenna repair places
   diodes with every other cell locked.
 - The release's own finishing stage adds fill, extracts, and writes the
   database, DEF, netlist and parasitics.
@@ -659,14 +659,14 @@ Sign-off's frozen check compares the ECO'd layout with release 1.1's routed
 DEF and must find the pins, outline, placement and clock tree unchanged. Its
 table allows the swept cells and the spare cells (``spare_*``) alone, and
 ``make eco-frozen-list`` holds it equal to the ECO's own list of swept cells.
-Sign-off's goals bound the ECO with the spares included, at 2,000 cells added,
-400 removed and 1,900 nets rerouted (1,935, 384 and 1,838 in run r18).
+Sign-off's goals bound the ECO with the spares included, at 2,080 cells added,
+400 removed and 1,990 nets rerouted (2,015, 384 and 1,928 in run r18).
 
 Spare cells
 ~~~~~~~~~~~
 
 The ECO also places spare cells, so that the next functional fix can be
-made in metal alone. They stand in clusters of 14 cells:
+made in metal alone. They stand in clusters of 15 cells:
 
 .. list-table:: Spare cells in run r18
    :header-rows: 1
@@ -678,46 +678,50 @@ made in metal alone. They stand in clusters of 14 cells:
    * - Inverter
      - ``sg13g2_inv_1``
      - 2
-     - 190
+     - 188
    * - NAND2
      - ``sg13g2_nand2_1``
      - 2
-     - 190
+     - 188
    * - NOR2
      - ``sg13g2_nor2_1``
      - 2
-     - 190
+     - 188
    * - XOR2
      - ``sg13g2_xor2_1``
      - 1
-     - 95
+     - 94
    * - MUX2
      - ``sg13g2_mux2_1``
      - 1
-     - 95
+     - 94
    * - A21O
      - ``sg13g2_a21o_1``
      - 1
-     - 95
+     - 94
    * - Buffer
      - ``sg13g2_buf_2``
      - 1
-     - 95
+     - 94
    * - Scan flop with reset
      - ``sg13g2_sdfrbpq_1``
      - 1
-     - 95
+     - 94
    * - Tie-low
      - ``sg13g2_tielo``
-     - 3
-     - 285
+     - 4
+     - 376
    * - All
      -
-     - 14
-     - 1,330
+     - 15
+     - 1,410
 
 Every input of a cluster, clock and reset included, is tied low, and each of
-the three tie cells drives eight of the 24 inputs, the fanout limit.
+the four tie cells drives six of the 24 inputs, under the fanout limit of
+eight. With eight inputs a tie, one tie net at the core's east edge was
+routed with a via on a four-way Metal2 junction, which sign-off's extractor
+read as two pieces while LVS saw one net. The shorter nets of six route
+without it.
 The flop therefore rests in reset with its clock and scan enable low, and it
 stays out of the scan chains and the clock tree. Every spare cell and tie net
 is dont_touch, so no repair or sweep removes them. Their names start with
@@ -749,13 +753,13 @@ A point that falls on an SRAM or its halo moves to the nearest free row span,
 and a cluster forms around its widest cell in the nearest free sites, which in
 dense logic can lie tens of microns off its point. Where a logic cell is still
 over 100 um from every cluster, a cluster is added at that cell, up to a
-quarter of the lattice's count. Run r18 adds 17 clusters to the 78, and its
+quarter of the lattice's count. Run r18 adds 16 clusters to the 78, and its
 largest distance from a logic cell to the nearest cluster is 100.0 um
-(140.1 um Manhattan).
+(140.5 um Manhattan).
 
-The 95 clusters take 17,064 um2, 2.18% of the 784,416 um2 of the other
+The 94 clusters take 17,567 um2, 2.24% of the 784,416 um2 of the other
 cells, a little over the 1 to 2% that we aimed at. The lattice alone would
-take 1.79%, and the 17 added clusters bring it over 2%.
+take 1.86%, and the 16 added clusters bring it over 2%.
 
 Size
 ----

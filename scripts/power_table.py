@@ -32,8 +32,11 @@ CENTRE = [
 ]
 TOP = "top: output, epoch and reset registers"
 ADDED = "registers added in layout"
+# Spare cells of an ECO stand outside every unit, with their clocks and inputs tied off.
+SPARE_PREFIX = "spare_"
+SPARES = "spare cells"
 HEAD_UNITS = ["u_slot", "u_config", "u_mask_line, u_mask"]
-TAIL_UNITS = ["u_combiner", "u_solver", TOP, ADDED]
+TAIL_UNITS = ["u_combiner", "u_solver", TOP, ADDED, SPARES]
 
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\[[^\]]*\])|(\d+'[sS]?[bodhBODH][0-9a-fA-FxXzZ_]+)|(\d+)|(\S)")
 
@@ -448,7 +451,7 @@ def main():
             fail(f"{args.netlist}: instance {name} is not in {args.tsv}")
     total = sum(row[4] for row in power.values())
 
-    kinds = {name: cell_class(cell) for name, (cell, _) in cells.items()}
+    kinds = {name: "spare" if name.startswith(SPARE_PREFIX) else cell_class(cell) for name, (cell, _) in cells.items()}
     find, drivers, sinks, outputs, inputs, port_nets = connect(cells, ports, aliases)
     if port_nets.get(find(args.clock)) != "input":
         fail(f"{args.netlist}: no input port {args.clock}")
@@ -528,6 +531,8 @@ def main():
         kind = kinds[name]
         if name in clock_cells:
             part = "Clock network"
+        elif kind == "spare":
+            part = "Spare cells"
         elif kind in ("flop", "latch"):
             part = "Flops and latches"
         elif kind == "ram":
@@ -558,6 +563,9 @@ def main():
                 unit_bits[units[name]] += 1
                 group_bits[groups[name]] += 1
                 group_enable[groups[name]].add("$_DFFE_" in name or "$_SDFFE" in name)
+        elif kind == "spare":
+            by_unit[SPARES]["logic"] += watts
+            by_group[SPARES]["logic"] += watts
         elif kind == "logic":
             labels = reached[name]
             unit_labels = [label for label in labels if isinstance(label, str)]
@@ -571,7 +579,7 @@ def main():
 
     # PARTS
     rows = []
-    for part in ("Flops and latches", "Clock network", "Logic", "SRAMs", "Fill and antenna cells"):
+    for part in ("Flops and latches", "Clock network", "Logic", "SRAMs", "Spare cells", "Fill and antenna cells"):
         count, internal, switching, leakage, watts = parts[part]
         rows.append((part, f"{count:,}", milliwatts(internal), milliwatts(switching),
                      milliwatts(leakage), milliwatts(watts), f"{abs(100 * watts / total):.1f}" if abs(watts) < 1e-9 else f"{100 * watts / total:.1f}"))

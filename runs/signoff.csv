@@ -16,6 +16,23 @@ stap,setup_slack_ns,0.511224
 stap,synth_cells,40763
 stap,timed_endpoints,35323
 stap,wire_length_um,2.43139e+06
+stap_eco,bench_clocks_per_output,6
+stap_eco,bench_latency_excess_clocks,16
+stap_eco,bench_reference_latency_excess_clocks,16
+stap_eco,cell_area_um2,801983
+stap_eco,core_area_um2,1.68178e+06
+stap_eco,die_area_um2,1.72728e+06
+stap_eco,excepted_endpoints,11210
+stap_eco,exceptions,12
+stap_eco,hold_slack_ns,0.090633
+stap_eco,latency_excess_spread_clocks,0
+stap_eco,max_delays_ns,30.6
+stap_eco,period_ns,7.2727
+stap_eco,power_mw,36.7927
+stap_eco,setup_slack_ns,0.483907
+stap_eco,synth_cells,41151
+stap_eco,timed_endpoints,35323
+stap_eco,wire_length_um,2.46339e+06
 stap_pair,bench_latency_excess_clocks,16
 stap_pair,cell_area_um2,22373.4
 stap_pair,core_area_um2,3.72284e+06
@@ -30,3 +47,17 @@ stap_pair,setup_slack_ns,0.126247
 stap_pair,synth_cells,2
 stap_pair,timed_endpoints,848
 stap_pair,wire_length_um,41037.6
+stap_pair_eco,bench_latency_excess_clocks,16
+stap_pair_eco,cell_area_um2,22395.1
+stap_pair_eco,core_area_um2,3.72284e+06
+stap_pair_eco,die_area_um2,3.76383e+06
+stap_pair_eco,excepted_endpoints,16
+stap_pair_eco,exceptions,8
+stap_pair_eco,hold_slack_ns,0.232207
+stap_pair_eco,max_delays_ns,23.6
+stap_pair_eco,period_ns,7.2727
+stap_pair_eco,power_mw,75.6303
+stap_pair_eco,setup_slack_ns,0.126429
+stap_pair_eco,synth_cells,2
+stap_pair_eco,timed_endpoints,848
+stap_pair_eco,wire_length_um,41188.6

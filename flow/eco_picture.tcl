@@ -19,6 +19,6 @@ set pictures {
         select -name $name -type Inst -highlight 0
     }
     select -name "spare_*" -type Inst -highlight 2
-    save_image -resolution 1.0 $::out/eco.png
+    save_image -resolution 1.6 $::out/eco.png
 }
 gui::show $pictures false

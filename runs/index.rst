@@ -211,6 +211,18 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 0 (kit deck)
      - 47,214 / 1,849 in the ring
      - 782,420 / 22,373
+   * - r18 release 1.2, the ECO on release 1.1's database, make signoff and
+       make release, clean checkout
+     - 3dc5084
+     - both ECO configurations, SIGNOFF PASS, also at the release bars
+       (36.8 mW)
+     - +0.484 / +0.126
+     - 0
+     - +0.091 / +0.232
+     - 0
+     - 0 (kit deck)
+     - 48,845 with 1,410 spares / 1,851 in the ring
+     - 801,983 / 22,395
 
 Records:
 
@@ -249,7 +261,13 @@ Records:
   unit, the clock tree and scan with bank gates, and the frozen outline.
 - ``r17_release.rst``: release 1.1, the hand-off views and the release runs
   of both levels from a clean checkout.
+- ``r18_release_1_2.rst``: release 1.2, the fill change as an ECO on release
+  1.1's routed database with spare cells, the extractor's split tie net, the
+  truncated list of differences, and the release runs of both ECO
+  configurations from a clean checkout.
 
+``stap_eco_routed.png`` is the ECO'd macro of r18, release 1.2, with the
+patch's cells in green above the mask SRAM and the spare clusters in teal.
 ``stap_routed.png`` is the routed macro of r17, release 1.1.
 ``stap_pair_routed.png`` is the pair of r17 with its top straps hidden, the
 two macros in green and orange and the ring's hold cells highlighted, and

@@ -46,7 +46,7 @@ class Netlist:
                     pins[pin.group(1)] = net_name(pin.group(2))
             self.instances[name] = (cell, pins, match.span(3))
             for pin, net in pins.items():
-                if pin in ("Q", "X", "Y"):
+                if pin in ("Q", "Q_N", "X", "Y"):
                     self.driver[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
@@ -79,6 +79,7 @@ class Netlist:
         """Flops and lockup latches of the chain from scan_in[chain], as (kind, name) in
         shift order, and the port it ends on, or a fault."""
         elements = []
+        self.out_inversions = []
         net = f"scan_in[{chain}]"
         inversions = 0
         while True:
@@ -91,15 +92,29 @@ class Netlist:
                 kind, name, step = inner_stops[0]
                 if (kind, name) in elements:
                     return elements, None, f"loop at {name}"
+                if self.out_inversions:
+                    self.out_inversions[-1] += step
                 elements.append((kind, name))
+                self.out_inversions.append(0)
                 inversions += step
-                net = self.instances[name][1].get("Q")
-                if net is None:
+                # A flop with both outputs may carry the chain on either one, and Q_N
+                # inverts what shifts through it.
+                pins = self.instances[name][1]
+                outputs = [(pins[pin], flip) for pin, flip in (("Q", 0), ("Q_N", 1)) if pin in pins]
+                onward = [(out, flip) for out, flip in outputs if self.next_stops(out)]
+                if len(onward) > 1:
+                    return elements, None, f"{name} carries the chain on both Q and Q_N"
+                if not onward and not outputs:
                     return elements, None, f"{name} has no Q net"
+                net, flip = onward[0] if onward else outputs[0]
+                inversions += flip
+                self.out_inversions[-1] += flip
                 continue
             if len(port_stops) != 1:
                 return elements, None, f"{net} reaches no scan input and {len(port_stops)} scan_out ports"
             inversions += port_stops[0][2]
+            if self.out_inversions:
+                self.out_inversions[-1] += port_stops[0][2]
             if inversions % 2:
                 return elements, None, "odd number of inversions"
             return elements, port_stops[0][1], None
@@ -188,10 +203,21 @@ def main():
 
     # TRACE
     mismatched = []
+    reset_ones = {}
     for chain in chains:
         number = chain["number"]
         elements, port, problem = netlist.trace(number)
         flops = [name for kind, name in elements if kind == "flop"]
+        # Reset image: flop j shows at edge length - 1 - j, inverted by every Q_N and
+        # inverter between it and scan_out.
+        out_inversions = netlist.out_inversions
+        positions = [index for index, (kind, _) in enumerate(elements) if kind == "flop"]
+        ones = 0
+        for order, index in enumerate(positions):
+            edge = len(positions) - 1 - order
+            if edge >= 1 and sum(out_inversions[index:]) % 2:
+                ones |= 1 << edge
+        reset_ones[number] = ones
         lockups = len(elements) - len(flops)
         if problem is None and port != f"scan_out[{number}]":
             problem = f"ends on {port}"
@@ -226,6 +252,7 @@ def main():
 
     # SIMULATION
     plusargs = [f"+length{chain['number']}={chain['length']}" for chain in chains]
+    plusargs += [f"+reset_ones{number}={ones:x}" for number, ones in sorted(reset_ones.items()) if ones]
     plusargs.append(f"+margin={args.margin}")
     log_path = os.path.join(args.out, "scan_flush.log")
     with open(log_path, "w") as log:

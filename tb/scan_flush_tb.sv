@@ -40,6 +40,8 @@ module scan_flush_tb;
         $fatal(1, "ERROR no +length%0d", c);
       end
       length[c] = value;
+      reset_ones[c] = '0;
+      void'($value$plusargs($sformatf("reset_ones%0d=%%h", c), reset_ones[c]));
       if (length[c] < 1 || length[c] + margin >= MAX_EDGES) begin
         $fatal(1, "ERROR chain %0d length %0d out of range", c, length[c]);
       end
@@ -53,6 +55,7 @@ module scan_flush_tb;
   // Each chain gets its own pseudo-random stream (xorshift32), so a chain whose
   // output is swapped with another of equal length still fails.
   bit   pattern [CHAINS][MAX_EDGES];
+  bit   [MAX_EDGES-1:0] reset_ones [CHAINS];  // edges that show a reset flop through an odd inversion
   logic seen [CHAINS][MAX_EDGES];
 
   initial begin
@@ -118,7 +121,7 @@ module scan_flush_tb;
   // CHECK
   // Every chain must show its own stream from edge length[c] on, delayed by
   // exactly length[c] edges. Before that it shows the flops that the reset
-  // cleared, which must all be low.
+  // cleared, low but for those behind an odd number of inversions.
   task automatic report();
     int failed;
     failed = 0;
@@ -132,7 +135,7 @@ module scan_flush_tb;
       unknown = 0;
       first = -1;
       for (int k = 1; k < length[c]; k++) begin
-        if (seen[c][k] !== 1'b0) early++;
+        if (seen[c][k] !== logic'(reset_ones[c][k])) early++;
       end
       for (int k = length[c]; k <= edges; k++) begin
         if (seen[c][k] !== logic'(pattern[c][k - length[c]])) begin
@@ -149,7 +152,7 @@ module scan_flush_tb;
       end
       failed++;
       if (early > 0) begin
-        $display("ERROR chain %0d: %0d of the %0d bits shifted out after the reset are not low",
+        $display("ERROR chain %0d: %0d of the %0d bits shifted out after the reset differ from the reset image",
                  c, early, length[c] - 1);
       end
       if (wrong > 0) begin

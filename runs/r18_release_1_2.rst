@@ -227,3 +227,15 @@ Not run or open
 - The review cases of release 1.1 were not run on the patched copy, where one
   of their four fault patches no longer applies.
 - The spare cells take 2.24% of the cell area, over the 1 to 2% aimed at.
+
+After the release run
+---------------------
+
+The commits after 3dc5084 add this record, the README's Release 1.2 section
+and notes, and one change of a check: ``scripts/scan_flush.py`` follows a scan
+flop that carries its chain on Q_N, and the flush bench checks the reset image
+with the flops behind an odd number of inversions high (commit de97906). A copy
+of the ECO'd netlist with two chain flops swapped to ``sg13g2_sdfrbp_1`` and
+chained from Q_N flushed clean with it, after failing the trace before. The
+released netlists use no such flop, and ``make scan-flush`` and ``make
+eco-scan-flush-fault`` gave the same results on them as in the release run.

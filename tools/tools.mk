@@ -110,6 +110,9 @@ endef
 # and the report lists every register whose next state does. eqcheck finds the differing points
 # by simulation first and marks the list truncated when it stops before all are found, which
 # happened once in four runs under load, so a truncated list is run again, up to three times.
+# The job file, which the stage's input stamp also takes
+ECO_DIFF_JOB = tools/eqcheck/$(FLOW_TOP)_eco_diff.yaml
+
 # $(call eco_diff_run,FOLDER,TOP,FROZEN_NETLIST,CHANGED_NETLIST)
 define eco_diff_run
 	rm -rf $(1) && mkdir -p $(1)/inputs

@@ -37,7 +37,7 @@ $(ECO_OUT)/synth/$(FLOW_TOP).v: $(ECO_OUT)/synth/inputs.sha256
 # An equivalence run of the frozen and the new synthesized netlist lists them.
 eco-diff: $(ECO_OUT)/diff/report.json
 
-eco_diff_inputs := $(FLOW_BUILD)/synth/$(FLOW_TOP).v $(ECO_OUT)/synth/$(FLOW_TOP).v tools/eqcheck/$(FLOW_TOP)_eco_diff.yaml
+eco_diff_inputs := $(FLOW_BUILD)/synth/$(FLOW_TOP).v $(ECO_OUT)/synth/$(FLOW_TOP).v $(ECO_DIFF_JOB)
 $(ECO_OUT)/diff/inputs.sha256: $(eco_diff_inputs) FORCE
 	$(call flow_stamp,$(eco_diff_inputs),$(TOOL_VERSIONS))
 

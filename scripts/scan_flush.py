@@ -77,47 +77,50 @@ class Netlist:
 
     def trace(self, chain):
         """Flops and lockup latches of the chain from scan_in[chain], as (kind, name) in
-        shift order, and the port it ends on, or a fault."""
+        shift order, the inversions from each one's output to the next stop, and the port
+        it ends on, or a fault."""
         elements = []
-        self.out_inversions = []
+        out_inversions = []
+        lead = 0
         net = f"scan_in[{chain}]"
-        inversions = 0
         while True:
             stops = self.next_stops(net)
             inner_stops = [stop for stop in stops if stop[0] != "port"]
             port_stops = [stop for stop in stops if stop[0] == "port"]
             if len(inner_stops) > 1:
-                return elements, None, f"{net} feeds {len(inner_stops)} scan inputs"
+                return elements, out_inversions, None, f"{net} feeds {len(inner_stops)} scan inputs"
             if inner_stops:
                 kind, name, step = inner_stops[0]
                 if (kind, name) in elements:
-                    return elements, None, f"loop at {name}"
-                if self.out_inversions:
-                    self.out_inversions[-1] += step
+                    return elements, out_inversions, None, f"loop at {name}"
+                if out_inversions:
+                    out_inversions[-1] += step
+                else:
+                    lead = step
                 elements.append((kind, name))
-                self.out_inversions.append(0)
-                inversions += step
                 # A flop with both outputs may carry the chain on either one, and Q_N
                 # inverts what shifts through it.
                 pins = self.instances[name][1]
-                outputs = [(pins[pin], flip) for pin, flip in (("Q", 0), ("Q_N", 1)) if pin in pins]
-                onward = [(out, flip) for out, flip in outputs if self.next_stops(out)]
-                if len(onward) > 1:
-                    return elements, None, f"{name} carries the chain on both Q and Q_N"
-                if not onward and not outputs:
-                    return elements, None, f"{name} has no Q net"
-                net, flip = onward[0] if onward else outputs[0]
-                inversions += flip
-                self.out_inversions[-1] += flip
+                if "Q" in pins and "Q_N" in pins:
+                    onward = [(pins[pin], flip) for pin, flip in (("Q", 0), ("Q_N", 1)) if self.next_stops(pins[pin])]
+                    if len(onward) > 1:
+                        return elements, out_inversions, None, f"{name} carries the chain on both Q and Q_N"
+                    net, flip = onward[0] if onward else (pins["Q"], 0)
+                elif "Q" in pins or "Q_N" in pins:
+                    net, flip = (pins["Q"], 0) if "Q" in pins else (pins["Q_N"], 1)
+                else:
+                    return elements, out_inversions, None, f"{name} has no Q net"
+                out_inversions.append(flip)
                 continue
             if len(port_stops) != 1:
-                return elements, None, f"{net} reaches no scan input and {len(port_stops)} scan_out ports"
-            inversions += port_stops[0][2]
-            if self.out_inversions:
-                self.out_inversions[-1] += port_stops[0][2]
-            if inversions % 2:
-                return elements, None, "odd number of inversions"
-            return elements, port_stops[0][1], None
+                return elements, out_inversions, None, f"{net} reaches no scan input and {len(port_stops)} scan_out ports"
+            if out_inversions:
+                out_inversions[-1] += port_stops[0][2]
+            else:
+                lead += port_stops[0][2]
+            if (lead + sum(out_inversions)) % 2:
+                return elements, out_inversions, None, "odd number of inversions"
+            return elements, out_inversions, port_stops[0][1], None
 
     def reconnect(self, edits):
         """Text of the netlist with pins moved to other nets: {(instance, pin): net}."""
@@ -206,11 +209,10 @@ def main():
     reset_ones = {}
     for chain in chains:
         number = chain["number"]
-        elements, port, problem = netlist.trace(number)
+        elements, out_inversions, port, problem = netlist.trace(number)
         flops = [name for kind, name in elements if kind == "flop"]
         # Reset image: flop j shows at edge length - 1 - j, inverted by every Q_N and
         # inverter between it and scan_out.
-        out_inversions = netlist.out_inversions
         positions = [index for index, (kind, _) in enumerate(elements) if kind == "flop"]
         ones = 0
         for order, index in enumerate(positions):

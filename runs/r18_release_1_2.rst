@@ -239,3 +239,10 @@ of the ECO'd netlist with two chain flops swapped to ``sg13g2_sdfrbp_1`` and
 chained from Q_N flushed clean with it, after failing the trace before. The
 released netlists use no such flop, and ``make scan-flush`` and ``make
 eco-scan-flush-fault`` gave the same results on them as in the release run.
+
+A second read of the change then gave two mends, neither in the release run:
+ba1a9ba names the ECO's difference job once in the tools' make include (the
+rerun listed the same 80 registers, and the ECO'd DEF came out byte-identical),
+and 9ff258c makes the flush's trace return its inversions and probe Q_N only on
+flops that have it (the released netlists and the two-hop copy flush clean, a
+one-hop copy fails on its odd inversion, and the shut gate is still caught).

@@ -158,7 +158,7 @@ class FillWindow(unittest.TestCase):
             self.check(gen.case_fill_boundary, taps)
 
     def test_first_complete_output(self):
-        # With no detection near it, output c + L + 2 TAPS - 2 is the first
+        # With no detection near it, output c + L + TAPS - 1 is the first
         # one clear after a fill cleared in slot c. The clear at reset is left
         # out, because the floor starts at zero and the first samples detect.
         for taps in (2, 3, 4):
@@ -171,7 +171,7 @@ class FillWindow(unittest.TestCase):
             self.assertEqual(clears, [0, 400, 700])
             for c in clears[1:]:
                 lookahead = by_slot[c]["lookahead"]
-                first = c + lookahead + 2 * taps - 2
+                first = c + lookahead + taps - 1
                 self.assertTrue(all(by_slot[n]["blank"] for n in range(c, first)))
                 self.assertFalse(by_slot[first]["blank"], (taps, c))
 

@@ -121,8 +121,11 @@ module stap_pair_tb;
 
   // CASE LOADING
   task automatic load_case();
+    string cases_root;
     string folder;
-    folder = {"tests/cases/pair_", case_name, "/"};
+    cases_root = "tests/cases";
+    void'($value$plusargs("cases=%s", cases_root));
+    folder = {cases_root, "/pair_", case_name, "/"};
     if (!file_exists({folder, "stim.hex"}) || !file_exists({folder, "out_l1.hex"}) ||
         !file_exists({folder, "out_l5.hex"}) || !file_exists({folder, "chain.hex"})) begin
       mismatch(0, {"missing vector files in ", folder});

@@ -1,0 +1,2 @@
+-f tb/stap.f
+tb/stap_fill_shadow.sv

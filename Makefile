@@ -8,8 +8,6 @@ include flow/checks.mk
 include flow/views.mk
 include flow/pair.mk
 include flow/handoff.mk
-include flow/eco_source.mk
-include flow/eco.mk
 
 .PHONY: help cases bench bench-sim model-test ci
 
@@ -42,14 +40,9 @@ help:
 	@echo "make pair-ring-cost        hold cells of the pair's ring, with their area, power and delay"
 	@echo "make flat-pair             flat timing of the pair from the macro's netlist and parasitics"
 	@echo "make handoff               every hand-off view in build/handoff"
-	@echo "make signoff               release 1.1's database, the ECO on it, the project's checks and the sign-off runs"
-	@echo "make power-table           power by part, unit and register group from the ECO'd macro's sign-off run"
-	@echo "make release               the ECO's hand-off views and the release runs, after make signoff"
-	@echo "make eco-gds               the ECO from the patched synthesis to the ECO'd GDS (build/stap_eco)"
-	@echo "make eco-checks eco-pair   views and checks of the ECO'd macro, and the pair built on it"
-	@echo "make eco-pictures          the ECO'd layout with the patch and the spares marked"
-	@echo "make signoff-1.1 release-1.1  release 1.1's own sign-off and release runs"
-	@echo "make eco-source eco-bench eco-shadow-fault  release 1.2 copy in build/eco/src, its benches and its fill shadow check"
+	@echo "make signoff               the grade's layouts, the project's checks and the sign-off runs of stap_165 and stap_pair_165"
+	@echo "make power-table           power by part, unit and register group from the macro's sign-off run"
+	@echo "make release               the hand-off views and the release runs, after make signoff"
 	@echo "make ci                    what CI runs"
 	@echo "make flow-clean backend-clean pair-clean  remove the stages of the macro or the pair"
 
@@ -72,47 +65,27 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF
-# Release 1.2 is an ECO on release 1.1's routed database: make rebuilds that database from the
-# frozen sources and checks it against release 1.1's DEF, applies the ECO, and signs off the
-# ECO'd macro and the pair built on it. The macro runs first, because the pair's run needs the
-# macro's pass. Release 1.1's own sign-off stays available as signoff-1.1 and release-1.1.
-.PHONY: signoff own-checks power-table release signoff-1.1 own-checks-1.1 release-1.1
-own-checks: eco-base eco-gds eco-frozen-list
-	$(MAKE) eco-checks eco-bench eco-shadow-fault
-	$(MAKE) views equiv-final
-	$(MAKE) eco-pair
-
-signoff: own-checks
-	signoff run signoff/stap_eco.toml -j 8 --out build/signoff/stap_eco
-	$(MAKE) eco-power-table
-	signoff run signoff/stap_pair_eco.toml -j 8 --out build/signoff/stap_pair_eco
-
-power-table: eco-power-table
-
-# RELEASE
-# Sign-off at its release bars, on the build of 'make signoff'. A release allows no row in
-# signoff/pending or tb/pending.
-release: eco-handoff
-	signoff run signoff/stap_eco.toml -j 8 --release --out build/signoff/stap_eco_release
-	signoff run signoff/stap_pair_eco.toml -j 8 --release --out build/signoff/stap_pair_eco_release
-
-# RELEASE 1.1
-own-checks-1.1: gds views
+# The macro runs first, because the pair's run needs the macro's pass.
+.PHONY: signoff own-checks power-table release
+own-checks: gds views
 	$(MAKE) scan-flush scan-flush-fault reset-x taps-bench review-cases check-views check-views-fault check-abstract check-abstract-fault \
 	    clock-report tree-report equiv-final
 	$(MAKE) pair-gds pair-ring-cost synth-units
 	$(MAKE) flat-pair
 
-signoff-1.1: own-checks-1.1
-	signoff run signoff/stap.toml -j 8 --out build/signoff/stap
-	$(MAKE) power-table-1.1
-	signoff run signoff/stap_pair.toml -j 8 --out build/signoff/stap_pair
+signoff: own-checks
+	signoff run signoff/$(FLOW_TOP)_$(FLOW_GRADE).toml -j 8 --out build/signoff/$(FLOW_TOP)_$(FLOW_GRADE)
+	$(MAKE) power-table
+	signoff run signoff/$(PAIR_TOP)_$(FLOW_GRADE).toml -j 8 --out build/signoff/$(PAIR_TOP)_$(FLOW_GRADE)
 
-power-table-1.1:
-	python3 scripts/power_table.py --tsv build/signoff/stap/power/instances.tsv --netlist $(FLOW_BUILD)/final/$(FLOW_TOP).v \
-	    --top $(FLOW_TOP) --min-mw 0.1 > build/signoff/stap/power_table.rst
-	head -14 build/signoff/stap/power_table.rst
+power-table:
+	python3 scripts/power_table.py --tsv build/signoff/$(FLOW_TOP)_$(FLOW_GRADE)/power/instances.tsv \
+	    --netlist $(FLOW_BUILD)/final/$(FLOW_TOP).v --top $(FLOW_TOP) --min-mw 0.1 > build/signoff/$(FLOW_TOP)_$(FLOW_GRADE)/power_table.rst
+	head -14 build/signoff/$(FLOW_TOP)_$(FLOW_GRADE)/power_table.rst
 
-release-1.1: handoff
-	signoff run signoff/stap.toml -j 8 --release --out build/signoff/stap_release
-	signoff run signoff/stap_pair.toml -j 8 --release --out build/signoff/stap_pair_release
+# RELEASE
+# Sign-off at its release bars, on the build of 'make signoff'. A release allows no row in
+# signoff/pending or tb/pending.
+release: handoff
+	signoff run signoff/$(FLOW_TOP)_$(FLOW_GRADE).toml -j 8 --release --out build/signoff/$(FLOW_TOP)_$(FLOW_GRADE)_release
+	signoff run signoff/$(PAIR_TOP)_$(FLOW_GRADE).toml -j 8 --release --out build/signoff/$(PAIR_TOP)_$(FLOW_GRADE)_release

@@ -6,7 +6,8 @@ FLOW_THREADS := 4
 FLOW_SDC := constraints/$(FLOW_TOP)_func.sdc
 
 # RTL files as the design's description lists them, else every file of rtl/ with packages first
-FLOW_DESIGN := designs/$(FLOW_TOP).json
+FLOW_GRADE := 165
+FLOW_DESIGN := designs/$(FLOW_TOP)_$(FLOW_GRADE).json
 FLOW_RTL ?= $(or $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     $(FLOW_DESIGN) 2>/dev/null),$(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv) rtl/stap_pair.sv,$(wildcard rtl/*.sv)))
 
@@ -18,7 +19,7 @@ PAIR_BUILD ?= build/$(PAIR_TOP)
 PAIR_SDC := constraints/$(PAIR_TOP)_func.sdc
 PAIR_BLACKBOX := $(FLOW_TOP)
 PAIR_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-    designs/$(PAIR_TOP).json)
+    designs/$(PAIR_TOP)_$(FLOW_GRADE).json)
 
 .PHONY: synth synth-units synth-pair equiv equiv-place equiv-final floorplan place check-floorplan pictures flow-clean FORCE
 FORCE:

@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.2727,
-      "target_ns": 7.2727
+      "period_ns": 6.0606,
+      "target_ns": 6.0606
     }
   ],
   "reset": {

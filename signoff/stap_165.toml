@@ -1,18 +1,11 @@
-include = ["signoff/stap.limits.toml", "signoff/stap_eco_frozen.toml"]
-design = "designs/stap_eco.json"
+include = "signoff/stap_165.limits.toml"
+design = "designs/stap_165.json"
 patience = 3
 
 [files]
-synth = "build/stap_eco/synth/stap.v"
-def = "build/stap_eco/final/stap.def"
-gds = "build/stap_eco/final/stap.gds"
-
-# Release 1.1's routed layout, rebuilt by make from the frozen sources, is the ECO's start. The
-# allowed changes are listed in signoff/stap_eco_frozen.toml.
-[frozen]
-start = "build/stap/final/stap.def"
-keep = ["pins", "outline", "placement", "clock_tree"]
-reason = "the spare cells add clock sinks whose clocks are tied off, and the sweep removes the cells of the old fan-in cones that the patch left without loads"
+synth = "build/stap/synth/stap.v"
+def = "build/stap/final/stap.def"
+gds = "build/stap/final/stap.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -104,25 +97,3 @@ reason = "test_mode bypasses the reset synchronizer, so the tester drives the re
 
 [decks]
 extra_rules = false
-
-# Release 1.2 keeps release 1.1's power goal
-[[goal]]
-figure = "power_mw"
-max = 47.0
-
-# The ECO's size: the patch's 542 cone cells with about 60 buffers of its repair, and 1,410 spare
-# cells (94 clusters of 15), within 3%
-[[goal]]
-figure = "cells_added"
-max = 2080
-
-# The old fan-in cones of the changed registers and gate enables, swept as dead logic
-[[goal]]
-figure = "cells_removed"
-max = 400
-
-# The nets of the patch and its repair (about 890), the spares' 376 tie nets, the nets that
-# gained or lost a pin, and those that the router moved beside them, within 3%
-[[goal]]
-figure = "nets_rerouted"
-max = 1990

@@ -1,10 +1,10 @@
-include = "signoff/stap_pair.limits.toml"
-design = "designs/stap_pair_eco.json"
+include = "signoff/stap_pair_165.limits.toml"
+design = "designs/stap_pair_165.json"
 
 [files]
-synth = "build/stap_pair_eco/synth/stap_pair.v"
-def = "build/stap_pair_eco/final/stap_pair.def"
-gds = "build/stap_pair_eco/final/stap_pair.gds"
+synth = "build/stap_pair/synth/stap_pair.v"
+def = "build/stap_pair/final/stap_pair.def"
+gds = "build/stap_pair/final/stap_pair.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -14,9 +14,9 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "stap"
-lef = "build/stap_eco/views/stap.lef"
-gds = "build/stap_eco/final/stap.gds"
-lib = { slow = "build/stap_eco/views/stap_slow.lib", typical = "build/stap_eco/views/stap_typ.lib", fast = "build/stap_eco/views/stap_fast.lib" }
+lef = "build/stap/views/stap.lef"
+gds = "build/stap/final/stap.gds"
+lib = { slow = "build/stap/views/stap_slow.lib", typical = "build/stap/views/stap_typ.lib", fast = "build/stap/views/stap_fast.lib" }
 
 [[mode]]
 name = "func"

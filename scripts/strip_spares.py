@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""Copy a netlist without its spare cells, which must drive nothing that stays."""
+
+import argparse
+import re
+import sys
+
+INSTANCE = re.compile(r'^\s*(\w+)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\);\s*$', re.M | re.S)
+PIN = re.compile(r'\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)')
+
+
+def net_name(text):
+    return text.strip().lstrip("\\").strip()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--outputs", default="X,Y,Q,Q_N,L_LO,L_HI",
+                        help="output pin names of the kit's cells")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    outputs = set(args.outputs.split(","))
+
+    text = open(args.netlist).read()
+    driven = set()
+    kept_loads = set()
+    spares = []
+    for match in INSTANCE.finditer(text):
+        cell, name, body = match.groups()
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = [(pin, net_name(net)) for pin, net in PIN.findall(body)]
+        if net_name(name).startswith(args.prefix):
+            spares.append(match)
+            driven.update(net for pin, net in pins if pin in outputs)
+        else:
+            kept_loads.update(net for pin, net in pins if pin not in outputs)
+    if not spares:
+        print(f"ERROR {args.netlist}: no instance named {args.prefix}*", file=sys.stderr)
+        return 1
+    read = sorted(driven & kept_loads)
+    if read:
+        print(f"ERROR {len(read)} nets of spare cells are read by other cells, such as {read[:5]}", file=sys.stderr)
+        return 1
+
+    pieces = []
+    last = 0
+    for match in spares:
+        pieces.append(text[last:match.start()])
+        last = match.end()
+    pieces.append(text[last:])
+    open(args.out, "w").write("".join(pieces))
+    print(f"{len(spares)} spare cells left out, none read by another cell")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

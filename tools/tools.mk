@@ -104,26 +104,3 @@ endef
 define check_views_run
 	python3 scripts/check_views.py --timer "$(PNR_EXE) -exit -no_splash -threads 1" --jobs 3 $(1)
 endef
-
-# ECO
-# The job file, which the stage's input stamp also takes
-ECO_DIFF_JOB = tools/eqcheck/$(FLOW_TOP)_eco_diff.yaml
-
-# The frozen and the changed synthesized netlists, registers paired by name. They must differ,
-# and the report lists every register whose next state does. eqcheck finds the differing points
-# by simulation first and marks the list truncated when it stops before all are found, which
-# happened once in four runs under load, so a truncated list is run again, up to three times.
-# $(call eco_diff_run,FOLDER,TOP,FROZEN_NETLIST,CHANGED_NETLIST)
-define eco_diff_run
-	rm -rf $(1) && mkdir -p $(1)/inputs
-	cp $(3) $(1)/inputs/frozen.v
-	cp $(4) $(1)/inputs/changed.v
-	sed -e 's|@TOP@|$(2)|g' -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" $(ECO_DIFF_JOB) > $(1)/job.yaml
-	cd $$(realpath $(1)) && for attempt in 1 2 3; do \
-	    $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; status=$$?; \
-	    echo "equivalence exit $$status after $$SECONDS s, attempt $$attempt" | tee -a equiv.log; \
-	    test $$status -eq 1 || { echo "the netlists must differ (exit 1)"; exit 1; }; \
-	    python3 -c 'import json, sys; sys.exit(json.load(open("report.json"))["comparison"]["differences_truncated"])' && break; \
-	    echo "the list of differences is truncated"; \
-	done
-endef

@@ -38,3 +38,26 @@ taps-bench:
 .PHONY: review-cases
 review-cases:
 	scripts/review_cases.sh
+
+# FILL SHADOW MONITOR
+# Every macro case with the monitor bound into the DUT, then each patch of tb/faults/ on a
+# copy of rtl/, tb/ and scripts/, where an assertion of the monitor must stop the run of
+# late_enable. The copies read the cases of the tree through a link.
+shadow_faults := $(sort $(wildcard tb/faults/*.patch))
+
+.PHONY: shadow shadow-fault
+shadow:
+	scripts/shadow_bench.sh
+
+shadow-fault: shadow
+	test -n "$(shadow_faults)"
+	set -e; for patch in $(shadow_faults); do \
+	    copy=build/shadow/fault/$$(basename $$patch .patch); \
+	    echo "fault copy $$copy"; \
+	    rm -rf $$copy; \
+	    mkdir -p $$copy; \
+	    cp -r rtl tb scripts $$copy/; \
+	    ln -s $(CURDIR)/tests $$copy/tests; \
+	    patch -d $$copy -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -r - -s < $$patch; \
+	    (cd $$copy && scripts/shadow_bench.sh --fault late_enable); \
+	done

@@ -8,6 +8,7 @@ include flow/checks.mk
 include flow/views.mk
 include flow/pair.mk
 include flow/handoff.mk
+include flow/releases.mk
 
 .PHONY: help cases bench bench-sim model-test ci
 
@@ -43,6 +44,10 @@ help:
 	@echo "make signoff               the grade's layouts, the project's checks and the sign-off runs of stap_165 and stap_pair_165"
 	@echo "make power-table           power by part, unit and register group from the macro's sign-off run"
 	@echo "make release               the hand-off views and the release runs, after make signoff"
+	@echo "make release-1.1-rebuild   release 1.1's final DEF from its own commit in build/releases/1.1, checked against releases/"
+	@echo "make release-1.2-rebuild   release 1.1's database and the ECO of release 1.2 from 1.2's commit in build/releases/1.2, checked"
+	@echo "make signoff-1.1 signoff-1.2  each release's own make signoff in its tree, after its rebuild"
+	@echo "make release-1.1 release-1.2  each release's own make release in its tree, after its sign-off"
 	@echo "make ci                    what CI runs"
 	@echo "make flow-clean backend-clean pair-clean  remove the stages of the macro or the pair"
 

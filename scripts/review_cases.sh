@@ -25,7 +25,7 @@ default_taps=2    # the RTL's and tests/cases' size
 # FAULTS
 # case, TAPS, file, sed expression that puts the fault back
 faults=(
-  "preguard_elements|2|rtl/stap_mask.sv|s/ahead_det\[e\] = ram_read_data\[3\*e\]/ahead_det[e] = ram_read_data[0]/"
+  "preguard_elements|2|rtl/stap_mask.sv|s/\(ahead_det\[e\] *= ram_read_data\)\[3\*e\]/\1[0]/"
   "fill_boundary|2|rtl/stap_lane.sv|s/hist_blank\[0\] <= slot_blank;/hist_blank[0] <= slot_blank \& ~slot_fill;/; s/hist_skip\[0\] <= slot_skip;/hist_skip[0] <= slot_skip \& ~slot_fill;/"
   "disabled_writes|2|rtl/stap_lane.sv|s/\.wr_valid     (cfg_wr_valid),/.wr_valid     (cfg_wr_valid \& (en_prog | en_act)),/"
   "reference_latency|2|rtl/stap.sv|s/if (TAPS == 2) begin : g_output_slot/if (TAPS == 0) begin : g_output_slot/"

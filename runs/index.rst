@@ -223,6 +223,16 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 0 (kit deck)
      - 48,845 with 1,410 spares / 1,851 in the ring
      - 801,983 / 22,395
+   * - r20 releases 1.1 and 1.2 rebuilt from their own commits
+     - 6045cc0 / 3dc5084
+     - final DEF and GDS, both DEFs byte-identical to r17's and r18's
+     - +0.508 / +0.488 (flow)
+     - 0
+     - +0.099 / +0.099 (flow)
+     - not read
+     - 0 (router)
+     - 47,214 / 48,845 with 1,410 spares
+     - 782,420 / 801,983
 
 Records:
 
@@ -265,6 +275,8 @@ Records:
   1.1's routed database with spare cells, the extractor's split tie net, the
   truncated list of differences, and the release runs of both ECO
   configurations from a clean checkout.
+- ``r20_release_rebuilds.rst``: releases 1.1 and 1.2 rebuilt in worktrees of
+  their own commits, with both final DEFs checked against ``releases/``.
 
 ``stap_eco_routed.png`` is the ECO'd macro of r18, release 1.2, with the
 patch's cells in green above the mask SRAM and the spare clusters in teal.

@@ -1,5 +1,5 @@
 # CLOCK
-create_clock -name core_clk -period 7.2727 [get_ports core_clk]
+create_clock -name core_clk -period 6.0606 [get_ports core_clk]
 set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -28,13 +28,16 @@ set_output_delay {*}$outside -min 0.0 [get_ports {out_valid out_i[*] out_q[*] ou
 
 # CHAIN AND EPOCH
 # These ports meet the neighbouring instance at the abutment, where both halves share one
-# period. 4.65 ns outside leaves each side 2.4 ns inside (7.2727 - 0.22 - 4.65), so the
-# two halves together fit the period with room for the skew between the two trees.
+# period. The pass registers stand at the east edge, beside the outputs, so the input side
+# carries the wire across the strip. The inputs keep the specified 2.6 ns outside, which leaves
+# them 3.24 ns inside. The outputs leave 1.44 ns inside, what the pair's own 2.6 ns at its east
+# edge allows after its 0.4 ns trunk and the macro's mean insertion of about 1.6 ns. Together
+# the two halves take 4.68 of the 5.84 ns, with the rest for the skew between the two trees.
 set chain_inputs [get_ports {cfg_in_data[*] cfg_in_start cfg_in_valid epoch_in[*]}]
 set chain_outputs [get_ports {cfg_out_data[*] cfg_out_start cfg_out_valid epoch_out[*]}]
-set_input_delay {*}$outside -max 4.65 $chain_inputs
+set_input_delay {*}$outside -max 2.6 $chain_inputs
 set_input_delay {*}$outside -min 0.0 $chain_inputs
-set_output_delay {*}$outside -max 4.65 $chain_outputs
+set_output_delay {*}$outside -max 4.4 $chain_outputs
 set_output_delay {*}$outside -min 0.0 $chain_outputs
 
 # SCAN PORTS
@@ -51,15 +54,15 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # exception, and it does not follow the case analysis on test_mode there. It therefore reads
 # the pin and test_mode as inputs with the same half-period budget.
 if {[info exists ::gating_synthesis] && $::gating_synthesis} {
-    set_input_delay {*}$outside -max 3.6 [get_ports {core_rst_n test_mode}]
+    set_input_delay {*}$outside -max 3.0 [get_ports {core_rst_n test_mode}]
     set_input_delay {*}$outside -min 0.0 [get_ports {core_rst_n test_mode}]
 } else {
-    set_max_delay 3.6 -ignore_clock_latency -from [get_ports core_rst_n]
+    set_max_delay 3.0 -ignore_clock_latency -from [get_ports core_rst_n]
     set_false_path -hold -from [get_ports core_rst_n]
 }
 
 # INSTANCE ID
 # The strap is tied at the chip top and never changes while the block runs, so it has no
 # timing relation to the clock. A bound of one period keeps its wires short.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {cfg_id[*]}]
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports {cfg_id[*]}]
 set_false_path -hold -from [get_ports {cfg_id[*]}]

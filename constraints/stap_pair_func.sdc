@@ -1,5 +1,5 @@
 # CLOCK
-create_clock -name core_clk -period 7.2727 [get_ports core_clk]
+create_clock -name core_clk -period 6.0606 [get_ports core_clk]
 set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -29,8 +29,9 @@ set_output_delay {*}$outside -max 3.3 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 
 # CHAIN AND EPOCH
-# The pair meets the rest of the chip with the specified budget. Each instance keeps its own
-# side of the abutment within 2.4 ns, which its block constraints hold.
+# The pair meets the rest of the chip with the specified budget. Across the abutment the
+# instances' own constraints split the period, 3.24 ns on the input side and 1.44 ns on the
+# output side.
 set chain_inputs [get_ports {cfg_in_data[*] cfg_in_start cfg_in_valid epoch_in[*]}]
 set chain_outputs [get_ports {cfg_out_data[*] cfg_out_start cfg_out_valid epoch_out[*]}]
 set_input_delay {*}$outside -max 2.6 $chain_inputs
@@ -48,5 +49,5 @@ set_output_delay {*}$outside -min 0.0 [get_ports {l1_scan_out[*] l5_scan_out[*]}
 # RESET
 # Asserted asynchronously and released through each instance's synchronizer, so the raw pin
 # only gets a bound of half a period and no hold check.
-set_max_delay 3.6 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

@@ -2,7 +2,7 @@
 # The timing models are written from this file, so it leaves out what the top sets itself
 # (uncertainty, port budgets, loads, the reset and ID strap exceptions) and the port drivers,
 # which the model would count into every arc.
-create_clock -name core_clk -period 7.2727 [get_ports core_clk]
+create_clock -name core_clk -period 6.0606 [get_ports core_clk]
 
 # TEST CONTROLS
 set_case_analysis 0 [get_ports scan_en]    ;# held low in function

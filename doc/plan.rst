@@ -959,24 +959,69 @@ cycle and lets the next branch be late by up to half a period.
 Budgets
 -------
 
-At the slow corner, after 0.22 ns of setup uncertainty and about 0.1 ns of 5%
-variation on the clock insertion:
+The 165 MHz grade runs ``core_clk`` at 6.0606 ns. At the slow corner, after
+0.22 ns of setup uncertainty and about 0.1 ns of 5% variation on the clock
+insertion:
 
 .. list-table::
    :header-rows: 1
 
    * - Path
      - Budget
+   * - Register to register
+     - about 5.5 ns after derates
    * - Sample pin to input register
-     - 7.27 - 2.9 - 0.22 - 0.1 = 4.05 ns
-   * - Output register to pin
-     - 7.27 - 3.3 - 0.22 - 0.1 = 3.65 ns
-   * - Chain or epoch, each side of its register
-     - 7.27 - 4.65 - 0.22 = 2.4 ns
+     - 6.06 - 2.9 - 0.22 - 0.1 = 2.84 ns
+   * - Output register to pin, in the macro
+     - 6.06 - 3.3 - 0.22 - 0.1 = 2.44 ns
    * - SRAM clock to read register
-     - 7.27 - 5.3 - 0.22 - 5% of 5.3 = 1.5 ns, plus the SRAM clock lead
+     - 6.06 - 5.57 - 0.22 = 0.28 ns, plus the SRAM clock lead
+   * - Chain or epoch input, pin to pass register
+     - 6.06 - 2.6 - 0.22 = 3.24 ns
+   * - Chain or epoch output, pass register to pin
+     - 6.06 - 4.4 - 0.22 = 1.44 ns
+   * - Pair output (``l*_out_*``, ``l*_scan_out*``) from the pair's clock port
+     - 6.06 - 0.22 - 3.3 = 2.54 ns for trunk, insertion and register to pin
+   * - Pair chain and epoch output from the pair's clock port
+     - 6.06 - 0.22 - 2.6 = 3.24 ns
 
-The chain and epoch ports are constrained at 4.65 ns, stricter than the
-specification's 2.6 ns. At the abutment one period covers the inside path of
-both instances, so each side may use at most 2.4 ns, less half the
-difference between the two trees.
+The pair binds. It has no registers, so its budgets count from its clock port,
+and its trunk to the macros' clock pins takes 0.42 ns (run r19). An output
+then has 2.54 - 0.42 = 2.12 ns for the launching register's clock arrival and
+its path to the pin. With the output registers at their pins that path is
+about 0.65 ns, so the registers must be clocked by 1.47 ns, at least 0.32 ns
+ahead of a mean of 1.785 ns. We clock them about 0.45 ns early, inside
+sign-off's rule of 0.5 ns from the mean for port registers. The last flop of
+each scan chain is treated alike, since ``scan_out`` has the same budget in
+``func``.
+
+The chain and epoch ports are split unequally between the two sides of the
+pass register. The register stands at the east edge, next to the outputs, and
+the input side carries the wire across the strip. The inputs keep the
+specification's 2.6 ns outside, 3.24 ns inside. The outputs are held to 4.4
+ns outside, 1.44 ns inside, which is what the pair's own 3.24 ns at its east
+edge leaves after 0.42 ns of trunk and about 1.4 ns of early register clock.
+Across the abutment both sides together take 4.68 of the 5.84 ns.
+
+Run r19 measured these paths on release 1.2's placement with the grade's
+tree, before any design change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (slow corner, r19)
+     - Measured
+   * - Mean insertion (min, max), skew
+     - 1.785 ns (1.549, 1.964), 0.415 ns
+   * - SRAM clock arrival, lead
+     - 1.00 to 1.08 ns, 0.70 to 0.79 ns
+   * - Register to pin: ``out_*``, ``scan_out``, ``cfg_out``, ``epoch_out``
+     - 1.087, 1.304, 0.988, 1.021 ns
+   * - Pin to register: ``smp_*``, ``cfg_in``, ``epoch_in``
+     - 0.889, 1.445, 0.826 ns
+   * - Worst register to register, by unit
+     - lane +0.340 (SRAM read), clock gate enables +0.497, combiner +0.540,
+       solver +0.722 ns
+   * - Pair from its clock port: ``l*_out_*``, ``l*_scan_out*``, ``cfg_out``,
+       ``epoch_out``
+     - -0.668, -0.841, +0.162, +0.099 ns

@@ -5,7 +5,8 @@ VIEWS_DATABASE := $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 VIEWS_LIMIT_NS := 0.050    # the specification's match of models to the extracted netlist
 
 FLAT_PAIR_BUILD ?= build/stap_pair/flat
-FLAT_PAIR_NETLIST ?= $(PAIR_BUILD)/synth/$(PAIR_TOP).v
+FLAT_PAIR_NETLIST ?= $(PAIR_BUILD)/final/$(PAIR_TOP).v
+FLAT_PAIR_SPEF ?= $(PAIR_BUILD)/final/$(PAIR_TOP).spef
 FLAT_PAIR_INSTANCES := u_l1 u_l5
 FLAT_PAIR_WEST := u_l1
 FLAT_PAIR_CORNERS := slow typ fast
@@ -84,15 +85,16 @@ $(addprefix tree-report-,$(TREE_RUNS)): tree-report-%: $(VIEWS_BUILD)/$(FLOW_TOP
 	$(call timing_run,scripts/signal_tree_report.tcl,$(TREE_BUILD)/tree_$*.log,$(tree_env),1)
 
 # FLAT TIMING OF THE PAIR
-# Both instances from the block's netlist and parasitics, with the block's own clock trees. The
-# pair's netlist comes from 'make synth-pair', which is left to the pair's layout.
+# Both instances from the block's netlist and parasitics, with the block's own clock trees, in the
+# pair's routed netlist with its parasitics. The pair's layout is left to 'make pair-gds'. A trial
+# before it may give the synthesized netlist and an empty FLAT_PAIR_SPEF, and the trunk is then ideal.
 flat-pair: $(addprefix flat-pair-,$(FLAT_PAIR_CORNERS))
 
 flat_pair_env = FLAT_CORNER=$* FLAT_VIEWS=$(VIEWS_BUILD) FLAT_BLOCK=$(FLOW_TOP) FLAT_OUT=$(FLAT_PAIR_BUILD) \
-    FLAT_NETLIST=$(FLAT_PAIR_NETLIST) FLAT_TOP=$(PAIR_TOP) FLAT_SDC=$(PAIR_SDC) \
+    FLAT_NETLIST=$(FLAT_PAIR_NETLIST) FLAT_SPEF=$(FLAT_PAIR_SPEF) FLAT_TOP=$(PAIR_TOP) FLAT_SDC=$(PAIR_SDC) \
     FLAT_INSTANCES="$(FLAT_PAIR_INSTANCES)" FLAT_WEST=$(FLAT_PAIR_WEST)
 $(addprefix flat-pair-,$(FLAT_PAIR_CORNERS)): flat-pair-%: $(VIEWS_BUILD)/$(FLOW_TOP).v $(VIEWS_BUILD)/$(FLOW_TOP)_%.spef
-	@test -f $(FLAT_PAIR_NETLIST) || { echo "$(FLAT_PAIR_NETLIST) is missing: make synth-pair"; exit 1; }
+	@test -f $(FLAT_PAIR_NETLIST) || { echo "$(FLAT_PAIR_NETLIST) is missing: make pair-gds"; exit 1; }
 	@mkdir -p $(FLAT_PAIR_BUILD)
 	$(call timing_run,scripts/flat_pair_timing.tcl,$(FLAT_PAIR_BUILD)/flat_$*.log,$(flat_pair_env),2)
 	@cat $(FLAT_PAIR_BUILD)/summary_$*.txt

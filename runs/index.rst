@@ -223,6 +223,17 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 0 (kit deck)
      - 48,845 with 1,410 spares / 1,851 in the ring
      - 801,983 / 22,395
+   * - r19 trial of the 165 MHz grade on release 1.2's placement, tree
+       rebuilt with lane gates at their loads, routed, pair laid out on it
+     - this commit's parent tree
+     - routed macro and pair, no sign-off
+     - +0.340 (macro) / -0.841 (pair)
+     - 0 / -38.0
+     - +0.042 (macro, flow)
+     - 0
+     - 0
+     - 52,228
+     - 837,661
    * - r20 releases 1.1 and 1.2 rebuilt from their own commits
      - 6045cc0 / 3dc5084
      - final DEF and GDS, both DEFs byte-identical to r17's and r18's
@@ -275,6 +286,8 @@ Records:
   1.1's routed database with spare cells, the extractor's split tie net, the
   truncated list of differences, and the release runs of both ECO
   configurations from a clean checkout.
+- ``r19_trial_165.rst``: the 165 MHz grade's trial on release 1.2's
+  placement, the tree with lane gates at their loads, and the budget table.
 - ``r20_release_rebuilds.rst``: releases 1.1 and 1.2 rebuilt in worktrees of
   their own commits, with both final DEFs checked against ``releases/``.
 

@@ -7,8 +7,9 @@ set out $::env(FLAT_OUT)
 file mkdir $out
 
 # DESIGN
-# Both instances take the block's final netlist and its parasitics at this corner. The pair has
-# no layout yet, so its own nets, the clock net among them, stay ideal wires.
+# Both instances take the block's final netlist and its parasitics at this corner. The pair's own
+# nets, its clock trunk among them, take the pair's parasitics where its layout is given, and
+# stay ideal wires before that.
 foreach lef [list $tech_lef $cell_lef] { read_lef $lef }
 foreach ram $ram_masters { read_lef $kit/sg13g2_sram/lef/$ram.lef }
 define_corners $corner
@@ -20,10 +21,13 @@ set instances $::env(FLAT_INSTANCES)
 foreach instance $instances {
     read_spef -path $instance $views/${block}_$corner.spef
 }
+if {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) ne ""} {
+    read_spef $::env(FLAT_SPEF)
+}
 
 # CONSTRAINTS
-# Port budgets count from the mean arrival over the registers of both instances, as for the block.
-set ::clock_tree_built 1
+# The pair has no registers of its own, so its port budgets count from its clock port, as sign-off
+# reads them with the instances as timing models.
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
@@ -57,6 +61,15 @@ foreach {check side} {setup max hold min} {
     set channel [open $out/${check}_abutment_ends_$corner.txt w]
     puts $channel $ends
     close $channel
+}
+
+# PORT GROUPS
+# Worst setup slack of each group of the pair's ports, the figures that its budgets are read by
+foreach {group direction pattern} {out to {l*_out_*} scan_out to {l*_scan_out*} cfg_out to {cfg_out_*} \
+        epoch_out to {epoch_out*} samples from {l*_smp_*} cfg_in from {cfg_in_*} epoch_in from {epoch_in*}} {
+    set paths [find_timing_paths -path_delay max -$direction [get_ports $pattern] -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { error "no timed path $direction $pattern" }
+    puts $summary [format "setup_%s_%s_ns %.3f" $group $corner [get_property [lindex $paths 0] slack]]
 }
 
 # CLOCK ARRIVALS BY INSTANCE

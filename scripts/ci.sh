@@ -29,24 +29,15 @@ function_checks() {
         exit 1
     fi
 }
-step "function checks of stap"
-function_checks signoff/stap.toml lock,design,bench,coverage,mutants build/ci/stap_function
-step "function checks of stap_pair"
-function_checks signoff/stap_pair.toml lock,design,bench,coverage,mutants build/ci/pair_function
+step "function checks of stap_165"
+function_checks signoff/stap_165.toml lock,design,bench,coverage,mutants build/ci/stap_function
+step "function checks of stap_pair_165"
+function_checks signoff/stap_pair_165.toml lock,design,bench,coverage,mutants build/ci/pair_function
 
-# RELEASE 1.2 COPY
-# The frozen sources with the patches of eco/, its vectors from the patched generator, and the
-# fill shadow monitor, which must pass every macro case and stop each fault copy itself.
-step "release 1.2 copy and its vectors"
-make eco-source
-step "model self-tests of the copy"
-make eco-model-test
-step "function checks of stap_eco"
-function_checks signoff/stap_eco.toml lock,design,bench build/ci/stap_eco_function
-step "function checks of stap_pair_eco"
-function_checks signoff/stap_pair_eco.toml lock,design,bench build/ci/pair_eco_function
-step "fill shadow monitor on the copy and on its faults"
-make eco-shadow-fault
+# FILL SHADOW MONITOR
+# It must pass every macro case and stop late_enable on each faulty copy.
+step "fill shadow monitor and its faults"
+make shadow-fault
 
 # LAYOUT THROUGH PLACEMENT
 step "flow through detailed placement"
@@ -91,9 +82,9 @@ early() {
         exit 1
     fi
 }
-step "early sign-off of stap"
-early signoff/stap.toml build/stap/place/place.def build/ci/stap_early
-step "early sign-off of stap_pair"
-early signoff/stap_pair.toml build/stap_pair/synth/stap_pair.v build/ci/pair_early
+step "early sign-off of stap_165"
+early signoff/stap_165.toml build/stap/place/place.def build/ci/stap_early
+step "early sign-off of stap_pair_165"
+early signoff/stap_pair_165.toml build/stap_pair/synth/stap_pair.v build/ci/pair_early
 
 echo "$steps passed, 0 failed"

@@ -36,9 +36,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {out_valid out_i[*] out_q[*] ou
 
 set chain_inputs [get_ports {cfg_in_data[*] cfg_in_start cfg_in_valid epoch_in[*]}]
 set chain_outputs [get_ports {cfg_out_data[*] cfg_out_start cfg_out_valid epoch_out[*]}]
-set_input_delay {*}$outside -max 4.65 $chain_inputs
+set_input_delay {*}$outside -max 2.6 $chain_inputs
 set_input_delay {*}$outside -min 0.0 $chain_inputs
-set_output_delay {*}$outside -max 4.65 $chain_outputs
+set_output_delay {*}$outside -max 4.9 $chain_outputs
 set_output_delay {*}$outside -min 0.0 $chain_outputs
 
 # RESET

@@ -12,24 +12,25 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # LANE CLOCK GATES
-# Each lane gate moves to just above the clock pin of its lane's SRAM and is fixed there, since
-# the tree builder moves gates too. The SRAM then takes its clock from the gate's output, the
-# earliest point of the lane's clock, and the trunk carries the free clock out to the lanes.
-# Only the RTL's own lane gates are matched, by their path. The bank gates of synthesis stay
-# where placement put them, beside their registers.
+# Each lane gate moves to the centroid of the cells that it clocks and is fixed there, since the
+# tree builder moves gates too. Beside its delay-line SRAM at the south edge, the trunk ran south
+# first and the lane's subtree climbed back over the rows, three levels deeper (run r19). The
+# SRAM still hangs on the lane's subtree below. Only the RTL's own lane gates are matched, by
+# their path. The bank gates of synthesis stay where placement put them, beside their registers.
 set lane_gate {lane\[([0-3])\]\.u_lane\.u_clock_gate\.u_gate$}
 set lane_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     if {![regexp $lane_gate [string map {\\ {}} [$inst getName]] -> lane]} continue
-    foreach ram [$block getInsts] {
-        if {[[$ram getMaster] getName] eq $delay_ram && [regexp "lane\\W*${lane}\\W" [$ram getName]]} {
-            set pin [[$ram findITerm A_CLK] getBBox]
-        }
+    set xs {}
+    set ys {}
+    foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$pin isOutputSignal]} continue
+        lassign [[$pin getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
     }
-    set x [expr {([$pin xMin] + [$pin xMax] - [[$inst getMaster] getWidth]) / 2}]
-    set y [expr {[$pin yMax] + round($ram_halo_y * $dbu)}]
-    $inst setLocation $x $y
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     $inst setPlacementStatus PLACED
     lappend lane_gates $inst
 }
@@ -202,6 +203,195 @@ dict for {pin root} $ram_taps {
         [expr {$buffered ? " through a buffer" : ""}] $error $ram_clock_lead]
     incr ram_count
 }
+detailed_placement
+
+# EARLY PORT REGISTERS
+# The pair's outputs leave its clock port after the trunk, the macro's insertion and the path
+# from register to pin, so the flops that drive out_*, scan_out, cfg_out_* and epoch_out* are
+# clocked ahead of the mean by port_clock_early, within sign-off's 0.5 ns for port registers.
+# A leaf's port flops move to a buffer of their own on an earlier net of the same gating. The
+# buffer stands at the tap's driver, so the tap carries a short stub and the buffer the wire.
+set port_clock_early 0.30   ;# ns at the slow corner, with the tree's own spread under the 0.6 ns skew
+set port_patterns {out_* scan_out* cfg_out_* epoch_out*}
+
+proc port_flop {port} {
+    set net [get_nets -quiet -of_objects $port]
+    for {set step 0} {$step < 8 && [llength $net]} {incr step} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} { return {} }
+        set cell [get_cells -of_objects $driver]
+        if {[get_property $driver name] eq "Q" && [string match sg13g2_*df* [get_property $cell ref_name]]} { return $cell }
+        if {![regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} { return {} }
+        set net [get_nets -quiet -of_objects [get_pins [get_full_name $cell]/A]]
+    }
+    return {}
+}
+
+# The net at the top of a clock net's buffers: a gate's output or the clock port's net
+proc domain_root {net} {
+    while 1 {
+        set driver [driver_of $net]
+        if {![llength $driver]} { return $net }
+        set cell [get_cells -of_objects $driver]
+        if {![string match sg13g2_buf_* [get_property $cell ref_name]]} { return $net }
+        set net [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/A]]]
+    }
+}
+
+proc flop_arrivals_all {} {
+    set times {}
+    foreach pin [flop_clock_pins] {
+        set time [get_property $pin arrival_max_rise]
+        if {[string is double -strict $time] && abs($time) < 1e6} { lappend times $time }
+    }
+    return $times
+}
+
+proc flop_clock_names {net} {
+    set names {}
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        if {![get_property $pin is_register_clock]} continue
+        if {[string match sg13g2_*gcp_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend names [get_full_name $pin]
+    }
+    return $names
+}
+
+set port_flops [dict create]
+foreach pattern $port_patterns {
+    foreach port [get_ports -quiet $pattern] {
+        set flop [port_flop $port]
+        if {[llength $flop]} { dict set port_flops [get_full_name $flop] 1 }
+    }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}[set times [flop_arrivals_all]]] / [llength $times]}]
+set port_target [expr {$mean_arrival - $port_clock_early}]
+# No port flop may come earlier than the latest flop less the skew limit, with a margin for
+# routing and repair.
+set port_floor [expr {[tcl::mathfunc::max {*}$times] - 0.46}]
+
+# Groups to move, as {pins probe}. The port flops of each free or lane-gated leaf move together
+# onto a buffer of their own. Port flops behind a bank gate of synthesis get copies of that gate,
+# four flops to a copy, with the same enable and test inputs, so that the copy can be clocked
+# early without the rest of the bank.
+set groups [dict create]
+set banks [dict create]
+dict for {flop one} $port_flops {
+    set clock [get_pins $flop/CLK]
+    set leaf [get_full_name [get_nets -of_objects $clock]]
+    set root [domain_root $leaf]
+    set gate [get_cells -quiet -of_objects [driver_of $root]]
+    if {[llength $gate] && [get_property $gate ref_name] eq "sg13g2_slgcp_1" && ![regexp $::rtl_gate [get_full_name $gate]]} {
+        dict lappend banks [get_full_name $gate] $flop
+    } else {
+        dict lappend groups $leaf $flop
+    }
+}
+dict for {leaf flops} $groups {
+    dict set groups $leaf [list [lmap flop $flops { string cat $flop /CLK }] [lindex $flops 0]]
+}
+
+set gate_copies 0
+dict for {gate flops} $banks {
+    set original [$block findInst $gate]
+    set sorted [lmap entry [lsort -integer -index 1 [lmap flop $flops { list $flop [lindex [[$block findInst $flop] getLocation] 0] }]] { lindex $entry 0 }]
+    for {set first 0} {$first < [llength $sorted]} {incr first 4} {
+        set chunk [lrange $sorted $first [expr {$first + 3}]]
+        set name port_gate_$gate_copies
+        set copy [odb::dbInst_create $block [$original getMaster] $name]
+        foreach term {CLK GATE SCE} {
+            set net [[$original findITerm $term] getNet]
+            if {$net eq "NULL"} continue
+            # The scan enable tree is dont_touch, which refuses new pins too.
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            [$copy findITerm $term] connect $net
+            $net setDoNotTouch $held
+        }
+        set output [odb::dbNet_create $block $name]
+        [$copy findITerm GCLK] connect $output
+        set xs {}
+        set ys {}
+        foreach flop $chunk {
+            set pin [[$block findInst $flop] findITerm CLK]
+            $pin disconnect
+            $pin connect $output
+            lassign [[$block findInst $flop] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $copy setPlacementStatus PLACED
+        dict set groups $name/CLK [list [list $name/CLK] [lindex $chunk 0]]
+        incr gate_copies
+    }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "Port clock: [dict size $port_flops] port flops, $gate_copies copies of bank gates"
+
+set port_count 0
+dict for {key group} $groups {
+    lassign $group pin_names probe
+    set pins [get_pins $pin_names]
+    set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+    set root [domain_root $net]
+    set before [get_property [get_pins $probe/CLK] arrival_max_rise]
+    set gate_delay 0.0
+    if {[lindex $pin_names 0] ne "$probe/CLK"} {
+        set gate_delay [expr {$before - [get_property [lindex $pins 0] arrival_max_rise]}]
+    }
+    set ranked {}
+    foreach candidate [subtree_nets $root] {
+        if {$candidate eq $net || [regexp {^(ram|port)_clock_} $candidate]} continue
+        set driver [driver_of $candidate]
+        if {[llength $driver] != 1} continue
+        set guess [expr {[get_property $driver arrival_max_rise] + $ram_stub_delay + $gate_delay}]
+        lappend ranked [list [expr {abs($guess - $port_target)}] $candidate]
+    }
+    foreach pin $pins { disconnect_pin $net $pin }
+    set best [list [expr {abs($before - $port_target) + ($before < $port_floor ? 10.0 : 0.0)}] $net 0 0]
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$ram_tap_tries - 1}]] {
+        set candidate [lindex $candidate 1]
+        foreach pin $pins { connect_pin $candidate $pin }
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+            -location [location_of [driver_of $candidate]] -buffer_name port_clock_$port_count -net_name port_clock_$port_count]
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $probe/CLK] arrival_max_rise]
+        set error [expr {abs($arrival - $port_target) + ($arrival < $port_floor ? 10.0 : 0.0)}]
+        if {$error < [lindex $best 0]} { set best [list $error $candidate 1 $port_count] }
+        if {![llength $buffer]} { error "no buffer put in for $key" }
+        remove_buffers [list $buffer]
+        foreach pin $pins { disconnect_pin $candidate $pin }
+        incr port_count
+    }
+    lassign $best error chosen buffered number
+    foreach pin $pins { connect_pin $chosen $pin }
+    if {$buffered} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [location_of [driver_of $chosen]] \
+            -buffer_name port_clock_$number -net_name port_clock_$number
+    }
+    estimate_parasitics -placement
+    puts [format "Port clock: %d pin(s) of %s from %s, %.3f to %.3f ns against %.3f" [llength $pins] $key $chosen \
+        $before [get_property [get_pins $probe/CLK] arrival_max_rise] $port_target]
+}
+detailed_placement
+
+# An early port flop that shifts into the next flop of its chain launches ahead of that flop's
+# clock, so the scan branch gets a delay cell of its own. The hold repair can then pad that
+# branch without putting cells into the path to the pin.
+set scan_delays 0
+dict for {flop one} $port_flops {
+    set net [get_nets -of_objects [get_pins $flop/Q]]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin name] ne "SCD"} continue
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location [location_of $pin] \
+            -buffer_name scan_delay_$scan_delays -net_name scan_delay_$scan_delays
+        incr scan_delays
+    }
+}
+puts "Port clock: $scan_delays scan branches of early flops delayed"
 detailed_placement
 
 # TIMING BEHIND THE TREE

@@ -11,7 +11,7 @@ FLOW_DESIGN := designs/$(FLOW_TOP)_$(FLOW_GRADE).json
 FLOW_RTL ?= $(or $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     $(FLOW_DESIGN) 2>/dev/null),$(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv) rtl/stap_pair.sv,$(wildcard rtl/*.sv)))
 
-FLOW_SETTINGS := flow/settings.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+FLOW_SETTINGS := flow/settings.tcl constraints/stap_tree.sdc $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # The pair is synthesized with the macro as a black box, kept by its ports.
 PAIR_TOP := stap_pair
@@ -121,6 +121,7 @@ $(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_BUILD)/pdn/inputs.sha256
 place: $(FLOW_BUILD)/place/place.odb
 
 place_inputs := $(FLOW_BUILD)/pdn/pdn.odb flow/place.tcl flow/lane_columns.tcl flow/scan_stitch.tcl flow/signal_trees.tcl \
+    flow/port_registers.tcl flow/spares.tcl \
     $(FLOW_SDC) $(FLOW_SETTINGS)
 $(FLOW_BUILD)/place/inputs.sha256: $(place_inputs) FORCE
 	$(call flow_stamp,$(place_inputs),seed=$(FLOW_SEED) $(TOOL_VERSIONS))

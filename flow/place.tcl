@@ -18,12 +18,25 @@ foreach layer [array names layer_adjustment] {
 }
 
 # GLOBAL PLACEMENT
+# The output registers are held at their pins through the second pass, so that the placer
+# lays their fan-in and any repeaters out from there.
 global_placement -timing_driven -density $place_density -random_seed $::env(STAGE_SEED)
 source flow/lane_columns.tcl
+set port_register_patterns {out_* cfg_out_* epoch_out*}
+set port_register_status FIRM
+source flow/port_registers.tcl
 global_placement -incremental -timing_driven -density $place_density -random_seed $::env(STAGE_SEED)
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+set port_register_status PLACED
 
 # SCAN
+# The last flop of each chain drives its scan_out pin, which has the outputs' budget in
+# function, so it joins them at the pin.
 source flow/scan_stitch.tcl
+set port_register_patterns {scan_out*}
+source flow/port_registers.tcl
 
 # PORTS AND REPAIR
 # Ports under case analysis get no port buffer, so scan_en and test_mode, which switch
@@ -46,6 +59,9 @@ repair_timing -setup
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+
+# SPARE CELLS
+source flow/spares.tcl
 
 # REPORTS
 estimate_parasitics -placement
@@ -86,14 +102,19 @@ if {[catch {check_placement -verbose}]} {
     lappend problems "placement is not legal"
 }
 
-# Inputs without a delay are allowed only where an exception bounds their paths.
+# Inputs without a delay are allowed only where an exception bounds their paths, and
+# unclocked flops only among the spares, whose clocks are tied off.
 tee -variable setup_messages {check_setup -verbose}
 set warning ""
 foreach line [split $setup_messages "\n"] {
     if {[string match {\[INFO *} $line]} continue
     if {[regexp {^\S} $line]} {
         set warning $line
-        if {![string match "*missing set_input_delay*" $warning]} { lappend problems "constraints: $warning" }
+        if {![string match "*missing set_input_delay*" $warning] && ![string match "*unclocked register/latch pins*" $warning]} {
+            lappend problems "constraints: $warning"
+        }
+    } elseif {[string match "*unclocked register/latch pins*" $warning] && [string trim $line] ne ""} {
+        if {![string match spare_* [string trim $line]]} { lappend problems "constraints: [string trim $line] is unclocked" }
     } elseif {[string match "*missing set_input_delay*" $warning] && [string trim $line] ne ""} {
         set port [string trim $line]
         if {![llength [find_timing_paths -from [get_ports $port] -path_delay max]]} {

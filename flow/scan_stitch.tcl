@@ -59,6 +59,17 @@ foreach inst [$block getInsts] {
     lappend members([region_of $x]) [list $inst $x $y [clock_root [[$inst findITerm CLK] getNet]]]
 }
 
+# Whether a flop's clock comes straight from a bank gate of synthesis
+proc banked {inst} {
+    foreach pin [[[$inst findITerm CLK] getNet] getITerms] {
+        if {![$pin isOutputSignal]} continue
+        set driver [$pin getInst]
+        return [expr {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" && \
+            ![regexp $::rtl_gate [string map {\\ {}} [$driver getName]]]}]
+    }
+    return 0
+}
+
 # CHAINS PER REGION
 # One chain to each region that holds flops, and the rest to the longest chains.
 set allotted 0
@@ -130,6 +141,16 @@ for {set index 0} {$index < 5} {incr index} {
             set southward [expr {$position % 2 == 0 || $position == $total - 1}]
             lappend segments [list $root [snake [dict get $groups $root] $strip $southward]]
             incr position
+        }
+        # The chain's last flop drives scan_out, which has the outputs' budget in function, so
+        # it is moved to that pin and clocked early. A bank gate would hold its clock late, so
+        # the last flop is the southmost of the last group that has none.
+        lassign [lindex $segments end] root chain
+        set free [lmap inst $chain { if {[banked $inst]} continue; set inst }]
+        if {[llength $free]} {
+            set last [lindex [lsort -integer -index 1 [lmap inst $free { list $inst [lindex [$inst getLocation] 1] }]] 0 0]
+            set chain [concat [lsearch -all -inline -not -exact $chain $last] [list $last]]
+            lset segments end [list $root $chain]
         }
         lappend ordered [list $index $segments]
     }

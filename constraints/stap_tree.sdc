@@ -1,0 +1,10 @@
+# PAIR OUTPUT BUDGETS
+# The pair's outputs have 6.06 - 0.22 - 3.3 = 2.54 ns from the pair's clock port, and its trunk
+# takes 0.42 ns of them, so a macro output must be at its pin 2.12 ns after the macro's clock pin.
+# Counted from a mean insertion of about 1.9 ns that is 5.6 ns outside. The layout stages hold
+# out_* and scan_out to it once the tree is built; sign-off times the macro to the specified 3.3 ns
+# and the pair to its own budget.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set_output_delay {*}$outside -max 5.6 [get_ports {out_valid out_i[*] out_q[*] out_blank scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {out_valid out_i[*] out_q[*] out_blank scan_out[*]}]

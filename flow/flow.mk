@@ -86,8 +86,10 @@ equiv-place: $(FLOW_BUILD)/place/$(FLOW_TOP).v
 
 # The routed netlist of the hand-off views, with its clock and reset trees, hold cells and
 # lockup latches. It has no rule here, so that the check never starts the macro's own stages.
+# The spare cells are taken out of a copy first, after a check that no other cell reads them.
 equiv-final:
-	$(call equiv_run,$(FLOW_BUILD)/views/equiv,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_TAPS),$(FLOW_BUILD)/views/$(FLOW_TOP).v,$(FLOW_BUILD)/synth/hints,$(FLOW_TOP)_place,scan_out)
+	python3 scripts/strip_spares.py --netlist $(FLOW_BUILD)/views/$(FLOW_TOP).v --out $(FLOW_BUILD)/views/$(FLOW_TOP)_without_spares.v
+	$(call equiv_run,$(FLOW_BUILD)/views/equiv,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_TAPS),$(FLOW_BUILD)/views/$(FLOW_TOP)_without_spares.v,$(FLOW_BUILD)/synth/hints,$(FLOW_TOP)_place,scan_out)
 
 # FLOORPLAN, SCAN FLOPS AND GRID
 floorplan: $(FLOW_BUILD)/pdn/pdn.odb

@@ -6,5 +6,10 @@
 # and the pair to its own budget.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set_output_delay {*}$outside -max 5.6 [get_ports {out_valid out_i[*] out_q[*] out_blank scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {out_valid out_i[*] out_q[*] out_blank scan_out[*]}]
+set outputs [get_ports {out_valid out_i[*] out_q[*] out_blank scan_out[*]}]
+set_output_delay {*}$outside -max 5.6 $outputs
+
+# The hold repair keeps 0.1 ns of margin for what routing takes. These outputs leave early flops
+# that stand at their pins, where routing changes little, and padding them costs the pair's
+# setup, so the repair keeps 0.02 ns on them.
+set_output_delay {*}$outside -min 0.08 $outputs

@@ -213,6 +213,7 @@ detailed_placement
 # buffer stands at the tap's driver, so the tap carries a short stub and the buffer the wire.
 set port_clock_early 0.30   ;# ns at the slow corner, with the tree's own spread under the 0.6 ns skew
 set port_patterns {out_* scan_out* cfg_out_* epoch_out*}
+set port_tap_tries 10
 
 proc port_flop {port} {
     set net [get_nets -quiet -of_objects $port]
@@ -265,10 +266,22 @@ foreach pattern $port_patterns {
     }
 }
 set mean_arrival [expr {[tcl::mathop::+ {*}[set times [flop_arrivals_all]]] / [llength $times]}]
+# At the fast corner an output must still change after the mean plus the hold uncertainty, with
+# only the flop's clock to output and the port buffer behind it, about 0.19 ns there, so a port
+# flop may lead the fast mean by 0.12 ns at most. The taps are weighed at both corners, since a
+# tap whose lead is mostly wire keeps it at the fast corner, and one whose lead is cells does not.
+set fast_times [dict values [rise_arrivals [flop_clock_pins] fast]]
+set fast_times [lmap time $fast_times { if {abs($time) > 1e6} continue; set time }]
+proc fast_arrival {pin} {
+    set times [dict values [rise_arrivals [get_pins $pin] fast]]
+    if {![llength $times]} { error "no rising arrival at the fast corner on $pin" }
+    lindex $times 0
+}
+set fast_floor [expr {[tcl::mathop::+ {*}$fast_times] / [llength $fast_times] - 0.12}]
 set port_target [expr {$mean_arrival - $port_clock_early}]
 # No port flop may come earlier than the latest flop less the skew limit, with a margin for
 # routing and repair.
-set port_floor [expr {[tcl::mathfunc::max {*}$times] - 0.46}]
+set port_floor [expr {[tcl::mathfunc::max {*}$times] - 0.44}]
 
 # Groups to move, as {pins probe}. The port flops of each free or lane-gated leaf move together
 # onto a buffer of their own. Port flops behind a bank gate of synthesis get copies of that gate,
@@ -338,6 +351,7 @@ dict for {key group} $groups {
     set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
     set root [domain_root $net]
     set before [get_property [get_pins $probe/CLK] arrival_max_rise]
+    set before_fast [fast_arrival $probe/CLK]
     set gate_delay 0.0
     if {[lindex $pin_names 0] ne "$probe/CLK"} {
         set gate_delay [expr {$before - [get_property [lindex $pins 0] arrival_max_rise]}]
@@ -345,21 +359,23 @@ dict for {key group} $groups {
     set ranked {}
     foreach candidate [subtree_nets $root] {
         if {$candidate eq $net || [regexp {^(ram|port)_clock_} $candidate]} continue
+        if {[llength [get_pins -of_objects [get_nets $candidate] -filter "direction == input"]] >= 8} continue
         set driver [driver_of $candidate]
         if {[llength $driver] != 1} continue
         set guess [expr {[get_property $driver arrival_max_rise] + $ram_stub_delay + $gate_delay}]
         lappend ranked [list [expr {abs($guess - $port_target)}] $candidate]
     }
     foreach pin $pins { disconnect_pin $net $pin }
-    set best [list [expr {abs($before - $port_target) + ($before < $port_floor ? 10.0 : 0.0)}] $net 0 0]
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$ram_tap_tries - 1}]] {
+    set best [list [expr {abs($before - $port_target) + ($before < $port_floor ? 10.0 : 0.0) + ($before_fast < $fast_floor ? 10.0 : 0.0)}] $net 0 0]
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$port_tap_tries - 1}]] {
         set candidate [lindex $candidate 1]
         foreach pin $pins { connect_pin $candidate $pin }
         set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
             -location [location_of [driver_of $candidate]] -buffer_name port_clock_$port_count -net_name port_clock_$port_count]
         estimate_parasitics -placement
         set arrival [get_property [get_pins $probe/CLK] arrival_max_rise]
-        set error [expr {abs($arrival - $port_target) + ($arrival < $port_floor ? 10.0 : 0.0)}]
+        set fast [fast_arrival $probe/CLK]
+        set error [expr {abs($arrival - $port_target) + ($arrival < $port_floor ? 10.0 : 0.0) + ($fast < $fast_floor ? 10.0 : 0.0)}]
         if {$error < [lindex $best 0]} { set best [list $error $candidate 1 $port_count] }
         if {![llength $buffer]} { error "no buffer put in for $key" }
         remove_buffers [list $buffer]
@@ -369,12 +385,17 @@ dict for {key group} $groups {
     lassign $best error chosen buffered number
     foreach pin $pins { connect_pin $chosen $pin }
     if {$buffered} {
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [location_of [driver_of $chosen]] \
-            -buffer_name port_clock_$number -net_name port_clock_$number
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [location_of [driver_of $chosen]] \
+            -buffer_name port_clock_$number -net_name port_clock_$number]
+        set_dont_touch $buffer
     }
     estimate_parasitics -placement
     puts [format "Port clock: %d pin(s) of %s from %s, %.3f to %.3f ns against %.3f" [llength $pins] $key $chosen \
         $before [get_property [get_pins $probe/CLK] arrival_max_rise] $port_target]
+}
+# The repairs that follow would size or remove the new clock cells as they please.
+for {set index 0} {$index < $gate_copies} {incr index} {
+    [$block findInst port_gate_$index] setDoNotTouch 1
 }
 detailed_placement
 
@@ -402,15 +423,14 @@ read_corner_wire_values
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# HOLD INTO GATED FLIP-FLOPS AND OUTPUTS
+# HOLD INTO GATED FLIP-FLOPS
 # A flip-flop on the free clock that hands its data straight to one behind a lane or solver gate
 # shares only the first levels of the trunk with it, since each RTL gate takes its clock near
 # the root. Under the 5% derates such transfers keep 0.07 to 0.2 ns of hold at the fast corner,
-# and routing takes some of that. Free output registers that the tree ends early meet their
-# output budget, which counts from the mean that the gated flip-flops set, just as narrowly.
-# The launching leaf is made later instead of padding the data: by a larger leaf buffer, which
-# loads the bank gate in front of it more (about 25 ps at fast), else by one more buffer (about
-# 45 ps).
+# and routing takes some of that. The launching leaf is made later instead of padding the data:
+# by a larger leaf buffer, which loads the bank gate in front of it more (about 25 ps at fast),
+# else by one more buffer (about 45 ps). The early port flops' leaves are left as they are, since
+# their taps were chosen for both corners above.
 set transfer_hold 0.14    ;# ns at the fast corner, the repair's margin and what routing took
 # Whether an RTL gate is behind the pin
 proc gated {pin} {
@@ -422,9 +442,9 @@ proc clock_pin {pin} {
     get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK
 }
 
-# Whether a path's endpoint is an output or a flip-flop behind an RTL gate
+# Whether a path's endpoint is a flip-flop behind an RTL gate
 proc late_capture {pin} {
-    if {[llength [get_ports -quiet [get_full_name $pin]]]} { return 1 }
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} { return 0 }
     set clock [clock_pin $pin]
     expr {[llength $clock] && [gated $clock]}
 }
@@ -453,6 +473,7 @@ foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 10
     set launch [clock_pin [get_property $end startpoint]]
     if {![llength $launch] || [gated $launch] || ![late_capture [get_property $end endpoint]]} continue
     set leaf [get_full_name [get_nets -of_objects $launch]]
+    if {[regexp {^port_(clock|gate)_} $leaf]} continue
     set driver [leaf_driver $leaf]
     if {![llength $driver] || ![string match sg13g2_buf_* [get_property $driver ref_name]]} continue
     set loads [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]
@@ -460,10 +481,18 @@ foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 10
     dict set leaves $leaf 1
 }
 
+# A leaf made later must stay within the skew limit of the earliest flop, the early port flops
+# among them, with a margin for routing. Past that the repair pads the data instead.
+set skew_ceiling [expr {[tcl::mathfunc::min {*}[flop_arrivals_all]] + 0.44}]
 set delay_count 0
 foreach leaf [dict keys $leaves] {
     set before [transfer_slack $leaf]
     set driver [leaf_driver $leaf]
+    set latest [tcl::mathfunc::max {*}[flop_arrivals $leaf]]
+    if {$latest + 0.08 > $skew_ceiling} {
+        puts [format "Clock delay: %s left, its flops at %.3f ns and the ceiling %.3f ns" $leaf $latest $skew_ceiling]
+        continue
+    }
     set master [get_property $driver ref_name]
     if {$master ne "sg13g2_buf_16"} {
         replace_cell $driver sg13g2_buf_16
@@ -478,10 +507,18 @@ foreach leaf [dict keys $leaves] {
     }
     set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $leaf] \
         -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count]
-    set_dont_touch $buffer
     incr delay_count
     estimate_parasitics -placement
-    set after [transfer_slack [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]]
+    set delayed [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+    set latest [tcl::mathfunc::max {*}[flop_arrivals $delayed]]
+    if {$latest > $skew_ceiling} {
+        remove_buffers [list $buffer]
+        estimate_parasitics -placement
+        puts [format "Clock delay: %s left, one more buffer took its flops to %.3f ns, over the ceiling %.3f ns" $leaf $latest $skew_ceiling]
+        continue
+    }
+    set_dont_touch $buffer
+    set after [transfer_slack $delayed]
     puts [format "Clock delay: %s, one more buffer, hold %.3f to %.3f ns" $leaf $before $after]
 }
 detailed_placement

@@ -43,6 +43,28 @@ source flow/port_registers.tcl
 # between the modes, get theirs here.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# Every other input gets one too where buffer_ports left it out.
+set port_count 0
+foreach port [[ord::get_db_block] getBTerms] {
+    set name [$port getName]
+    if {[$port getIoType] ne "INPUT" || $name in {core_clk scan_en test_mode}} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} continue; set pin }]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] \
+        -buffer_name input_port_$port_count -net_name input_port_$port_count
+    incr port_count
+}
+puts "Ports: $port_count inputs buffered after buffer_ports"
+
+# The repairs may take an input's buffer out, and sign-off wants one at every switching port.
+foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getName] in {core_clk scan_en test_mode}} continue
+    foreach pin [[$port getNet] getITerms] {
+        if {![$pin isOutputSignal]} { [$pin getInst] setDoNotTouch 1 }
+    }
+}
 foreach name {scan_en test_mode} {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \

@@ -57,7 +57,13 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 # CLOCK GATES
 # Register banks that share an enable get the kit's gate with a test enable, which the scan
 # swap ties to scan_en. A gate drives up to 32 flops through a small tree of its own.
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(SYNTH_GATE_MIN_BITS) -max_bits $::env(SYNTH_GATE_MAX_BITS)
+# Registers of SYNTH_GATE_EXCEPT keep their enable multiplexers, so that the layout can clock
+# them on a tap of its own choosing.
+set gate_except {}
+if {[info exists ::env(SYNTH_GATE_EXCEPT)] && [string trim $::env(SYNTH_GATE_EXCEPT)] ne ""} {
+    set gate_except [list -except $::env(SYNTH_GATE_EXCEPT)]
+}
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(SYNTH_GATE_MIN_BITS) -max_bits $::env(SYNTH_GATE_MAX_BITS) {*}$gate_except
 
 # BUILD
 file mkdir $out/reports

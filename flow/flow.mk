@@ -11,6 +11,10 @@ FLOW_DESIGN := designs/$(FLOW_TOP)_$(FLOW_GRADE).json
 FLOW_RTL ?= $(or $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     $(FLOW_DESIGN) 2>/dev/null),$(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv) rtl/stap_pair.sv,$(wildcard rtl/*.sv)))
 
+# Output and chain pass registers get no clock gate of synthesis: the layout clocks them early
+# from taps of its own, which a bank gate in front would hold late.
+SYNTH_GATE_EXCEPT := out_valid out_blank out_i* out_q* epoch_out* u_config.cfg_out_*
+
 FLOW_SETTINGS := flow/settings.tcl constraints/stap_tree.sdc $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # The pair is synthesized with the macro as a black box, kept by its ports.
@@ -48,7 +52,7 @@ $(FLOW_BUILD)/synth/files.f: FORCE
 
 synth_inputs := $(FLOW_BUILD)/synth/files.f $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
 $(FLOW_BUILD)/synth/inputs.sha256: $(synth_inputs) FORCE
-	$(call flow_stamp,$(synth_inputs),taps=$(FLOW_TAPS) threads=$(FLOW_THREADS) $(TOOL_VERSIONS))
+	$(call flow_stamp,$(synth_inputs),taps=$(FLOW_TAPS) threads=$(FLOW_THREADS) gate_except="$(SYNTH_GATE_EXCEPT)" $(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/synth/$(FLOW_TOP).v: $(FLOW_BUILD)/synth/inputs.sha256
 	$(call synth_run,$(FLOW_BUILD)/synth,$(FLOW_TOP),$(FLOW_BUILD)/synth/files.f,$(FLOW_SDC),$(FLOW_TAPS))

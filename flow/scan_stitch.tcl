@@ -145,6 +145,15 @@ for {set index 0} {$index < 5} {incr index} {
         # The chain's last flop drives scan_out, which has the outputs' budget in function, so
         # it is moved to that pin and clocked early. A bank gate would hold its clock late, so
         # the last flop is the southmost of the last group that has none.
+        # Where the last group has none, a group that has one ends the chain instead.
+        for {set at [expr {[llength $segments] - 1}]} {$at >= 0} {incr at -1} {
+            set free [lmap inst [lindex $segments $at 1] { if {[banked $inst]} continue; set inst }]
+            if {[llength $free]} break
+        }
+        if {$at >= 0 && $at < [llength $segments] - 1} {
+            set moved [lindex $segments $at]
+            set segments [concat [lreplace $segments $at $at] [list $moved]]
+        }
         lassign [lindex $segments end] root chain
         set free [lmap inst $chain { if {[banked $inst]} continue; set inst }]
         if {[llength $free]} {

@@ -211,7 +211,7 @@ detailed_placement
 # clocked ahead of the mean by port_clock_early, within sign-off's 0.5 ns for port registers.
 # A leaf's port flops move to a buffer of their own on an earlier net of the same gating. The
 # buffer stands at the tap's driver, so the tap carries a short stub and the buffer the wire.
-set port_clock_early 0.30   ;# ns at the slow corner, with the tree's own spread under the 0.6 ns skew
+set port_clock_early 0.34   ;# ns at the slow corner, by the estimate
 set port_patterns {out_* scan_out* cfg_out_* epoch_out*}
 set port_tap_tries 10
 
@@ -268,7 +268,8 @@ foreach pattern $port_patterns {
 set mean_arrival [expr {[tcl::mathop::+ {*}[set times [flop_arrivals_all]]] / [llength $times]}]
 # At the fast corner an output must still change after the mean plus the hold uncertainty, with
 # only the flop's clock to output and the port buffer behind it, about 0.19 ns there, so a port
-# flop may lead the fast mean by 0.12 ns at most. The taps are weighed at both corners, since a
+# flop may lead the fast mean by 0.12 ns at most, which the clock ECO holds; the taps here allow
+# the same by the estimate. The taps are weighed at both corners, since a
 # tap whose lead is mostly wire keeps it at the fast corner, and one whose lead is cells does not.
 set fast_times [dict values [rise_arrivals [flop_clock_pins] fast]]
 set fast_times [lmap time $fast_times { if {abs($time) > 1e6} continue; set time }]
@@ -279,9 +280,10 @@ proc fast_arrival {pin} {
 }
 set fast_floor [expr {[tcl::mathop::+ {*}$fast_times] / [llength $fast_times] - 0.12}]
 set port_target [expr {$mean_arrival - $port_clock_early}]
-# No port flop may come earlier than the latest flop less the skew limit, with a margin for
-# routing and repair.
-set port_floor [expr {[tcl::mathfunc::max {*}$times] - 0.44}]
+# No port flop may come earlier than the latest flop less the skew limit. The estimate takes the
+# long new clock wires up to 0.3 ns slower than they route, so the taps aim early, and the
+# routed layout's clock ECO sizes down the buffers of groups that land too early.
+set port_floor [expr {[tcl::mathfunc::max {*}$times] - 0.52}]
 
 # Groups to move, as {pins probe}. The port flops of each free or lane-gated leaf move together
 # onto a buffer of their own. Port flops behind a bank gate of synthesis get copies of that gate,
@@ -360,6 +362,7 @@ dict for {key group} $groups {
     foreach candidate [subtree_nets $root] {
         if {$candidate eq $net || [regexp {^(ram|port)_clock_} $candidate]} continue
         if {[llength [get_pins -of_objects [get_nets $candidate] -filter "direction == input"]] >= 8} continue
+
         set driver [driver_of $candidate]
         if {[llength $driver] != 1} continue
         set guess [expr {[get_property $driver arrival_max_rise] + $ram_stub_delay + $gate_delay}]
@@ -370,7 +373,7 @@ dict for {key group} $groups {
     foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$port_tap_tries - 1}]] {
         set candidate [lindex $candidate 1]
         foreach pin $pins { connect_pin $candidate $pin }
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
             -location [location_of [driver_of $candidate]] -buffer_name port_clock_$port_count -net_name port_clock_$port_count]
         estimate_parasitics -placement
         set arrival [get_property [get_pins $probe/CLK] arrival_max_rise]
@@ -385,7 +388,7 @@ dict for {key group} $groups {
     lassign $best error chosen buffered number
     foreach pin $pins { connect_pin $chosen $pin }
     if {$buffered} {
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [location_of [driver_of $chosen]] \
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [location_of [driver_of $chosen]] \
             -buffer_name port_clock_$number -net_name port_clock_$number]
         set_dont_touch $buffer
     }
@@ -397,6 +400,65 @@ dict for {key group} $groups {
 for {set index 0} {$index < $gate_copies} {incr index} {
     [$block findInst port_gate_$index] setDoNotTouch 1
 }
+detailed_placement
+
+# LATE LEAVES
+# The skew over every flip-flop is held to 0.6 ns, and the early port flops take up to 0.4 ns
+# of it, so the tree's latest leaves move to an earlier net of their own gating where one
+# brings their flops nearer the mean.
+estimate_parasitics -placement
+set times [flop_arrivals_all]
+set mean_arrival [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set late_limit [expr {$mean_arrival + 0.12}]
+set late_leaves [dict create]
+foreach pin [flop_clock_pins] {
+    set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time] || abs($time) > 1e6 || $time <= $late_limit} continue
+    set leaf [get_full_name [get_nets -of_objects $pin]]
+    if {[regexp {^port_(clock|gate)_} $leaf]} continue
+    set driver [driver_of $leaf]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    if {![string match sg13g2_buf_* [get_property $cell ref_name]] || [[$block findInst [get_full_name $cell]] isDoNotTouch]} continue
+    dict set late_leaves $leaf [get_full_name $cell]
+}
+set late_moved 0
+dict for {leaf cell} $late_leaves {
+    set input [get_pins $cell/A]
+    set parent [get_full_name [get_nets -of_objects $input]]
+    set latest [tcl::mathfunc::max {*}[flop_arrivals $leaf]]
+    set below [expr {$latest - [get_property $input arrival_max_rise]}]
+    set ranked {}
+    foreach candidate [subtree_nets [domain_root $parent]] {
+        if {$candidate in [list $parent $leaf] || [regexp {^(ram|port)_clock_} $candidate]} continue
+        if {[llength [get_pins -of_objects [get_nets $candidate] -filter "direction == input"]] >= 8} continue
+        set driver [driver_of $candidate]
+        if {[llength $driver] != 1 || [get_cells -of_objects $driver] eq [get_cells $cell]} continue
+        set guess [expr {[get_property $driver arrival_max_rise] + $below}]
+        if {$guess >= $latest - 0.03} continue
+        lappend ranked [list [expr {abs($guess - $mean_arrival)}] $candidate]
+    }
+    set best [list $latest $parent]
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+        set candidate [lindex $candidate 1]
+        disconnect_pin $parent $input
+        connect_pin $candidate $input
+        estimate_parasitics -placement
+        set time [tcl::mathfunc::max {*}[flop_arrivals $leaf]]
+        if {$time < [lindex $best 0] && $time > $mean_arrival - 0.1} { set best [list $time $candidate] }
+        disconnect_pin $candidate $input
+        connect_pin $parent $input
+    }
+    lassign $best time chosen
+    if {$chosen ne $parent} {
+        disconnect_pin $parent $input
+        connect_pin $chosen $input
+        incr late_moved
+        puts [format "Late leaf: %s from %s to %s, %.3f to %.3f ns" $leaf $parent $chosen $latest $time]
+    }
+}
+estimate_parasitics -placement
+puts "Late leaf: $late_moved of [dict size $late_leaves] leaves over [format %.3f $late_limit] ns moved"
 detailed_placement
 
 # An early port flop that shifts into the next flop of its chain launches ahead of that flop's

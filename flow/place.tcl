@@ -43,6 +43,29 @@ source flow/port_registers.tcl
 # between the modes, get theirs here.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# The output registers and their port buffers get the next size up, since the pair's budget
+# leaves about 0.55 ns from the register's clock pin to the port.
+set resized 0
+foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getIoType] ne "OUTPUT"} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        if {[[$inst getMaster] getName] ne "sg13g2_buf_1" && [[$inst getMaster] getName] ne "sg13g2_buf_2"} continue
+        replace_cell [get_cells [$inst getName]] sg13g2_buf_4
+        incr resized
+        set flop [[$inst findITerm A] getNet]
+        foreach load [$flop getITerms] {
+            if {[$load isOutputSignal] && [[$load getInst] getMaster] ne "NULL" && [[[$load getInst] getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+                replace_cell [get_cells [[$load getInst] getName]] sg13g2_sdfrbpq_2
+            }
+        }
+    }
+}
+puts "Ports: $resized output buffers and their registers sized up"
+
 # Every other input gets one too where buffer_ports left it out.
 set port_count 0
 foreach port [[ord::get_db_block] getBTerms] {

@@ -153,3 +153,7 @@ set spare_edge 50.0
 set spare_reach 100.0   ;# largest distance from a logic cell to its nearest cluster
 set spare_spread 40.0   ;# largest distance of a spare from its cluster's widest cell
 set spare_extra 0.3     ;# clusters added off the lattice, as a share of its count
+
+# PORT CLOCKS ON THE ROUTED LAYOUT
+set eco_skew_limit 0.58   ;# ns at the slow corner, under the 0.6 ns skew over every flip-flop
+set eco_hold_margin 0.03  ;# ns of hold at the fast corner on the early flops' outputs

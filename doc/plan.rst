@@ -567,6 +567,15 @@ Special cases
 Release 1.2 ECO
 ---------------
 
+This section describes release 1.2 as it was built at its own commit,
+3dc5084. The mainline has since taken release 1.2's function into its RTL and
+builds release 2.0 from it, so the ECO's stages, its sign-off configurations
+(``stap_eco``, ``stap_pair_eco``) and the make targets named below stand in
+that commit alone. ``make release-1.2-rebuild`` checks the commit out in a
+tree of its own, runs the ECO there and checks the final DEF against the
+release's checksum in ``releases/``. In run r20 both checksums matched,
+that of release 1.1's base and that of release 1.2's ECO'd DEF.
+
 Release 1.2 changes only the fill and the look-ahead of the mask line (Fill,
 Release 1.2). Release 1.1's layout is signed off and chips are built on its
 abstract, so we make the change as a functional ECO on release 1.1's routed
@@ -923,43 +932,142 @@ Clocking
 ``core_clk`` enters at the north centre. A trunk runs east and west to the
 lane clock gates and to the centre. Targets over the flip-flops are an
 insertion delay of at most 2.7 ns and a skew of at most 0.6 ns at every
-corner, which lets the chip feed both instances from one trunk.
+corner, which lets the chip feed both instances from one trunk. Release 2.0
+runs the clock at 6.0606 ns (165 MHz).
+
+Each lane gate is placed at the centroid of the cells that it clocks and is
+fixed there before the tree is built. In release 1.x each lane gate stood
+beside its delay-line SRAM at the south edge, so the trunk ran south first and
+the lane's subtree climbed back over some 500 um of rows. In trial r19 the
+move took the mean insertion from 2.09 to 1.77 ns and the depth from 9 to 11
+levels to 6 to 8, by the tree's estimate. No option of the tree builder alone
+came close.
 
 Bank gates sit beside their flops, behind a lane gate or on the free tree,
-and the tree builder balances their leaves against the free ones. Because each
-lane gate takes its clock near the root, a transfer from a free flop to one
-behind a lane gate shares little of the tree. After the tree, a free leaf
-whose flops hand data to gated flops or to outputs with under 0.14 ns of hold
-at the fast corner is made later, by a larger buffer or one more, so that the
-repair need not pad the data.
+and the tree builder balances their leaves against the free ones.
 
-The SRAM clock pins are taken off the trunk about 0.75 ns early at the slow
-corner. Their input hold times are 0.85 to 0.94 ns against a flip-flop
-clock-to-output of about 0.34 ns, and the early clock also helps the read
-path, whose slow-corner clock-to-output is about 5.3 ns.
+The SRAMs are kept off the tree while it is built and are then hung on their
+lane's subtree about 0.75 ns ahead of the mean flip-flop arrival at the slow
+corner (0.71 to 0.79 ns in r19). Their input hold times are 0.85 to 0.94 ns
+against a flip-flop clock-to-output of about 0.34 ns, and the early clock
+also helps the read path, whose clock-to-output is about 5.3 ns at the slow
+corner.
+
+Early port registers
+~~~~~~~~~~~~~~~~~~~~
+
+The flops that drive ``out_*``, ``scan_out``, ``cfg_out_*`` and
+``epoch_out*`` are clocked ahead of the mean, because the pair's outputs
+leave its clock port after the trunk, the macro's insertion and the path from
+register to pin (Budgets, Output budget). Three stages prepare them:
+
+- Synthesis puts no bank gate in front of the output and pass registers, and
+  their enables stay multiplexers. The flow's settings list them
+  (``SYNTH_GATE_EXCEPT``: ``out_valid``, ``out_blank``, ``out_i*``,
+  ``out_q*``, ``epoch_out*``, ``u_config.cfg_out_*``).
+- Placement moves them to their pins and holds them there through the second
+  global placement pass. Smaller port buffers are sized up to
+  ``sg13g2_buf_4``, and the flops behind them to ``sg13g2_sdfrbpq_2``. The
+  last flop of each scan chain joins them at its pin once the chains are
+  stitched (Scan).
+- After the tree, the port flops of each leaf move to a buffer of their own
+  (``sg13g2_buf_16``, dont_touch) on an earlier net of the same gating. The
+  buffer stands at the tap's driver, so the tap carries a short stub and the
+  buffer carries the wire.
+
+The tree stage tries the ten taps whose estimate comes nearest the target and
+weighs each at both corners, since a lead made mostly of wire survives at the
+fast corner and one made of cells shrinks:
+
+- at the slow corner the target is 0.34 ns ahead of the mean, and no group
+  may come earlier than the latest flop less 0.52 ns;
+- at the fast corner a group may lead the fast mean by 0.12 ns at most;
+- nets with eight or more loads, the SRAMs' taps and other port taps are
+  left out.
+
+A port flop that still sits behind a bank gate gets a copy of that gate, four
+flops to a copy, with the same enable and test inputs, so that it can be
+clocked early without the rest of its bank.
+
+An early flop also shifts into the next flop of its chain ahead of that
+flop's clock. We put a delay cell (``sg13g2_dlygate4sd3_1``) on the scan
+branch of its output, so that the hold repair pads that branch and leaves the
+path to the pin alone.
+
+Skew around the early flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The early flops take up to 0.4 ns of the 0.6 ns skew, so the rest of the tree
+must stay near the mean.
+
+- Late leaves. A leaf whose flops arrive more than 0.12 ns after the mean is
+  moved to an earlier net of its own gating, where one brings its latest flop
+  nearer the mean without taking it more than 0.1 ns before the mean.
+- Hold into gated flip-flops. Each lane or solver gate takes its clock near
+  the root, so a transfer from a free flop to a gated one shares little of
+  the tree. Where such a transfer, or a path to an output, keeps under
+  0.14 ns of hold at the fast corner, the launching free leaf is made later
+  by a larger buffer or else by one more buffer, so that the repair need not
+  pad the data. A leaf made later must stay within 0.44 ns of the earliest
+  flop, the early port flops included. Past that ceiling the repair pads the
+  data instead. The early flops' own leaves are not touched.
+
+Clock ECO on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage can only estimate the port buffers' new wires, and it took the
+long ones up to 0.3 ns slow. In the builds before commit f7b9a48 the port
+flops therefore landed 0.06 to 0.33 ns earlier than aimed. The routed layout
+now passes a clock ECO stage before it is finished:
+
+- The layout is extracted as the views are, with the vias' resistance of the
+  technology LEF.
+- Each port clock buffer is given the largest drive, from 16 down to 1, that
+  keeps its group no earlier than the latest flop less 0.58 ns at the slow
+  corner and leaves 0.03 ns of hold at the fast corner on the outputs that
+  its flops drive.
+- A buffer's size loads its tap and moves the tap's other flops, so the
+  arrivals are measured again after each round, three rounds at most.
+- Every other cell stays where it is, and the nets of each resized buffer are
+  routed again.
 
 Scan
 ----
 
 Every flip-flop but the two reset synchronizer stages is a scan flop. Eight
-chains are stitched by location after global placement: one chain for each
-column, and the three remaining chains split the longest ones north and
-south. Chains are numbered west to east, and chain c ends at ``scan_out[c]``
-next to its column.
+chains are stitched by location after the second global placement pass: one
+chain for each column, and the three remaining chains split the longest ones
+north and south. Chains are numbered west to east, and chain c ends at
+``scan_out[c]`` next to its column.
 
 Inside a chain the flops of one clock branch are kept together, so that a
 chain changes branch as seldom as its flops allow. A branch is a clock root:
 the free-running tree, a lane's gate or the solver's gate. The bank gates of
 synthesis below a root do not start a branch of their own, since shift holds
-them open and the tree balances them against their root's other leaves. At each change a lockup latch
-(``sg13g2_dllrq_1``, reset tied off) follows the last flop of the branch. It is
-clocked from that branch and open while its clock is low, so it adds no shift
-cycle and lets the next branch be late by up to half a period.
+them open and the tree balances them against their root's other leaves. At
+each change a lockup latch (``sg13g2_dllrq_1``, reset tied off) follows the
+last flop of the branch. It is clocked from that branch and open while its
+clock is low, so it adds no shift cycle and lets the next branch be late by up
+to half a period.
+
+In function ``scan_out`` is a plain register output with the budget of
+``out_*``, both in the macro and at the pair. The last flop of each chain is
+therefore an early port register (Clocking):
+
+- It must have no bank gate, which would hold its clock late. The stitch
+  ends the chain on the southmost flop without one in its last branch. Where
+  that branch has none, the last branch in shift order that has one is moved
+  to the end of the chain, which adds no lockup latch.
+- Once the chains are stitched, that flop is moved to its pin.
+
+The output and pass registers stay in the chains like any other flop. Each
+launches into the next flop of its chain ahead of that flop's clock, and its
+scan branch carries a delay cell for hold (Clocking).
 
 Budgets
 -------
 
-The 165 MHz grade runs ``core_clk`` at 6.0606 ns. At the slow corner, after
+Release 2.0 runs ``core_clk`` at 6.0606 ns. At the slow corner, after
 0.22 ns of setup uncertainty and about 0.1 ns of 5% variation on the clock
 insertion:
 
@@ -979,29 +1087,25 @@ insertion:
    * - Chain or epoch input, pin to pass register
      - 6.06 - 2.6 - 0.22 = 3.24 ns
    * - Chain or epoch output, pass register to pin
-     - 6.06 - 4.4 - 0.22 = 1.44 ns
+     - 3.24 - 0.42 - 1.9 = 0.92 ns after the mean, set as 4.9 ns outside
+   * - Reset pin to the synchronizer
+     - 3.0 ns, half the period, with no hold check
    * - Pair output (``l*_out_*``, ``l*_scan_out*``) from the pair's clock port
      - 6.06 - 0.22 - 3.3 = 2.54 ns for trunk, insertion and register to pin
    * - Pair chain and epoch output from the pair's clock port
      - 6.06 - 0.22 - 2.6 = 3.24 ns
 
 The pair binds. It has no registers, so its budgets count from its clock port,
-and its trunk to the macros' clock pins takes 0.42 ns (run r19). An output
-then has 2.54 - 0.42 = 2.12 ns for the launching register's clock arrival and
-its path to the pin. With the output registers at their pins that path is
-about 0.65 ns, so the registers must be clocked by 1.47 ns, at least 0.32 ns
-ahead of a mean of 1.785 ns. We clock them about 0.45 ns early, inside
-sign-off's rule of 0.5 ns from the mean for port registers. The last flop of
-each scan chain is treated alike, since ``scan_out`` has the same budget in
-``func``.
+and its trunk to the macros' clock pins takes 0.42 ns (run r19). Sign-off
+times the macro to the specified budgets and the pair to its own.
 
 The chain and epoch ports are split unequally between the two sides of the
 pass register. The register stands at the east edge, next to the outputs, and
 the input side carries the wire across the strip. The inputs keep the
-specification's 2.6 ns outside, 3.24 ns inside. The outputs are held to 4.4
-ns outside, 1.44 ns inside, which is what the pair's own 3.24 ns at its east
-edge leaves after 0.42 ns of trunk and about 1.4 ns of early register clock.
-Across the abutment both sides together take 4.68 of the 5.84 ns.
+specification's 2.6 ns outside. The outputs are held to what the pair's
+3.24 ns at its east edge leaves after the trunk and a mean insertion of about
+1.9 ns. Across the abutment both sides together take 3.24 + 0.92 = 4.16 of
+the 5.84 ns.
 
 Run r19 measured these paths on release 1.2's placement with the grade's
 tree, before any design change:
@@ -1025,3 +1129,80 @@ tree, before any design change:
    * - Pair from its clock port: ``l*_out_*``, ``l*_scan_out*``, ``cfg_out``,
        ``epoch_out``
      - -0.668, -0.841, +0.162, +0.099 ns
+
+Output budget
+~~~~~~~~~~~~~
+
+An output of the pair must reach its pin 2.54 ns after the pair's clock port.
+After 0.42 ns of trunk, the macro's output must be at its pin 2.12 ns after
+the macro's clock pin, which is 0.22 ns after a mean insertion of about
+1.9 ns. With the flop at its pin, its clock to output and the sized-up port
+buffer take about 0.55 ns at the slow corner, so the flop must be clocked at
+least about 0.33 ns before the mean. The tree stage aims at 0.34 ns, inside
+sign-off's rule of 0.5 ns from the mean for port registers. Once the tree is
+built, the layout stages also read ``constraints/stap_tree.sdc``, which holds
+``out_*`` and ``scan_out`` to 5.6 ns outside, the same 2.12 ns counted from a
+mean of about 1.9 ns. Sign-off reads only the function and shift constraints.
+
+The macro's output hold binds the other way. In the function constraints,
+which sign-off reads, the outputs keep ``-min 0.0`` against the mean clock
+arrival, with 0.05 ns of hold uncertainty. At the fast
+corner the flop's clock to output and the port buffer take about 0.19 ns, so
+after the uncertainty and the derates a port flop may lead the fast mean by
+0.12 ns at most.
+
+Both bounds act on the same lead, and the tree does not keep its shape across
+corners. Its paths are about 2.3 times slower at slow than at fast (mean
+insertion 1.910 ns against 0.83 ns in run r21), and long wires scale less
+than cells. A lead of 0.3 ns at slow therefore comes with about 0.13 ns or
+more at fast, already past the hold bound. With the mean insertion at about
+1.9 ns, and not the 1.6 ns that we planned after r19, setup at the pair and
+hold at the macro's pins cannot both be met with margin. Each 0.1 ns taken
+off the mean would take 0.1 ns off the lead that setup needs.
+
+The flow puts the macro's hold first:
+
+- The tree stage passes over any tap that would take the group more than
+  0.12 ns ahead of the fast mean by the estimate, unless every tap does.
+- The clock ECO gives each group the earliest clock that keeps 0.03 ns of
+  hold at the fast corner on its outputs and stays within 0.58 ns of the
+  latest flop at slow.
+- The layout's hold repair keeps 0.02 ns on these outputs instead of its
+  usual 0.1 ns, because padding them costs the pair's setup. The tree
+  constraints do this with ``-min 0.08`` on ``out_*`` and ``scan_out``.
+
+Run r21, the build of commit f7b9a48, gave these figures before sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (slow corner, r21)
+     - Result
+   * - Macro mean insertion, skew
+     - 1.910 ns, 0.564 ns
+   * - Port flops ahead of the mean
+     - 0.24 to 0.43 ns
+   * - Flat pair setup on ``l*_out_*``, ``l*_scan_out*``
+     - -0.065, -0.103 ns
+   * - Flat pair setup on ``cfg_out``, ``epoch_out``
+     - +0.353, +0.313 ns
+   * - Macro register to register, worst
+     - about +0.3 ns
+
+The pair's outputs miss by about 0.1 ns, which is the conflict above. The
+chain and epoch outputs, with 0.92 ns inside the macro, meet with over
+0.3 ns. Two ways out remain, and neither has been taken. A lower mean
+insertion cuts the lead that setup needs, and a hold rule at the chip that
+lets ``out_*`` change before the mean would widen the hold bound.
+
+Two weaknesses of the flow were found by reading it, and neither has been
+checked on a layout:
+
+- The clock ECO stage reads the tree constraints, so its 0.03 ns of hold on
+  the outputs is counted against ``-min 0.08``. Against sign-off's
+  ``-min 0.0`` it allows down to -0.05 ns at the fast corner, and no hold
+  repair runs after it. Sign-off's hold at the fast corner on ``out_*`` and
+  ``scan_out`` decides.
+- The clock ECO only ever makes a group later, by a smaller buffer. A group
+  that the tree stage left short of its lead (0.24 ns at the least in r21,
+  against about 0.33 ns needed) is not moved earlier.

@@ -6,9 +6,153 @@ TAPS 2, and the chip places two of them end to end as ``stap_pair``. Release
 1.1 keeps release 1.0's outline, pins and blockages, so a chip built on 1.0
 takes it unchanged. Only the antenna figures of the abstract's pins changed,
 with the wiring behind them. Release 1.2 is a functional ECO on release 1.1's
-routed layout and keeps the same abstract. This note gives what the chip needs
-to place, power, clock and time the macro. The ports and the register map are
-in the Equuleus-STAP interface.
+routed layout and keeps the same abstract. Release 2.0, the 165 MHz grade, is
+a new layout of release 1.2's function on that abstract. This note gives what
+the chip needs to place, power, clock and time the macro. The ports and the
+register map are in the Equuleus-STAP interface.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 165 MHz grade. It runs ``core_clk`` at 6.0606 ns and takes
+a sample every six clocks, so each element may deliver up to 27.5 Msps. The
+function and the latency are release 1.2's, with K = 16 clocks through the
+reference tap at TAPS 2, 3 and 4, so an output leaves the pins 6L + 16 clocks
+after its sample. The layout is new, built by the flow from release 1.2's
+function, and keeps release 1.0's outline, pins, layers and blockages. It is
+signed off at two levels, ``stap_165`` and ``stap_pair_165``, and its power
+goal on the sign-off bench's workload is 48.5 mW.
+
+The sections after Release 1.2 give release 1.1's figures at 137.5 MHz (run
+r17). Where the grade differs, this section gives what holds for it, and the
+README's Release 2.0 section gives its final figures.
+
+Abstract
+~~~~~~~~
+
+The abstract is release 1.0's. ``make check-abstract`` holds the grade's LEF
+to release 1.0's 241 pins and 548 shapes, in name, direction, layer, place and
+size, and it runs among the checks of ``make signoff``. A chip built on a 1.x
+abstract places release 2.0 as it is, and only its timing changes.
+
+Budgets at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+The budgets at the ports are the specification's, as in release 1.x. They
+are given outside the macro, as input or output delay against the mean clock
+arrival at the macro's flip-flops, with a minimum of 0 ns. The function period is 6.0606 ns and the shift period 40 ns,
+with 0.22 ns of setup and 0.05 ns of hold uncertainty in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Function (ns)
+     - Shift (ns)
+   * - ``smp_valid``, ``smp_i``, ``smp_q``
+     - 2.9 in
+     - 2.9 in
+   * - ``out_valid``, ``out_i``, ``out_q``, ``out_blank``
+     - 3.3 out
+     - 3.3 out
+   * - ``cfg_*``, ``epoch_*``
+     - 2.6 in and out
+     - 2.6 in and out
+   * - ``scan_in``
+     - 2.9 in
+     - 16 in
+   * - ``scan_out``
+     - 3.3 out
+     - 16 out
+   * - ``core_rst_n``
+     - 3.0 to the synchronizer, no hold check
+     - 20 to every register, no hold check
+   * - ``cfg_id``
+     - 6.0, no hold check
+     - 7.0, no hold check
+
+The chain and epoch ports keep the specification's 2.6 ns each way for the
+chip. Inside, the macro splits the period unequally, since two abutted
+instances must fit their chain path into one period. The inputs have 3.24 ns
+from the pin to the pass register. The outputs are held to 0.92 ns after the
+mean clock arrival, 4.9 ns outside, which is what the pair's budget at its
+east edge leaves after its trunk and the macro's insertion. Release 1.x held
+both sides to 4.65 ns.
+
+Clock
+~~~~~
+
+The targets over the flip-flops are unchanged, an insertion delay of at most
+2.7 ns and a skew of at most 0.6 ns at every corner. Run r21, the build of
+commit f7b9a48 before sign-off, gives a mean insertion of 1.910 ns at the slow
+corner with a skew of 0.564 ns. The final figures at every corner are in the
+README's Release 2.0 section. The timing models carry the insertion, the early
+output clocks among it, in their arcs. The SRAMs still take their clock about
+0.75 ns ahead of the mean.
+
+Early output registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The registers that drive ``out_*``, ``scan_out``, ``cfg_out_*`` and
+``epoch_out*`` stand at their pins and are clocked ahead of the macro's mean
+clock arrival, by 0.24 to 0.43 ns at the slow corner in run r21. The pair's
+outputs need that lead to meet their budget from the pair's own clock port,
+and in r21 they still miss it by about 0.1 ns (Open for release 2.0 below).
+In release 1.x these
+registers sat near the mean and far from their pins, so their outputs changed
+much later after the clock edge than they do now.
+
+For the chip's hold on these outputs the macro gives the rule that sign-off
+checks at every corner in both modes, ``-min 0.0`` against the mean clock
+arrival. An output that passes it changes no earlier than the macro's mean
+clock arrival plus the 0.05 ns hold uncertainty. A register on the chip that takes
+``out_*`` meets hold without delay cells only where its clock arrival plus its
+hold time stays below that. The chip should time these paths from the grade's
+models and not from release 1.x's margins. The layout's own checks count
+these outputs against a looser rule (``-min 0.08``), so the grade's margin
+at the fast corner is known only from sign-off.
+
+Releases 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+The mainline no longer builds releases 1.1 and 1.2. Each is rebuilt from its
+own commit in a tree of its own under ``build/releases``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Commit
+     - What it does
+   * - ``make release-1.1-rebuild``
+     - 6045cc0
+     - builds release 1.1's final DEF and checks it against
+       ``releases/release_1_1_final_def.sha256``
+   * - ``make release-1.2-rebuild``
+     - 3dc5084
+     - rebuilds release 1.1's base, applies the ECO and checks the final
+       DEF against ``releases/release_1_2_final_def.sha256``
+   * - ``make signoff-1.1``, ``make signoff-1.2``
+     - as above
+     - the release's own ``make signoff`` in its tree, after the rebuild
+   * - ``make release-1.1``, ``make release-1.2``
+     - as above
+     - the release's own ``make release`` in its tree, after the rebuild
+
+Both rebuilds matched their checksums in run r20. The releases' own sign-off
+and release runs were not repeated there, and their last runs are r17 and
+r18.
+
+Open for release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+- In run r21 the pair's ``l*_out_*`` and ``l*_scan_out*`` miss setup at the
+  slow corner by 0.065 and 0.103 ns. The lead that the pair needs and the
+  hold that the macro's outputs allow cannot both be met with margin at a
+  mean insertion of about 1.9 ns (Equuleus-STAP implementation plan,
+  Budgets, Output budget).
+- The hold of ``out_*`` and ``scan_out`` at the fast corner against
+  ``-min 0.0`` is known only once sign-off has run.
 
 Release 1.2
 -----------
@@ -42,9 +186,10 @@ values these are c + 38 and c + 50, as in release 1.1. A later sample that is
 detected while the floor settles moves both later. The Equuleus-STAP interface
 gives these rules in Where requests meet.
 
-The abstract is unchanged. ``make eco-abstract`` holds the ECO'd LEF to
-release 1.0's 241 pins and 548 shapes, in name, direction, layer, place and
-size, and it passed on the ECO'd views (run r18). A chip built on the 1.0 or
+The abstract is unchanged. Release 1.2's own ``make eco-abstract``, a target
+of its commit 3dc5084, held the ECO'd LEF to release 1.0's 241 pins and 548
+shapes, in name, direction, layer, place and size, and it passed on the ECO'd
+views (run r18). A chip built on the 1.0 or
 1.1 abstract therefore takes release 1.2 as it is.
 
 The netlist, parasitics and timing models are rebuilt from the ECO'd layout
@@ -57,18 +202,19 @@ clock tree. A later fix that uses the spares needs new metal masks only.
 Hand-off views
 --------------
 
-``make release`` builds release 1.2's views from the ECO'd layout
-(``make eco-handoff``) and collects them in ``build/handoff`` with a list of
-their SHA-256 sums (``SHA256SUMS``). It runs the ECO's stages first, as
-``make signoff`` does, and takes the pair's GDS from the pair built on the
-ECO'd views. ``make handoff`` still builds release 1.1's views from release
-1.1's layout into the same folder.
+``make handoff`` builds the views of the mainline's layout, release 2.0's,
+and collects them in ``build/handoff`` with a list of their SHA-256 sums
+(``SHA256SUMS``). ``make release`` runs it and then the release runs of
+``stap_165`` and ``stap_pair_165``.
 
-The table gives how each view is made and checked. For release 1.2 the
-checks run on the ECO'd views through ``make eco-checks``, with
-``make eco-abstract``, ``make eco-equiv`` (against the patched RTL) and
-``make eco-scan-flush`` in place of ``make check-abstract``,
-``make equiv-final`` and ``make scan-flush``.
+Release 1.2's views were built by the ``make release`` of its own commit,
+from the ECO'd layout (``make eco-handoff`` there), and were checked through
+that commit's ``make eco-checks``, with ``make eco-abstract``,
+``make eco-equiv`` (against the patched RTL) and ``make eco-scan-flush`` in
+place of ``make check-abstract``, ``make equiv-final`` and
+``make scan-flush``. On the mainline ``make release-1.2`` runs that
+release's own ``make release`` again in its tree (Release 2.0, Releases 1.1
+and 1.2). The table gives how each view is made and checked on the mainline.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +224,7 @@ checks run on the ECO'd views through ``make eco-checks``, with
      - Checked by
    * - ``stap.gds``
      - the merge of the routed DEF with the kit's cell and SRAM layouts
-     - sign-off's drc, lvs and antenna checks at ``stap``
+     - sign-off's drc, lvs and antenna checks at ``stap_165``
    * - ``stap.lef``
      - the layout tool's abstract writer on the routed database, every layer
        that the macro uses blocked, antenna values on every pin
@@ -109,7 +255,7 @@ checks run on the ECO'd views through ``make eco-checks``, with
    * - ``stap_pair.gds``
      - the pair's routed DEF merged with the kit's layouts and the macro's
        GDS
-     - sign-off's drc, lvs and antenna checks at ``stap_pair``
+     - sign-off's drc, lvs and antenna checks at ``stap_pair_165``
 
 Release 1.1's models agree with the extracted netlist within 6.5 ps at slow,
 5.8 ps at typical and 3.8 ps at fast (``make check-views``, run r17). The
@@ -352,6 +498,9 @@ We tried three changes at the cause in run r13, and none was kept:
 Timing budgets at the boundary
 ------------------------------
 
+These are release 1.x's budgets at 137.5 MHz. Release 2.0's are given in its
+own section above.
+
 Budgets are given outside the macro, as input or output delay against the
 mean clock arrival at the macro's flip-flops, with a minimum of 0 ns. The
 function period is 7.2727 ns and the shift period 40 ns, with 0.22 ns of setup
@@ -449,8 +598,12 @@ next, 20 in all. The bank gates below a root start no branch.
 - ``make scan-flush`` shifts a pattern through every chain of the final
   netlist and checks it at ``scan_out`` (run r17).
 - Release 1.2 adds 94 spare scan flops (``sg13g2_sdfrbpq_1``) in no chain,
-  so the chains are release 1.1's. ``make eco-scan-flush`` shifts release
-  1.1's chains through the ECO'd netlist.
+  so the chains are release 1.1's. The ``make eco-scan-flush`` of release
+  1.2's commit shifted release 1.1's chains through the ECO'd netlist.
+- Release 2.0 stitches its own eight chains by the same rules, and each
+  chain ends on a flop without a bank gate, placed at its ``scan_out`` pin
+  and clocked early. The figures above are release 1.1's (run r17).
+  ``make scan-flush`` shifts the grade's chains through its final netlist.
 
 What is open
 ------------

@@ -336,6 +336,20 @@ cover names the case, make target or sign-off check that exercises the fix.
 Where it gives a result, the commit whose run gave it is named. Run r18 is
 release 1.2's record and its run from a clean checkout.
 
+The covers name release 1.2's own targets at its commit 3dc5084, and the rows
+stay as they were written. The mainline now carries release 1.2's function,
+and the same checks run there under other names:
+
+- ``make eco-bench`` is ``make bench`` at TAPS 2 and ``make taps-bench`` at
+  TAPS 3 and 4.
+- ``make eco-shadow`` and ``make eco-shadow-fault`` are ``make shadow`` and
+  ``make shadow-fault``, and the two fault patches of ``eco/faults/`` stand
+  in ``tb/faults/``. On commit ca93d72 the monitor passed all 23 macro cases
+  and stopped ``late_enable`` on both patches.
+- The frozen check, its table ``signoff/stap_eco_frozen.toml`` and
+  ``make eco-frozen-list`` exist only in release 1.2's commit, since the
+  mainline makes no ECO.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 8 28 22 22
@@ -438,3 +452,89 @@ The review also noted three minor points:
   extraction because extraction drops the router's patches. The DEF that
   sign-off and the GDS merge take keeps them, and sign-off's routing, drc and
   lvs checks of ``stap_eco`` read that DEF.
+
+Release 2.0 (165 MHz grade)
+---------------------------
+
+Release 2.0 runs release 1.2's function at 6.0606 ns on release 1.0's
+outline and pins. Rows G1 and G2 are the failing cases that trial r19 and
+the grade's budgets showed, and G3 and G4 are risks that the change itself
+carries.
+Each row names the fix and the test or run that covers it. Run r21 is the
+build of commit f7b9a48, before sign-off. G1 is not met there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 28 22 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - G1
+     - serious
+     - Output and scan-out at the pair. On release 1.2's placement with the
+       grade's tree (r19), an output leaves the pair's clock port after
+       0.42 ns of trunk, 1.77 ns of insertion and 1.09 ns from register to
+       pin, 3.23 ns against 2.54 ns. ``l*_out_*`` misses by 0.668 ns and
+       ``l*_scan_out*`` by 0.841 ns at slow.
+     - The output registers and the last flop of each chain stand at their
+       pins with no bank gate and are clocked ahead of the mean from taps
+       of their own, weighed at both corners. Each early flop's scan branch
+       carries a delay cell, so the hold repair pads only that branch. The
+       layout stages read the pair's
+       output budget after the tree, and a clock ECO sizes the port clock
+       buffers from the routed layout's extraction.
+     - r19's clock report and flat pair timing, then sign-off's setup of
+       ``stap_pair_165`` on ``l*_out_*`` and ``l*_scan_out*``. Not met in
+       r21, with -0.065 and -0.103 ns in the flat pair timing at slow. The
+       lead that setup needs at slow is more than the macro's output hold
+       (``-min 0.0``) allows at fast (Equuleus-STAP implementation plan,
+       Budgets, Output budget).
+   * - G2
+     - serious
+     - Chain and epoch outputs. At the specification's 2.6 ns on both sides
+       of the pass register, an output has 3.24 ns inside the macro. The
+       pair's ``cfg_out`` and ``epoch_out`` must be at its east edge 3.24 ns
+       after its clock port, of which the trunk and the macro's insertion
+       take about 2.3 ns first, so a macro that meets its own budget can miss
+       at the pair by as much as 2.3 ns.
+     - The inputs keep 2.6 ns outside (3.24 ns inside), and the outputs are
+       held to 4.9 ns outside (0.92 ns inside). The pass registers stand at
+       the east edge pins with no bank gate and are clocked early with the
+       outputs.
+     - the flat pair timing of each port group in ``make flat-pair``, and
+       sign-off's slack of ``stap_pair_165`` on ``cfg_*`` and ``epoch_*``.
+       Met in r21, with +0.353 ns on ``cfg_out`` and +0.313 ns on
+       ``epoch_out`` at slow.
+   * - G3
+     - risk
+     - K = 16 at every TAPS. A register added to close timing at 165 MHz
+       would move K off 16, or make it differ between TAPS values, while the
+       correlators time-stamp on 16.
+     - The grade keeps release 1.2's RTL, schedule and latency, and its
+       timing is closed in the layout alone. The RTL is unchanged since
+       commit d61e417.
+     - release 1.2's vectors at TAPS 2, 3 and 4 on the grade's RTL:
+       ``make bench`` (35 of 35 at TAPS 2, latency excess 16 in every case)
+       and ``make taps-bench`` (46 of 46), commit ca93d72, with
+       ``reference_latency`` among the cases. The sign-off bench's goals
+       ``bench_max_latency_excess_clocks`` and
+       ``bench_min_latency_excess_clocks`` are both 16 in the locked limits
+       of ``stap_165``.
+   * - G4
+     - risk
+     - Sources and lock. With the mainline on the grade and release 1.2's
+       ECO stages taken out of it, releases 1.1 and 1.2 could no longer be
+       rebuilt, and a change to a locked file for the grade could pass
+       unnoticed.
+     - Each release is rebuilt from its own commit in a tree of its own and
+       checked against its DEF checksum in ``releases/``. The lock takes the
+       grade's limits, and CI runs sign-off's lock check.
+     - sign-off's lock check in CI (passed in the function checks of
+       ``stap_165`` and ``stap_pair_165`` on commit d07f6bf), and
+       ``make release-1.1-rebuild`` and ``make release-1.2-rebuild`` in run
+       r20, where both checksums matched. The releases' own sign-off runs
+       were not repeated, and in a release tree the lock check reports the
+       lock as not applicable (run r20).

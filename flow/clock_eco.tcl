@@ -29,14 +29,17 @@ read_corner_spef $out/extracted.spef
 # PORT CLOCK BUFFERS
 # Each group of early port flops hangs on a buffer of its own. Its size is the largest that keeps
 # the group after the latest flop less the skew limit and leaves its outputs a hold margin at the
-# fast corner, by the outputs' own hold checks.
+# fast corner, by the outputs' own hold checks. The stages read the outputs' hold with 0.08 ns of
+# allowance (constraints/stap_tree.sdc), which the margin here takes back. The smallest sizes
+# drive the long wire slowly, so the clock slew at the flops is held too: sign-off's 150 ps at
+# typical is about 0.18 ns at slow on these wires.
 proc corner_arrivals {corner} {
     set times [dict values [rise_arrivals [flop_clock_pins] $corner]]
     lmap time $times { if {abs($time) > 1e6} continue; set time }
 }
 
-# Earliest and latest slow arrival of the group, and the worst hold slack at the fast corner on
-# the ports that its flops drive
+# Earliest and latest slow arrival of the group, the worst hold slack at the fast corner on the
+# ports that its flops drive, and the largest clock slew at its flops
 proc group_arrivals {buffer} {
     set output [get_pins -of_objects [get_cells $buffer] -filter "direction == output"]
     set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
@@ -47,7 +50,8 @@ proc group_arrivals {buffer} {
             -group_path_count 64 -endpoint_path_count 1] {
         set hold [expr {min($hold, [get_property $path slack])}]
     }
-    list [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] $hold
+    set slew [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin slew_max }]]
+    list [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] $hold $slew
 }
 
 # A buffer's size also sets the load on its tap, and so the arrival of the tap's other flops, so
@@ -69,12 +73,17 @@ for {set round 1} {$round <= 3} {incr round} {
         set name [$inst getName]
         set current [[$inst getMaster] getName]
         $inst setDoNotTouch 0
-        set chosen [lindex $sizes end]
+        # Where no size meets all three, the largest that keeps the hold and the slew stands.
+        set chosen {}
+        set fallback {}
         foreach size $sizes {
             replace_cell [get_cells $name] $size
-            lassign [group_arrivals $name] slow_min slow_max hold
-            if {$slow_min >= $slow_floor && $hold >= $eco_hold_margin} { set chosen $size; break }
+            lassign [group_arrivals $name] slow_min slow_max hold slew
+            if {$hold < $eco_hold_margin || $slew > $eco_clock_slew} continue
+            if {![llength $fallback]} { set fallback $size }
+            if {$slow_min >= $slow_floor} { set chosen $size; break }
         }
+        if {![llength $chosen]} { set chosen [expr {[llength $fallback] ? $fallback : $current}] }
         replace_cell [get_cells $name] $chosen
         $inst setDoNotTouch 1
         if {$chosen ne $current} { incr moves }
@@ -85,13 +94,13 @@ for {set round 1} {$round <= 3} {incr round} {
 
 set changed {}
 set report [open $out/reports/port_clocks.txt w]
-puts $report [format "%-24s %-14s %-14s %8s %8s %8s" buffer before after slow_min slow_max hold_fast]
+puts $report [format "%-24s %-14s %-14s %8s %8s %8s %8s" buffer before after slow_min slow_max hold_fast slew]
 foreach inst $buffers {
     set name [$inst getName]
-    lassign [group_arrivals $name] slow_min slow_max hold
+    lassign [group_arrivals $name] slow_min slow_max hold slew
     set before [dict get $originals $name]
     set after [[$inst getMaster] getName]
-    puts $report [format "%-24s %-14s %-14s %8.3f %8.3f %8.3f" $name $before $after $slow_min $slow_max $hold]
+    puts $report [format "%-24s %-14s %-14s %8.3f %8.3f %8.3f %8.3f" $name $before $after $slow_min $slow_max $hold $slew]
     if {$after ne $before} { lappend changed $inst }
 }
 close $report

@@ -81,11 +81,16 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 puts "Ports: $port_count inputs buffered after buffer_ports"
 
-# The repairs may take an input's buffer out, and sign-off wants one at every switching port.
+# The repairs may take an input's buffer out, and sign-off wants one at every switching port. A
+# buffer of size 4 also keeps the timing models' input arcs within 50 ps of the netlist at the
+# steepest input slews, which the smallest missed by up to 77 ps on the long chain inputs.
 foreach port [[ord::get_db_block] getBTerms] {
     if {[$port getIoType] ne "INPUT" || [$port getName] in {core_clk scan_en test_mode}} continue
     foreach pin [[$port getNet] getITerms] {
-        if {![$pin isOutputSignal]} { [$pin getInst] setDoNotTouch 1 }
+        if {[$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} { replace_cell [get_cells [$inst getName]] sg13g2_buf_4 }
+        $inst setDoNotTouch 1
     }
 }
 foreach name {scan_en test_mode} {

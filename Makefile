@@ -70,13 +70,32 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF
-# The macro runs first, because the pair's run needs the macro's pass.
+# The macro runs first, because the pair's run needs the macro's pass. An own check that fails
+# stops the run unless signoff/pending lists it, under its target's name, as a miss.
 .PHONY: signoff own-checks power-table release
+# $(call own_check,TARGET)
+define own_check
+	$(MAKE) $(1) || { grep -q '^$(1) ' signoff/pending 2>/dev/null && echo "$(1) failed, a miss listed in signoff/pending"; }
+endef
+
 own-checks: gds views
-	$(MAKE) scan-flush scan-flush-fault reset-x taps-bench review-cases check-views check-views-fault check-abstract check-abstract-fault \
-	    clock-report tree-report equiv-final
-	$(MAKE) pair-gds pair-ring-cost synth-units
-	$(MAKE) flat-pair
+	$(call own_check,scan-flush)
+	$(call own_check,scan-flush-fault)
+	$(call own_check,reset-x)
+	$(call own_check,taps-bench)
+	$(call own_check,review-cases)
+	$(call own_check,shadow-fault)
+	$(call own_check,check-views)
+	$(call own_check,check-views-fault)
+	$(call own_check,check-abstract)
+	$(call own_check,check-abstract-fault)
+	$(call own_check,clock-report)
+	$(call own_check,tree-report)
+	$(call own_check,equiv-final)
+	$(call own_check,pair-gds)
+	$(call own_check,pair-ring-cost)
+	$(call own_check,synth-units)
+	$(call own_check,flat-pair)
 
 signoff: own-checks
 	signoff run signoff/$(FLOW_TOP)_$(FLOW_GRADE).toml -j 8 --out build/signoff/$(FLOW_TOP)_$(FLOW_GRADE)

@@ -475,6 +475,25 @@ dict for {flop one} $port_flops {
     }
 }
 puts "Port clock: $scan_delays scan branches of early flops delayed"
+
+# A scan chain's last flop also drives its own logic, often far off. That branch gets a buffer
+# beside the flop, so that the flop's output sees only the port buffer, the scan branch and one
+# buffer, and reaches its pin sooner.
+set split_count 0
+dict for {flop one} $port_flops {
+    set net [get_nets -of_objects [get_pins $flop/Q]]
+    set others {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(scan_delay_|output)} [get_full_name $cell]]} continue
+        lappend others $pin
+    }
+    if {![llength $others] || [llength [get_ports -quiet -of_objects $net]]} continue
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $others -location [location_of [get_pins $flop/Q]] \
+        -buffer_name port_split_$split_count -net_name port_split_$split_count
+    incr split_count
+}
+puts "Port clock: $split_count port flops' own logic split off their output"
 detailed_placement
 
 # TIMING BEHIND THE TREE

@@ -156,5 +156,5 @@ set spare_extra 0.3     ;# clusters added off the lattice, as a share of its cou
 
 # PORT CLOCKS ON THE ROUTED LAYOUT
 set eco_skew_limit 0.58   ;# ns at the slow corner, under the 0.6 ns skew over every flip-flop
-set eco_hold_margin 0.09  ;# ns of hold at the fast corner on the early flops' outputs, 0.01 by sign-off's rule
+set eco_hold_margin 0.105 ;# ns of hold at the fast corner on the early flops' outputs, 0.025 by sign-off's rule
 set eco_clock_slew 0.18   ;# ns at the slow corner on the early flops' clock pins

@@ -460,12 +460,15 @@ def check_scan(design, sizes, boxes, checker):
             places[REGIONS[region(inst)]] += 1
         found = ", ".join(f"{count} in {place}" for place, count in places.items())
         home = REGIONS.index(max(places, key=places.get)) if places else 0
-        farthest = max((overshoot(inst, home) for inst in flops), default=0.0)
+        # The last flop drives scan_out and stands at that pin, which may lie past the column.
+        farthest = max((overshoot(inst, home) for inst in flops[:-1]), default=0.0)
         checker.check(farthest <= REGION_TOLERANCE_UM,
                       f"chain {number} within {REGIONS[home]}, {farthest:.1f} um over its edge at most")
         print(f"chain {number}: {len(flops)} flops and {len(latches)} lockups, {found}, {farthest:.1f} um over at most")
     checker.check(not problems, f"eight whole chains from scan_in to scan_out, problems: {problems[:4]}")
-    scan_flops = {name for name, (master, *_) in design.components.items() if master in SCAN_FLOPS}
+    # Spare flops rest in reset with their clock and scan pins tied off, on no chain.
+    scan_flops = {name for name, (master, *_) in design.components.items()
+                  if master in SCAN_FLOPS and not name.startswith("spare_")}
     checker.check(scan_flops == chained, f"every scan flop on a chain, {len(scan_flops - chained)} left out")
     latch_cells = {name for name, (master, *_) in design.components.items() if master in LOCKUP_LATCHES}
     checker.check(latch_cells == lockups, f"every lockup latch on a chain, {len(latch_cells - lockups)} left out")

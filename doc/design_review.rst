@@ -460,8 +460,9 @@ Release 2.0 runs release 1.2's function at 6.0606 ns on release 1.0's
 outline and pins. Rows G1 and G2 are the failing cases that trial r19 and
 the grade's budgets showed, and G3 and G4 are risks that the change itself
 carries.
-Each row names the fix and the test or run that covers it. Run r21 is the
-build of commit f7b9a48, before sign-off. G1 is not met there.
+Each row names the fix and the test or run that covers it. Run r21 holds the
+grade's closure builds, and run r22 the release runs of commit c7627c7. G1 is
+not met in r22.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +489,9 @@ build of commit f7b9a48, before sign-off. G1 is not met there.
        buffers from the routed layout's extraction.
      - r19's clock report and flat pair timing, then sign-off's setup of
        ``stap_pair_165`` on ``l*_out_*`` and ``l*_scan_out*``. Not met in
-       r21, with -0.065 and -0.103 ns in the flat pair timing at slow. The
+       r22, with -0.016 ns at slow on 27 of 126 outputs, while the macro's
+       early outputs miss their hold at fast by 0.011 ns (-0.065 and
+       -0.103 ns in the flat timing of one r21 build). The
        lead that setup needs at slow is more than the macro's output hold
        (``-min 0.0``) allows at fast (Equuleus-STAP implementation plan,
        Budgets, Output budget).
@@ -506,8 +509,10 @@ build of commit f7b9a48, before sign-off. G1 is not met there.
        outputs.
      - the flat pair timing of each port group in ``make flat-pair``, and
        sign-off's slack of ``stap_pair_165`` on ``cfg_*`` and ``epoch_*``.
-       Met in r21, with +0.353 ns on ``cfg_out`` and +0.313 ns on
-       ``epoch_out`` at slow.
+       Met in r22, with +0.334 ns on ``cfg_out`` and +0.255 ns on
+       ``epoch_out`` in the flat timing at slow, and sign-off's setup of the
+       pair passes on them. One ``epoch_out`` pin of the west instance
+       drives 304 fF against its model's 300 fF.
    * - G3
      - risk
      - K = 16 at every TAPS. A register added to close timing at 165 MHz

@@ -83,9 +83,10 @@ Clock
 ~~~~~
 
 The targets over the flip-flops are unchanged, an insertion delay of at most
-2.7 ns and a skew of at most 0.6 ns at every corner. Run r21, the build of
-commit f7b9a48 before sign-off, gives a mean insertion of 1.910 ns at the slow
-corner with a skew of 0.564 ns. The final figures at every corner are in the
+2.7 ns and a skew of at most 0.6 ns at every corner. Run r22, the release
+runs of commit c7627c7, gives a mean insertion of 1.919, 1.234 and 0.840 ns
+at the slow, typical and fast corners, with a skew of 0.692 ns at slow, over
+the limit, and 0.420 and 0.263 ns at the others. The final figures at every corner are in the
 README's Release 2.0 section. The timing models carry the insertion, the early
 output clocks among it, in their arcs. The SRAMs still take their clock about
 0.75 ns ahead of the mean.
@@ -95,9 +96,9 @@ Early output registers
 
 The registers that drive ``out_*``, ``scan_out``, ``cfg_out_*`` and
 ``epoch_out*`` stand at their pins and are clocked ahead of the macro's mean
-clock arrival, by 0.24 to 0.43 ns at the slow corner in run r21. The pair's
+clock arrival, by 0.12 to 0.43 ns at the slow corner in run r22. The pair's
 outputs need that lead to meet their budget from the pair's own clock port,
-and in r21 they still miss it by about 0.1 ns (Open for release 2.0 below).
+and in r22 they still miss it by 0.016 ns (Open for release 2.0 below).
 In release 1.x these
 registers sat near the mean and far from their pins, so their outputs changed
 much later after the clock edge than they do now.
@@ -108,9 +109,8 @@ arrival. An output that passes it changes no earlier than the macro's mean
 clock arrival plus the 0.05 ns hold uncertainty. A register on the chip that takes
 ``out_*`` meets hold without delay cells only where its clock arrival plus its
 hold time stays below that. The chip should time these paths from the grade's
-models and not from release 1.x's margins. The layout's own checks count
-these outputs against a looser rule (``-min 0.08``), so the grade's margin
-at the fast corner is known only from sign-off.
+models and not from release 1.x's margins. In r22 ten of these outputs
+change 0.011 ns before that time at the fast corner, a listed miss.
 
 Releases 1.1 and 1.2
 ~~~~~~~~~~~~~~~~~~~~
@@ -146,13 +146,14 @@ r18.
 Open for release 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
-- In run r21 the pair's ``l*_out_*`` and ``l*_scan_out*`` miss setup at the
-  slow corner by 0.065 and 0.103 ns. The lead that the pair needs and the
+- In run r22 the pair's ``l*_out_*`` and ``l*_scan_out*`` miss setup at the
+  slow corner by 0.016 ns, and ten of the macro's early outputs miss their
+  hold at the fast corner by 0.011 ns. The lead that the pair needs and the
   hold that the macro's outputs allow cannot both be met with margin at a
   mean insertion of about 1.9 ns (Equuleus-STAP implementation plan,
   Budgets, Output budget).
-- The hold of ``out_*`` and ``scan_out`` at the fast corner against
-  ``-min 0.0`` is known only once sign-off has run.
+- Five ``epoch_out`` pass registers see a clock slew of 198 ps at typical,
+  and ``u_l1/epoch_out[14]`` drives 304 fF in the pair against 300.
 
 Release 1.2
 -----------

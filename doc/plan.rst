@@ -1164,9 +1164,10 @@ The flow puts the macro's hold first:
 
 - The tree stage passes over any tap that would take the group more than
   0.12 ns ahead of the fast mean by the estimate, unless every tap does.
-- The clock ECO gives each group the earliest clock that keeps 0.03 ns of
-  hold at the fast corner on its outputs and stays within 0.58 ns of the
-  latest flop at slow.
+- The clock ECO gives each group the earliest clock that keeps 0.105 ns of
+  hold at the fast corner on its outputs by the tree constraints (0.025 ns
+  by sign-off's rule), a clock slew of at most 0.18 ns at slow, and stays
+  within 0.58 ns of the latest flop at slow.
 - The layout's hold repair keeps 0.02 ns on these outputs instead of its
   usual 0.1 ns, because padding them costs the pair's setup. The tree
   constraints do this with ``-min 0.08`` on ``out_*`` and ``scan_out``.
@@ -1189,20 +1190,23 @@ Run r21, the build of commit f7b9a48, gave these figures before sign-off:
    * - Macro register to register, worst
      - about +0.3 ns
 
-The pair's outputs miss by about 0.1 ns, which is the conflict above. The
+The builds after it split the port flops' own logic off their outputs and
+held the ECO to sign-off's hold rule. The release runs r22 (commit c7627c7)
+gave a mean insertion of 1.919 ns and a skew of 0.692 ns at slow, the pair's
+outputs 0.016 ns short at slow, and the macro's early outputs 0.011 ns short
+of their hold at fast, so the conflict above still decides. In r21 the
+pair's outputs missed by about 0.1 ns. The
 chain and epoch outputs, with 0.92 ns inside the macro, meet with over
 0.3 ns. Two ways out remain, and neither has been taken. A lower mean
 insertion cuts the lead that setup needs, and a hold rule at the chip that
 lets ``out_*`` change before the mean would widen the hold bound.
 
-Two weaknesses of the flow were found by reading it, and neither has been
-checked on a layout:
+Two weaknesses of the flow were found by reading it:
 
-- The clock ECO stage reads the tree constraints, so its 0.03 ns of hold on
-  the outputs is counted against ``-min 0.08``. Against sign-off's
-  ``-min 0.0`` it allows down to -0.05 ns at the fast corner, and no hold
-  repair runs after it. Sign-off's hold at the fast corner on ``out_*`` and
-  ``scan_out`` decides.
+- The clock ECO stage reads the tree constraints, so its hold on the outputs
+  is counted against ``-min 0.08``. It now asks for 0.105 ns there, 0.025 ns
+  by sign-off's rule, and sign-off's own extraction read 0.035 ns less at the
+  fast corner in r22 (-0.011 ns). No hold repair runs after the ECO.
 - The clock ECO only ever makes a group later, by a smaller buffer. A group
   that the tree stage left short of its lead (0.24 ns at the least in r21,
   against about 0.33 ns needed) is not moved earlier.

@@ -225,7 +225,7 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 801,983 / 22,395
    * - r19 trial of the 165 MHz grade on release 1.2's placement, tree
        rebuilt with lane gates at their loads, routed, pair laid out on it
-     - this commit's parent tree
+     - b191da7
      - routed macro and pair, no sign-off
      - +0.340 (macro) / -0.841 (pair)
      - 0 / -38.0
@@ -244,6 +244,17 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 0 (router)
      - 47,214 / 48,845 with 1,410 spares
      - 782,420 / 801,983
+   * - r21 closure of the 165 MHz grade, builds from synthesis to the pair
+       and flat timing
+     - f1433bc to f32d057
+     - routed macro and pair, sign-off of the macro's timing on three builds
+     - +0.30 (macro) / -0.10 to +0.13 (pair, flat)
+     - 0 / -38
+     - -0.084 to -0.003 (macro outputs, fast)
+     - 0
+     - 0
+     - 50,900
+     - 825,073
 
 Records:
 
@@ -290,7 +301,14 @@ Records:
   placement, the tree with lane gates at their loads, and the budget table.
 - ``r20_release_rebuilds.rst``: releases 1.1 and 1.2 rebuilt in worktrees of
   their own commits, with both final DEFs checked against ``releases/``.
+- ``r21_grade_closure.rst``: the 165 MHz grade's closure builds, the early
+  port registers, the conflict of the pair's output setup with the macro's
+  output hold, and the clock ECO.
 
+``stap_165_routed.png`` is the routed macro of release 2.0 (the build of
+commit f32d057, whose layout r22 rebuilt byte for byte), with each lane's
+cells in its own colour above its delay-line SRAM, and
+``stap_pair_165_routed.png`` the pair built on it.
 ``stap_eco_routed.png`` is the ECO'd macro of r18, release 1.2, with the
 patch's cells in green above the mask SRAM and the spare clusters in teal.
 ``stap_routed.png`` is the routed macro of r17, release 1.1.

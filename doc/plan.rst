@@ -4,7 +4,8 @@ Equuleus-STAP implementation plan
 Equuleus-STAP (``stap``) is a hard macro in IHP SG13G2 that blanks DME and
 TACAN pulses ahead of the correlators and combines four antenna elements with
 a space-time adaptive beamformer. Each element delivers complex 12-bit samples
-at 22.92 Msps, one every six cycles of ``core_clk`` (137.5 MHz, 7.2727 ns).
+one every six cycles of ``core_clk``: 27.5 Msps at 165 MHz (6.0606 ns) in
+release 2.0, and 22.92 Msps at 137.5 MHz (7.2727 ns) in releases 1.x.
 The chip places two instances end to end in a strip between the front-end
 decimators and the correlator bank, one for L1/E1 (``u_l1``, west) and one for
 L5/E5a (``u_l5``, east). We sign off the macro and the abutted pair

@@ -480,9 +480,14 @@ def main():
         if driver is not None:
             unit_count[driver][units[register]] += 1
             group_count[driver][groups[register]] += 1
+    # A clock buffer whose registers were all moved to another tap clocks nothing. Its power
+    # goes to the top, under no register, and the table says how many there are.
+    unloaded = 0
     for name in reversed(order):
         if not unit_count[name]:
-            fail(f"clock cell {name} clocks no register")
+            unit_count[name][TOP] += 1
+            group_count[name]["(no register)"] += 1
+            unloaded += 1
         if parent[name] is not None:
             unit_count[parent[name]].update(unit_count[name])
             group_count[parent[name]].update(group_count[name])
@@ -701,6 +706,7 @@ def main():
 
     print(f"Logic cells whose cone reaches no register, attributed to the registers that feed them: {fallback:,}",
           file=sys.stderr)
+    print(f"Clock cells that clock no register, charged to the top: {unloaded:,}", file=sys.stderr)
 
 
 if __name__ == "__main__":

@@ -255,6 +255,18 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 0
      - 50,900
      - 825,073
+   * - r22 release 2.0, record run, make signoff and make release from a
+       clean checkout
+     - c7627c7 (f2b6afc for the power table and the pair)
+     - both levels to GDS, SIGNOFF OPEN on stap_165 with six listed misses
+       over both levels (45.98 mW)
+     - +0.300 / -0.016
+     - 0
+     - -0.011 / +0.236
+     - 0
+     - 0 (kit deck)
+     - 50,900 with 1,410 spares / ring 1,163 hold cells
+     - 825,073
 
 Records:
 
@@ -304,6 +316,8 @@ Records:
 - ``r21_grade_closure.rst``: the 165 MHz grade's closure builds, the early
   port registers, the conflict of the pair's output setup with the macro's
   output hold, and the clock ECO.
+- ``r22_release_2_0.rst``: release 2.0's record run and release runs from a
+  clean checkout, the misses and the figures.
 
 ``stap_165_routed.png`` is the routed macro of release 2.0 (the build of
 commit f32d057, whose layout r22 rebuilt byte for byte), with each lane's

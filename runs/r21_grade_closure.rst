@@ -58,8 +58,8 @@ Builds
    * - f32d057
      - port flops' own logic split off, 0.025 ns of output hold kept
      - 1.919, 0.692
-     - +0.014, +0.042
-     - see r22
+     - +0.014, +0.042 (flat); -0.016 by sign-off's models (r22)
+     - -0.011 (sign-off, r22)
 
 The first build met the pair but failed the macro's own output hold at the
 fast corner. The specification's output budget holds the outputs from
@@ -87,8 +87,8 @@ the tree's latest leaves stand 0.27 ns after the mean.
 Other findings
 --------------
 
-- The late-leaf step of the tree found no leaf to move in any build: the
-  estimate showed no flop more than 0.12 ns after the mean.
+- The late-leaf step of the tree found at most one leaf to move in a build:
+  by the estimate, few flops stand more than 0.12 ns after the mean.
 - Sizing up the output registers and their port buffers at placement did not
   hold: in the routed netlist they are of sizes 1 and 2 again. Splitting the port flops' own logic
   off their outputs took ``scan_out``'s register-to-pin time from 0.71 to

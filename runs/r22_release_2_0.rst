@@ -36,8 +36,8 @@ Verdicts
      - SIGNOFF FAIL, 28 passed, failed: slack, clocks, since the release
        bars allow no pending row
    * - ``stap_pair_165`` at the release bars, run by hand after ``make
-       release`` stopped at the macro
-     - see ``runs/signoff_stap_pair_165.txt``
+       release`` stopped at the macro (15 minutes)
+     - SIGNOFF FAIL, 27 passed, failed: slack, electrical, levels
 
 Misses
 ------
@@ -84,6 +84,9 @@ drop 0.07%, port skew 0.395 ns (rule 0.5), no DRC or LVS fault, the bench at
 6.00 clocks per output and K = 16. From the own checks: mean insertion
 1.919, 1.234 and 0.840 ns at slow, typical and fast, 292 hold cells in the
 macro and 1,163 in the pair's ring, flat pair setup +0.001 ns at slow.
+
+CI (``.ci/run`` in fresh clones with an empty HOME) passed its 12 steps on
+9f0ebcc (11.1 minutes), 519c8d6 (11.4) and 9f16096 (13.9).
 
 Not run: the kit's extra DRC rules and its density rules, and the releases'
 own sign-off runs of 1.1 and 1.2.

@@ -258,8 +258,8 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
    * - r22 release 2.0, record run, make signoff and make release from a
        clean checkout
      - c7627c7 (f2b6afc for the power table and the pair)
-     - both levels to GDS, SIGNOFF OPEN on both levels, seven listed misses
-       over both levels (45.98 mW)
+     - both levels to GDS, SIGNOFF OPEN on both levels with seven listed
+       misses (45.98 mW)
      - +0.300 / -0.016
      - 0
      - -0.011 / +0.236

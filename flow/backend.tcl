@@ -50,6 +50,21 @@ proc read_corner_wire_values {} {
     }
 }
 
+# EXTRACTION AS SIGN-OFF
+# The platform's rules with the vias' resistance of the technology LEF. The stages sourced
+# setRC.tcl, which left a tenth of that in the database.
+proc extract_as_signoff {} {
+    set lef [read_file $::tech_lef]
+    regsub -all -line {#.*$} $lef {} lef
+    foreach chunk [lrange [split [string map {"\nLAYER " \x01} $lef] \x01] 1 end] {
+        if {[regexp {^(\w+)\s+TYPE\s+CUT\s*;.*?\mRESISTANCE\s+([0-9.]+)} $chunk -> layer ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::extraction_rules
+}
+
 proc read_corner_spef {spef} {
     set text [read_file $spef]
     foreach {corner scale} $::corner_capacitance {

@@ -14,15 +14,7 @@ set block [ord::get_db_block]
 # Extracted from the routed layout as the views do it, with the vias' resistance of the
 # technology LEF, so that the port clocks are judged as sign-off will time them. The tree stage
 # could only estimate the new clock wires, and took the long ones 0.2 to 0.3 ns slow.
-set lef [read_file $tech_lef]
-regsub -all -line {#.*$} $lef {} lef
-foreach chunk [lrange [split [string map {"\nLAYER " \x01} $lef] \x01] 1 end] {
-    if {[regexp {^(\w+)\s+TYPE\s+CUT\s*;.*?\mRESISTANCE\s+([0-9.]+)} $chunk -> layer ohms]} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
+extract_as_signoff
 write_spef $out/extracted.spef
 read_corner_spef $out/extracted.spef
 
@@ -62,12 +54,10 @@ set originals [dict create]
 foreach inst $buffers { dict set originals [$inst getName] [[$inst getMaster] getName] }
 for {set round 1} {$round <= 3} {incr round} {
     set slow_times [corner_arrivals slow]
-    set fast_times [corner_arrivals fast]
     set slow_mean [expr {[tcl::mathop::+ {*}$slow_times] / [llength $slow_times]}]
-    set fast_mean [expr {[tcl::mathop::+ {*}$fast_times] / [llength $fast_times]}]
     set slow_floor [expr {[tcl::mathfunc::max {*}$slow_times] - $eco_skew_limit}]
-    puts [format "Clock ECO round %d: slow mean %.3f, latest %.3f, floor %.3f ns; fast mean %.3f ns" \
-        $round $slow_mean [tcl::mathfunc::max {*}$slow_times] $slow_floor $fast_mean]
+    puts [format "Clock ECO round %d: slow mean %.3f, latest %.3f, floor %.3f ns" \
+        $round $slow_mean [tcl::mathfunc::max {*}$slow_times] $slow_floor]
     set moves 0
     foreach inst $buffers {
         set name [$inst getName]

@@ -10,17 +10,7 @@ foreach lib $corner_libs($corner) { read_liberty $lib }
 read_db $::env(STAGE_IN)
 
 # PARASITICS
-# Extracted as sign-off does it, with the platform's rules and the vias' resistance of the
-# technology LEF. The stages sourced setRC.tcl, which left a tenth of that in the database.
-set lef [read_file $tech_lef]
-regsub -all -line {#.*$} $lef {} lef
-foreach chunk [lrange [split [string map {"\nLAYER " \x01} $lef] \x01] 1 end] {
-    if {[regexp {^(\w+)\s+TYPE\s+CUT\s*;.*?\mRESISTANCE\s+([0-9.]+)} $chunk -> layer ohms]} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
+extract_as_signoff
 write_spef $out/${top}_$corner.raw
 
 # The rules are nominal, so the slow and fast corners take the capacitance as sign-off scales it.

@@ -11,10 +11,28 @@ set block [ord::get_db_block]
 
 # TRUNK
 # The clock's only sinks are the two macros' clock pins, each with the tree of its macro behind
-# it, which the timing views give. Both are equal, so the trunk is balanced at the pins. The slew
-# limit keeps the edge there sharp, because the macros' insertion delay grows with that slew.
+# it, which the timing views give. The port stands midway between them on the north edge, and
+# each pin gets a strong buffer of its own beside the port, which drives one wire of double width
+# and spacing along the ring to it. A stock tree put a root buffer at the port and a second level
+# next to each pin, 0.40 ns at the slow corner, and the pair's outputs count that delay into
+# their 3.3 ns budget. Both branches are alike, so the macros are clocked together.
 set_max_transition -clock_path 0.25 [all_clocks]
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.02
+set dbu [$block getDbUnitsPerMicron]
+set port_box [[$block findBTerm core_clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach pin [macro_clock_pins] {
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    set side [expr {[[[$block findInst $inst] getBBox] xMin] / double($dbu) < $port_x ? -1 : 1}]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pin \
+        -location [list [expr {$port_x + 8.0 * $side}] [expr {$port_y - 12.0}]] \
+        -buffer_name clock_trunk_$inst -net_name clock_trunk_$inst]
+    set_dont_touch $buffer
+    set net [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+    [$block findNet $net] setSigType CLOCK
+    assign_ndr -ndr clock_trunk -net $net
+}
 set_propagated_clock [all_clocks]
 
 # DIODES ON THE CLOCK PINS
@@ -50,7 +68,6 @@ check_placement -verbose
 # REPORTS
 estimate_parasitics -placement
 report_pair_stage $out
-report_cts -out_file $out/reports/cts.txt
 
 write_db $out/cts.odb
 write_def $out/cts.def

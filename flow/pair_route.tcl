@@ -27,6 +27,33 @@ repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1 -max_buffer_perce
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repaired.rpt
 
+# INPUT PADDING
+# Hold repair pads the inputs with delay cells of 0.23 ns each at the fast corner, and the last
+# one can leave an input far over its hold margin, which its setup pays about twice at the slow
+# corner: the chain inputs came 0.032 ns short of setup with 0.3 ns of hold to spare (run r23).
+# On an input with under 0.15 ns of setup, each delay cell takes the smallest kind that keeps
+# the hold margin on every path through it.
+set trim_kinds {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set trimmed 0
+foreach port [all_inputs] {
+    set paths [find_timing_paths -from $port -path_delay max -scenes slow]
+    if {![llength $paths] || [get_property [lindex $paths 0] slack] >= 0.15} continue
+    foreach cell [get_fanout -from $port -only_cells] {
+        if {[get_full_name $cell] eq ""} continue
+        set kind [get_property $cell ref_name]
+        set at [lsearch $trim_kinds $kind]
+        if {$at <= 0} continue
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        foreach smaller [lrange $trim_kinds 0 [expr {$at - 1}]] {
+            replace_cell $cell $smaller
+            set hold [get_property [lindex [find_timing_paths -through $output -path_delay min -scenes fast] 0] slack]
+            if {$hold >= 0.1} { incr trimmed; set kind $smaller; break }
+            replace_cell $cell $kind
+        }
+    }
+}
+puts "Input padding: $trimmed delay cells made smaller"
+
 # ANTENNAS
 global_route -start_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 30

@@ -43,29 +43,6 @@ source flow/port_registers.tcl
 # between the modes, get theirs here.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-# The output registers and their port buffers get the next size up, since the pair's budget
-# leaves about 0.55 ns from the register's clock pin to the port.
-set resized 0
-foreach port [[ord::get_db_block] getBTerms] {
-    if {[$port getIoType] ne "OUTPUT"} continue
-    set net [$port getNet]
-    if {$net eq "NULL"} continue
-    foreach pin [$net getITerms] {
-        if {![$pin isOutputSignal]} continue
-        set inst [$pin getInst]
-        if {[[$inst getMaster] getName] ne "sg13g2_buf_1" && [[$inst getMaster] getName] ne "sg13g2_buf_2"} continue
-        replace_cell [get_cells [$inst getName]] sg13g2_buf_4
-        incr resized
-        set flop [[$inst findITerm A] getNet]
-        foreach load [$flop getITerms] {
-            if {[$load isOutputSignal] && [[$load getInst] getMaster] ne "NULL" && [[[$load getInst] getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
-                replace_cell [get_cells [[$load getInst] getName]] sg13g2_sdfrbpq_2
-            }
-        }
-    }
-}
-puts "Ports: $resized output buffers and their registers sized up"
-
 # Every other input gets one too where buffer_ports left it out.
 set port_count 0
 foreach port [[ord::get_db_block] getBTerms] {
@@ -92,6 +69,21 @@ foreach port [[ord::get_db_block] getBTerms] {
         if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} { replace_cell [get_cells [$inst getName]] sg13g2_buf_4 }
         $inst setDoNotTouch 1
     }
+    # The buffer stands at its pin, and the pin's own net is held. Synthesis had buffered the
+    # epoch inputs already, and placement put those buffers half way across the strip beside
+    # their loads (run r22), so that the pins carried 0.27 to 0.36 pF of wire: more than the
+    # neighbour's epoch_out drivers may take at the abutment, and input arcs that the timing
+    # models could not follow at the steepest slews.
+    set core [[ord::get_db_block] getCoreArea]
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+    foreach pin [[$port getNet] getITerms] {
+        if {[$pin isOutputSignal]} continue
+        [$pin getInst] setLocation $x $y
+        [$pin getInst] setPlacementStatus PLACED
+    }
+    [$port getNet] setDoNotTouch 1
 }
 foreach name {scan_en test_mode} {
     set net [[[ord::get_db_block] findBTerm $name] getNet]

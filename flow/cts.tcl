@@ -400,7 +400,84 @@ dict for {key group} $groups {
 for {set index 0} {$index < $gate_copies} {incr index} {
     [$block findInst port_gate_$index] setDoNotTouch 1
 }
+
+# A leaf whose flops all moved to a port buffer is left driving nothing (21 such buffers in run
+# r22). Its buffer goes, and so does a buffer above it that this leaves without loads.
+set unloaded 0
+for {set again 1} {$again} {} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr unloaded
+        set again 1
+    }
+}
+puts "Port clock: $unloaded clock buffers left without loads removed"
 detailed_placement
+
+# LATE BANKS
+# A bank gate whose flops come more than 0.15 ns after the mean is hung on an earlier net of
+# the gating above it, where one brings its latest flop nearer the mean. The few nets whose
+# estimate comes nearest are tried. In run r23's first layout, ten such banks held the latest
+# 34 flops 0.1 to 0.3 ns above the rest, and so set the skew over every flip-flop.
+proc bank_latest {gate} {
+    set times {}
+    foreach net [subtree_nets [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]]] {
+        lappend times {*}[flop_arrivals $net]
+    }
+    if {![llength $times]} { return {} }
+    tcl::mathfunc::max {*}$times
+}
+estimate_parasitics -placement
+set times [flop_arrivals_all]
+set mean_arrival [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set bank_limit [expr {$mean_arrival + 0.15}]
+set banks_moved 0
+set banks_late 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [regexp $::rtl_gate [string map {\\ {}} [$inst getName]]]} continue
+    set gate [$inst getName]
+    set latest [bank_latest $gate]
+    if {$latest eq "" || $latest <= $bank_limit} continue
+    incr banks_late
+    set input [get_pins $gate/CLK]
+    set parent [get_full_name [get_nets -of_objects $input]]
+    set below [expr {$latest - [get_property $input arrival_max_rise]}]
+    set ranked {}
+    foreach candidate [subtree_nets [domain_root $parent]] {
+        if {$candidate eq $parent || [regexp {^(ram|port)_clock_} $candidate]} continue
+        if {[llength [get_pins -of_objects [get_nets $candidate] -filter "direction == input"]] >= 8} continue
+        set driver [driver_of $candidate]
+        if {[llength $driver] != 1} continue
+        set guess [expr {[get_property $driver arrival_max_rise] + $below}]
+        if {$guess >= $latest - 0.03} continue
+        lappend ranked [list [expr {abs($guess - $mean_arrival - 0.05)}] $candidate]
+    }
+    set best [list $latest $parent]
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
+        set candidate [lindex $candidate 1]
+        disconnect_pin $parent $input
+        connect_pin $candidate $input
+        estimate_parasitics -placement
+        set time [bank_latest $gate]
+        if {$time < [lindex $best 0] && $time > $mean_arrival - 0.1} { set best [list $time $candidate] }
+        disconnect_pin $candidate $input
+        connect_pin $parent $input
+    }
+    lassign $best time chosen
+    if {$chosen ne $parent} {
+        disconnect_pin $parent $input
+        connect_pin $chosen $input
+        incr banks_moved
+        puts [format "Late bank: %s from %s to %s, %.3f to %.3f ns" $gate $parent $chosen $latest $time]
+    }
+}
+estimate_parasitics -placement
+puts "Late bank: $banks_moved of $banks_late bank gates over [format %.3f $bank_limit] ns moved"
 
 # LATE LEAVES
 # The skew over every flip-flop is held to 0.6 ns, and the early port flops take up to 0.4 ns

@@ -31,9 +31,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {out_valid out_i[*] out_q[*] ou
 # period. The pass registers stand at the east edge, beside the outputs, so the input side
 # carries the wire across the strip. The inputs keep the specified 2.6 ns outside, which leaves
 # them 3.24 ns inside. The pair's own outputs have 3.24 ns from its clock port, of which the
-# trunk takes 0.42 ns, so a pass register's output must be at its pin 2.82 ns after the macro's
-# clock pin, 0.92 ns after a mean insertion of about 1.9 ns, which is 4.9 ns outside. Together
-# the two halves take 4.16 of the 5.84 ns.
+# trunk and the port buffer take 0.42 ns, so a pass register's output must be at its pin 2.82 ns
+# after the macro's clock pin, 0.92 ns after a mean insertion of about 1.9 ns, which is 4.9 ns
+# outside. Together the two halves take 4.16 of the 5.84 ns.
 set chain_inputs [get_ports {cfg_in_data[*] cfg_in_start cfg_in_valid epoch_in[*]}]
 set chain_outputs [get_ports {cfg_out_data[*] cfg_out_start cfg_out_valid epoch_out[*]}]
 set_input_delay {*}$outside -max 2.6 $chain_inputs

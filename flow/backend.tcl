@@ -61,7 +61,10 @@ proc extract_as_signoff {} {
             [[ord::get_db_tech] findLayer $layer] setResistance $ohms
         }
     }
-    define_process_corner -ext_model_index 0 X
+    if {![info exists ::extraction_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner X
+    }
     extract_parasitics -ext_model_file $::extraction_rules
 }
 

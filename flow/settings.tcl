@@ -155,6 +155,29 @@ set spare_spread 40.0   ;# largest distance of a spare from its cluster's widest
 set spare_extra 0.3     ;# clusters added off the lattice, as a share of its count
 
 # PORT CLOCKS ON THE ROUTED LAYOUT
-set eco_skew_limit 0.58   ;# ns at the slow corner, under the 0.6 ns skew over every flip-flop
-set eco_hold_margin 0.105 ;# ns of hold at the fast corner on the early flops' outputs, 0.025 by sign-off's rule
-set eco_clock_slew 0.18   ;# ns at the slow corner on the early flops' clock pins
+# The pair's outputs leave its clock port within 6.0606 - 0.22 ns less their budget (3.3 ns for
+# out_* and scan_out, 2.6 ns for the chain and epoch outputs of the east instance). The macro's
+# clock pin takes the pair's trunk, 0.27 ns, in place of the specified driver with which the
+# macro is timed alone; its first clock buffer takes up to 0.03 ns more with the trunk's slower
+# edge; and an output takes 0.114 ns more through the pair's port buffer than into the specified
+# load (run r23, two layouts: out_q[15] 2.184 ns alone and 2.444 ns at the pair's port with
+# 0.130 ns of driver, out_i[0] 2.194 and 2.540 with 0.063). An output timed alone must therefore
+# be at its pin within the limit below plus the driver's delay to the first clock buffer, at
+# the slow corner.
+set eco_output_limit {out_* 2.127 scan_out* 2.127 cfg_out_* 2.827 epoch_out* 2.827}
+# The macro's own output budgets, as constraints/stap_func.sdc sets them outside the reference
+set clock_period 6.0606
+set setup_uncertainty 0.22
+set output_budget {out_* 3.3 scan_out* 3.3 cfg_out_* 4.9 epoch_out* 4.9}
+set eco_setup_margin 0.05   ;# ns kept under the output limit: sign-off's timing of the pair read 0.04 ns below it on the trunk's wire and the macro's arcs (run r23)
+set eco_skew_limit 0.57     ;# ns at the slow corner, under the 0.6 ns skew over every flip-flop
+set eco_hold_margin 0.015   ;# ns of hold at the fast corner on the early flops' outputs, by sign-off's rule
+set eco_hold_uncertainty 0.05 ;# the constraints' hold uncertainty
+set eco_capture_hold 0.03   ;# ns of hold kept at the fast corner on paths into the early flops
+set eco_clock_slew 0.17     ;# ns at the slow corner on the early flops' clock pins
+set eco_repeater sg13g2_buf_16
+# Delay buffers ahead of a port_clock buffer, with what each added at the slow and fast
+# corners in run r23 (the largest seen): a size-16 buffer 0.11 and 0.048 ns, a size-2 buffer
+# 0.15 and 0.065 ns.
+set eco_delay_cells {sg13g2_buf_16 0.11 0.048 sg13g2_buf_2 0.15 0.065}
+set eco_rounds 4

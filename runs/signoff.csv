@@ -19,20 +19,20 @@ stap,wire_length_um,2.43139e+06
 stap_165,bench_clocks_per_output,6
 stap_165,bench_latency_excess_clocks,16
 stap_165,bench_reference_latency_excess_clocks,16
-stap_165,cell_area_um2,825073
+stap_165,cell_area_um2,827729
 stap_165,core_area_um2,1.68178e+06
 stap_165,die_area_um2,1.72728e+06
 stap_165,excepted_endpoints,11146
 stap_165,exceptions,12
-stap_165,hold_slack_ns,-0.010632
+stap_165,hold_slack_ns,0.005869
 stap_165,latency_excess_spread_clocks,0
 stap_165,max_delays_ns,36
 stap_165,period_ns,6.0606
-stap_165,power_mw,45.9773
-stap_165,setup_slack_ns,0.299825
+stap_165,power_mw,46.7412
+stap_165,setup_slack_ns,0.438122
 stap_165,synth_cells,43254
 stap_165,timed_endpoints,35313
-stap_165,wire_length_um,2.52313e+06
+stap_165,wire_length_um,2.5348e+06
 stap_eco,bench_clocks_per_output,6
 stap_eco,bench_latency_excess_clocks,16
 stap_eco,bench_reference_latency_excess_clocks,16
@@ -65,19 +65,19 @@ stap_pair,synth_cells,2
 stap_pair,timed_endpoints,848
 stap_pair,wire_length_um,41037.6
 stap_pair_165,bench_latency_excess_clocks,16
-stap_pair_165,cell_area_um2,24186
+stap_pair_165,cell_area_um2,22251.8
 stap_pair_165,core_area_um2,3.72284e+06
 stap_pair_165,die_area_um2,3.76383e+06
 stap_pair_165,excepted_endpoints,16
 stap_pair_165,exceptions,8
-stap_pair_165,hold_slack_ns,0.236498
+stap_pair_165,hold_slack_ns,0.115272
 stap_pair_165,max_delays_ns,23
 stap_pair_165,period_ns,6.0606
-stap_pair_165,power_mw,94.9473
-stap_pair_165,setup_slack_ns,-0.016278
+stap_pair_165,power_mw,95.8029
+stap_pair_165,setup_slack_ns,0.022208
 stap_pair_165,synth_cells,2
 stap_pair_165,timed_endpoints,848
-stap_pair_165,wire_length_um,43073.8
+stap_pair_165,wire_length_um,40593.2
 stap_pair_eco,bench_latency_excess_clocks,16
 stap_pair_eco,cell_area_um2,22395.1
 stap_pair_eco,core_area_um2,3.72284e+06

@@ -460,9 +460,10 @@ Release 2.0 runs release 1.2's function at 6.0606 ns on release 1.0's
 outline and pins. Rows G1 and G2 are the failing cases that trial r19 and
 the grade's budgets showed, and G3 and G4 are risks that the change itself
 carries.
-Each row names the fix and the test or run that covers it. Run r21 holds the
-grade's closure builds, and run r22 the release runs of commit c7627c7. G1 is
-not met in r22.
+Each row names the fix and the test or run that covers it. Runs r21 and r23
+hold the grade's closure builds, run r22 the release runs of commit c7627c7,
+where G1 was not met, and run r23 the record run of commit 8ec15d3, where it
+is.
 
 .. list-table::
    :header-rows: 1
@@ -485,16 +486,16 @@ not met in r22.
        of their own, weighed at both corners. Each early flop's scan branch
        carries a delay cell, so the hold repair pads only that branch. The
        layout stages read the pair's
-       output budget after the tree, and a clock ECO sizes the port clock
-       buffers from the routed layout's extraction.
+       output budget after the tree. A clock ECO on the routed layout
+       judges each group of port flops as sign-off times it and moves it
+       within the pair's room (since r23), and the pair's clock port drives
+       one buffer for each macro.
      - r19's clock report and flat pair timing, then sign-off's setup of
        ``stap_pair_165`` on ``l*_out_*`` and ``l*_scan_out*``. Not met in
-       r22, with -0.016 ns at slow on 27 of 126 outputs, while the macro's
-       early outputs miss their hold at fast by 0.011 ns (-0.065 and
-       -0.103 ns in the flat timing of one r21 build). The
-       lead that setup needs at slow is more than the macro's output hold
-       (``-min 0.0``) allows at fast (Equuleus-STAP implementation plan,
-       Budgets, Output budget).
+       r22 (-0.016 ns at slow on 27 of 126 outputs, and the macro's early
+       outputs 0.011 ns short of hold at fast). Met in r23's record run:
+       pair setup +0.022 ns at slow, macro hold +0.006 ns at fast, skew
+       0.597 ns (Equuleus-STAP implementation plan, Budgets, Output budget).
    * - G2
      - serious
      - Chain and epoch outputs. At the specification's 2.6 ns on both sides
@@ -511,8 +512,10 @@ not met in r22.
        sign-off's slack of ``stap_pair_165`` on ``cfg_*`` and ``epoch_*``.
        Met in r22, with +0.334 ns on ``cfg_out`` and +0.255 ns on
        ``epoch_out`` in the flat timing at slow, and sign-off's setup of the
-       pair passes on them. One ``epoch_out`` pin of the west instance
-       drives 304 fF against its model's 300 fF.
+       pair passes on them; one ``epoch_out`` pin of the west instance drove
+       304 fF against its model's 300 fF there, from the long pin nets of
+       the epoch inputs, which stand at their pins since r23 (sign-off's
+       electrical check of the pair passes in r23).
    * - G3
      - risk
      - K = 16 at every TAPS. A register added to close timing at 165 MHz

@@ -83,34 +83,39 @@ Clock
 ~~~~~
 
 The targets over the flip-flops are unchanged, an insertion delay of at most
-2.7 ns and a skew of at most 0.6 ns at every corner. Run r22, the release
-runs of commit c7627c7, gives a mean insertion of 1.919, 1.234 and 0.840 ns
-at the slow, typical and fast corners, with a skew of 0.692 ns at slow, over
-the limit, and 0.420 and 0.263 ns at the others. The final figures at every corner are in the
-README's Release 2.0 section. The timing models carry the insertion, the early
-output clocks among it, in their arcs. The SRAMs still take their clock about
+2.7 ns and a skew of at most 0.6 ns at every corner. Run r23 gives a mean
+insertion of 1.899, 1.205 and 0.804 ns at the slow, typical and fast corners,
+with a skew of 0.597, 0.392 and 0.267 ns, from the macro's clock pin with the
+specified driver. The timing models carry the insertion, the early output
+clocks among it, in their arcs. The SRAMs still take their clock about
 0.75 ns ahead of the mean.
+
+In ``stap_pair`` the clock port drives one size-16 buffer for each instance,
+beside the port, and each buffer drives one wire along the north ring to its
+instance's clock pin: 0.30 ns at slow and 0.13 ns at fast from the pair's
+port to both pins, within 1 ps of each other (run r23). A chip that feeds the
+pair from its own trunk should give the pair's port an edge at least as
+sharp as the specified size-2 driver gives it, since the pair's outputs were
+closed with about 0.02 ns to spare at slow.
 
 Early output registers
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The registers that drive ``out_*``, ``scan_out``, ``cfg_out_*`` and
 ``epoch_out*`` stand at their pins and are clocked ahead of the macro's mean
-clock arrival, by 0.12 to 0.43 ns at the slow corner in run r22. The pair's
-outputs need that lead to meet their budget from the pair's own clock port,
-and in r22 they still miss it by 0.016 ns (Open for release 2.0 below).
-In release 1.x these
-registers sat near the mean and far from their pins, so their outputs changed
-much later after the clock edge than they do now.
+clock arrival, by 0.11 to 0.37 ns at the slow corner in run r23. The pair's
+outputs need that lead to meet their budget from the pair's own clock port.
+In release 1.x these registers sat near the mean and far from their pins, so
+their outputs changed much later after the clock edge than they do now.
 
 For the chip's hold on these outputs the macro gives the rule that sign-off
 checks at every corner in both modes, ``-min 0.0`` against the mean clock
 arrival. An output that passes it changes no earlier than the macro's mean
-clock arrival plus the 0.05 ns hold uncertainty. A register on the chip that takes
-``out_*`` meets hold without delay cells only where its clock arrival plus its
-hold time stays below that. The chip should time these paths from the grade's
-models and not from release 1.x's margins. In r22 ten of these outputs
-change 0.011 ns before that time at the fast corner, a listed miss.
+clock arrival plus the 0.05 ns hold uncertainty, and run r23 meets it with a
+few picoseconds to spare at the fast corner. A register on the chip that
+takes ``out_*`` meets hold without delay cells only where its clock arrival
+plus its hold time stays below that. The chip should time these paths from
+the grade's models and not from release 1.x's margins.
 
 Releases 1.1 and 1.2
 ~~~~~~~~~~~~~~~~~~~~
@@ -146,14 +151,11 @@ r18.
 Open for release 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
-- In run r22 the pair's ``l*_out_*`` and ``l*_scan_out*`` miss setup at the
-  slow corner by 0.016 ns, and ten of the macro's early outputs miss their
-  hold at the fast corner by 0.011 ns. The lead that the pair needs and the
-  hold that the macro's outputs allow cannot both be met with margin at a
-  mean insertion of about 1.9 ns (Equuleus-STAP implementation plan,
-  Budgets, Output budget).
-- Five ``epoch_out`` pass registers see a clock slew of 198 ps at typical,
-  and ``u_l1/epoch_out[14]`` drives 304 fF in the pair against 300.
+- Sign-off lists no miss (run r23). The early output registers meet the
+  pair's setup and the macro's output hold with a few hundredths to spare,
+  and the skew over every flip-flop is 0.597 ns against 0.6 (Equuleus-STAP
+  implementation plan, Budgets, Output budget). A chip should time the pair
+  from its own models and clock edge, not from these margins.
 
 Release 1.2
 -----------
@@ -442,7 +444,8 @@ Hold cells in stap_pair
 
 The pair has no registers of its own, so its input budgets count from its
 clock port, with a minimum input delay of 0 ns. Behind the port the clock
-passes the pair's trunk (0.40 ns at slow, 0.17 ns at fast) and the macro's own
+passes the pair's trunk (0.40 ns at slow, 0.17 ns at fast in release 1.x;
+0.30 and 0.13 ns in release 2.0) and the macro's own
 tree before it reaches the capturing registers, so each input needs delay in
 the ring to meet the hold requirement at the macro pin. Hold repair puts it in
 as delay cells, four on most sample inputs. The fast corner binds, because

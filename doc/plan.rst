@@ -945,7 +945,8 @@ levels to 6 to 8, by the tree's estimate. No option of the tree builder alone
 came close.
 
 Bank gates sit beside their flops, behind a lane gate or on the free tree,
-and the tree builder balances their leaves against the free ones.
+and the tree builder balances their leaves against the free ones. A leaf
+buffer that the port clock moves leave without loads is removed.
 
 The SRAMs are kept off the tree while it is built and are then hung on their
 lane's subtree about 0.75 ns ahead of the mean flip-flop arrival at the slow
@@ -967,10 +968,11 @@ register to pin (Budgets, Output budget). Three stages prepare them:
   (``SYNTH_GATE_EXCEPT``: ``out_valid``, ``out_blank``, ``out_i*``,
   ``out_q*``, ``epoch_out*``, ``u_config.cfg_out_*``).
 - Placement moves them to their pins and holds them there through the second
-  global placement pass. Smaller port buffers are sized up to
-  ``sg13g2_buf_4``, and the flops behind them to ``sg13g2_sdfrbpq_2``. The
-  last flop of each scan chain joins them at its pin once the chains are
-  stitched (Scan).
+  global placement pass. The last flop of each scan chain joins them at its
+  pin once the chains are stitched (Scan). Their port buffers keep the size
+  that the repairs give them: a size-2 buffer is the fastest into the
+  specified load, and the size that the layout once forced on them was
+  undone by the repairs.
 - After the tree, the port flops of each leaf move to a buffer of their own
   (``sg13g2_buf_16``, dont_touch) on an earlier net of the same gating. The
   buffer stands at the tap's driver, so the tap carries a short stub and the
@@ -1001,6 +1003,9 @@ Skew around the early flops
 The early flops take up to 0.4 ns of the 0.6 ns skew, so the rest of the tree
 must stay near the mean.
 
+- Late banks. A bank gate whose flops arrive more than 0.15 ns after the mean
+  is hung on an earlier net of the gating above it, where one brings its
+  latest flop nearer the mean.
 - Late leaves. A leaf whose flops arrive more than 0.12 ns after the mean is
   moved to an earlier net of its own gating, where one brings its latest flop
   nearer the mean without taking it more than 0.1 ns before the mean.
@@ -1017,20 +1022,43 @@ Clock ECO on the routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree stage can only estimate the port buffers' new wires, and it took the
-long ones up to 0.3 ns slow. In the builds before commit f7b9a48 the port
-flops therefore landed 0.06 to 0.33 ns earlier than aimed. The routed layout
-now passes a clock ECO stage before it is finished:
+long ones up to 0.3 ns slow, so the port flops land 0.06 to 0.33 ns away from
+where they were aimed. The routed layout therefore passes a clock ECO stage
+(``flow/clock_eco.tcl``) before it is finished. It reads the layout as
+sign-off will time it:
 
 - The layout is extracted as the views are, with the vias' resistance of the
-  technology LEF.
-- Each port clock buffer is given the largest drive, from 16 down to 1, that
-  keeps its group no earlier than the latest flop less 0.58 ns at the slow
-  corner and leaves 0.03 ns of hold at the fast corner on the outputs that
-  its flops drive.
-- A buffer's size loads its tap and moves the tap's other flops, so the
-  arrivals are measured again after each round, three rounds at most.
-- Every other cell stays where it is, and the nets of each resized buffer are
-  routed again.
+  technology LEF, and the slow, typical and fast corners are loaded, so that
+  the register that the constraints take as the mean (``at_mean_arrival``)
+  is picked as sign-off picks it.
+- An output's hold is counted from that register's early clock arrival at the
+  fast corner, and its setup in the macro from the late arrival at the slow
+  corner, as sign-off's reports show. The timer of the layout tools takes the
+  late arrival for hold too, which read the early outputs 0.06 ns short where
+  sign-off found 0.003 ns (run r22's ``out_q[3]``).
+- An output's room at the pair is counted from the macro's first clock
+  buffer: the pair's trunk takes the place of the specified driver there
+  (Output budget).
+
+Each round then gives each group of port flops at most one change, whichever
+leaves the least miss of output hold (2.2 times, the ratio of the corners'
+cell delays) and of the skew floor (the latest flop less 0.57 ns at slow):
+
+- a repeater half way along the group's wire, where the clock slew at its
+  flops is over 0.17 ns at slow;
+- a smaller size of its port clock buffer, measured in place, as long as the
+  clock slew stays under that limit;
+- a delay buffer ahead of its port clock buffer, judged by what one added in
+  run r23 (size 16: 0.11 ns at slow and 0.048 ns at fast; size 2: 0.15 and
+  0.065 ns), since its net has no wires until it is routed.
+
+No change may take an output's room under 0.05 ns, or lower it where it is
+under already, and none may leave the hold into the group's flops under
+0.03 ns. Where an output's hold is still short after that, its port buffer
+takes the next size down (about 0.02 ns at slow, 0.01 ns at fast) if the
+room stays. Every other cell stays where it is, the new and resized cells are
+placed beside their nets, the touched nets are routed again, and the next
+round measures the result, four rounds at most.
 
 Scan
 ----
@@ -1088,7 +1116,8 @@ insertion:
    * - Chain or epoch input, pin to pass register
      - 6.06 - 2.6 - 0.22 = 3.24 ns
    * - Chain or epoch output, pass register to pin
-     - 3.24 - 0.42 - 1.9 = 0.92 ns after the mean, set as 4.9 ns outside
+     - 3.24 - 0.42 - 1.9 = 0.92 ns after the mean (0.42 ns for the pair's
+       trunk and port buffer), set as 4.9 ns outside
    * - Reset pin to the synchronizer
      - 3.0 ns, half the period, with no hold check
    * - Pair output (``l*_out_*``, ``l*_scan_out*``) from the pair's clock port
@@ -1096,9 +1125,12 @@ insertion:
    * - Pair chain and epoch output from the pair's clock port
      - 6.06 - 0.22 - 2.6 = 3.24 ns
 
-The pair binds. It has no registers, so its budgets count from its clock port,
-and its trunk to the macros' clock pins takes 0.42 ns (run r19). Sign-off
-times the macro to the specified budgets and the pair to its own.
+The pair binds. It has no registers, so its budgets count from its clock port.
+Its trunk to the macros' clock pins took 0.42 ns with a stock tree of two
+levels (run r19); since run r23 the port drives one strong buffer for each
+macro and the trunk takes 0.30 ns, and the pair's port buffer takes another
+0.12 ns of each output's budget. Sign-off times the macro to the specified
+budgets and the pair to its own.
 
 The chain and epoch ports are split unequally between the two sides of the
 pass register. The register stands at the east edge, next to the outputs, and
@@ -1135,79 +1167,64 @@ Output budget
 ~~~~~~~~~~~~~
 
 An output of the pair must reach its pin 2.54 ns after the pair's clock port.
-After 0.42 ns of trunk, the macro's output must be at its pin 2.12 ns after
-the macro's clock pin, which is 0.22 ns after a mean insertion of about
-1.9 ns. With the flop at its pin, its clock to output and the sized-up port
-buffer take about 0.55 ns at the slow corner, so the flop must be clocked at
-least about 0.33 ns before the mean. The tree stage aims at 0.34 ns, inside
-sign-off's rule of 0.5 ns from the mean for port registers. Once the tree is
-built, the layout stages also read ``constraints/stap_tree.sdc``, which holds
-``out_*`` and ``scan_out`` to 5.6 ns outside, the same 2.12 ns counted from a
-mean of about 1.9 ns. Sign-off reads only the function and shift constraints.
+After 0.30 ns of trunk and 0.12 ns of port buffer, the macro's output must be
+at its pin 2.12 ns after the macro's clock pin, which is 0.22 ns after a mean
+insertion of about 1.9 ns. With the flop at its pin, its clock to output and
+the port buffer take about 0.5 ns at the slow corner, so the flop must be
+clocked about 0.3 ns before the mean. The tree stage aims at 0.34 ns, inside
+sign-off's rule of 0.5 ns from the mean for port registers, and the clock ECO
+delays each group from there. Once the tree is built, the layout stages also
+read ``constraints/stap_tree.sdc``, which holds ``out_*`` and ``scan_out`` to
+5.6 ns outside, the same 2.12 ns counted from a mean of about 1.9 ns. Sign-off
+reads only the function and shift constraints.
+
+Timed alone, the macro's clock pin takes the specified driver (a size-2
+buffer), which reached the first clock buffer in 0.063 to 0.130 ns in run
+r23's layouts; in the pair the trunk takes its place, and that first buffer
+takes up to 0.03 ns more with the trunk's slower edge. An output timed alone
+must therefore be at its pin within 2.127 ns plus the driver's delay to the
+first clock buffer (2.827 ns for the chain and epoch outputs). Two layouts of
+run r23 checked this: ``out_q[15]`` at 2.184 ns alone came to 2.444 ns at the
+pair's port, and ``out_i[0]`` at 2.194 ns to 2.540 ns. Sign-off's timing of
+the pair then read about 0.04 ns less than this count, in the trunk's wire
+(sign-off's extraction gives it 0.74 to 0.82 kOhm, the layout's 0.31 kOhm
+with its double width) and in the macro's arcs, which the clock ECO keeps as
+its 0.05 ns margin.
 
 The macro's output hold binds the other way. In the function constraints,
 which sign-off reads, the outputs keep ``-min 0.0`` against the mean clock
-arrival, with 0.05 ns of hold uncertainty. At the fast
-corner the flop's clock to output and the port buffer take about 0.19 ns, so
-after the uncertainty and the derates a port flop may lead the fast mean by
-0.12 ns at most.
+arrival, with 0.05 ns of hold uncertainty, and sign-off counts that mean from
+the reference register's early arrival at the fast corner. At the fast corner
+the flop's clock to output and the port buffer take about 0.19 ns, so a port
+flop may lead that arrival by about 0.14 ns at most.
 
 Both bounds act on the same lead, and the tree does not keep its shape across
 corners. Its paths are about 2.3 times slower at slow than at fast (mean
 insertion 1.910 ns against 0.83 ns in run r21), and long wires scale less
 than cells. A lead of 0.3 ns at slow therefore comes with about 0.13 ns or
-more at fast, already past the hold bound. With the mean insertion at about
-1.9 ns, and not the 1.6 ns that we planned after r19, setup at the pair and
-hold at the macro's pins cannot both be met with margin. Each 0.1 ns taken
-off the mean would take 0.1 ns off the lead that setup needs.
+more at fast. With the mean insertion at about 1.9 ns, and not the 1.6 ns
+that we planned after r19, the window between setup at the pair and hold at
+the macro's pins is a few hundredths of a nanosecond wide, and the skew over
+every flip-flop must fit the same early flops within 0.6 ns of the latest.
 
-The flow puts the macro's hold first:
+Release 2.0 meets the three by these means, each found in runs r21 to r23:
 
-- The tree stage passes over any tap that would take the group more than
-  0.12 ns ahead of the fast mean by the estimate, unless every tap does.
-- The clock ECO gives each group the earliest clock that keeps 0.105 ns of
-  hold at the fast corner on its outputs by the tree constraints (0.025 ns
-  by sign-off's rule), a clock slew of at most 0.18 ns at slow, and stays
-  within 0.58 ns of the latest flop at slow.
-- The layout's hold repair keeps 0.02 ns on these outputs instead of its
+- The pair's trunk gives back 0.10 ns (one buffer for each macro).
+- The clock ECO judges the outputs as sign-off does, so that it neither pads
+  hold that sign-off does not miss nor spends setup that the pair needs.
+- The clock ECO moves each group by the finest step that it has: a smaller
+  clock buffer, a size-16 delay buffer, or a smaller output buffer.
+- The layout's hold repair keeps 0.02 ns on the early outputs instead of its
   usual 0.1 ns, because padding them costs the pair's setup. The tree
-  constraints do this with ``-min 0.08`` on ``out_*`` and ``scan_out``.
+  constraints do this with ``-min 0.08`` on ``out_*``, ``scan_out`` and, since
+  run r23, the chain and epoch outputs, whose padding once turned an output
+  buffer into a 0.7 ns delay cell.
+- The input buffers stand at their pins, which ended the long pin nets on
+  the epoch inputs (0.36 pF) that broke the pair's capacitance and slew
+  limits.
 
-Run r21, the build of commit f7b9a48, gave these figures before sign-off:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item (slow corner, r21)
-     - Result
-   * - Macro mean insertion, skew
-     - 1.910 ns, 0.564 ns
-   * - Port flops ahead of the mean
-     - 0.24 to 0.43 ns
-   * - Flat pair setup on ``l*_out_*``, ``l*_scan_out*``
-     - -0.065, -0.103 ns
-   * - Flat pair setup on ``cfg_out``, ``epoch_out``
-     - +0.353, +0.313 ns
-   * - Macro register to register, worst
-     - about +0.3 ns
-
-The builds after it split the port flops' own logic off their outputs and
-held the ECO to sign-off's hold rule. The release runs r22 (commit c7627c7)
-gave a mean insertion of 1.919 ns and a skew of 0.692 ns at slow, the pair's
-outputs 0.016 ns short at slow, and the macro's early outputs 0.011 ns short
-of their hold at fast, so the conflict above still decides. In r21 the
-pair's outputs missed by about 0.1 ns. The
-chain and epoch outputs, with 0.92 ns inside the macro, meet with over
-0.3 ns. Two ways out remain, and neither has been taken. A lower mean
-insertion cuts the lead that setup needs, and a hold rule at the chip that
-lets ``out_*`` change before the mean would widen the hold bound.
-
-Two weaknesses of the flow were found by reading it:
-
-- The clock ECO stage reads the tree constraints, so its hold on the outputs
-  is counted against ``-min 0.08``. It now asks for 0.105 ns there, 0.025 ns
-  by sign-off's rule, and sign-off's own extraction read 0.035 ns less at the
-  fast corner in r22 (-0.011 ns). No hold repair runs after the ECO.
-- The clock ECO only ever makes a group later, by a smaller buffer. A group
-  that the tree stage left short of its lead (0.24 ns at the least in r21,
-  against about 0.33 ns needed) is not moved earlier.
+The margins are thin: in run r23 the macro's output hold came to a few
+picoseconds by sign-off's count and the skew to within a few picoseconds of
+its limit, and they depend on where the tree stage's taps land. A lower mean
+insertion (an own trunk above the lane gates) would widen the window and has
+not been tried.

@@ -268,6 +268,18 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 50,900 with 1,410 spares / ring 1,163 hold cells
      - 825,073
 
+   * - r23 closure of the grade's early port registers, and the record run
+     - d23771c to 8ec15d3 (record 3ff0823)
+     - both levels to GDS, SIGNOFF PASS on both levels with an empty
+       pending list (46.74 mW)
+     - +0.438 / +0.022
+     - 0
+     - +0.006 / +0.115
+     - 0
+     - 0 (kit deck)
+     - 51,393 with 1,395 spares / ring 1,038 hold cells
+     - 827,729
+
 Records:
 
 - ``r01_first_synthesis.rst``: cell counts at each TAPS value (the build
@@ -318,9 +330,13 @@ Records:
   output hold, and the clock ECO.
 - ``r22_release_2_0.rst``: release 2.0's record run and release runs from a
   clean checkout, the misses and the figures.
+- ``r23_grade_closure.rst``: the fourth attempt at the early port registers
+  (sign-off's reference for output hold, the pair's trunk, the epoch inputs'
+  pin nets, the clock ECO as sign-off times it), and the record run that
+  passed at both levels.
 
 ``stap_165_routed.png`` is the routed macro of release 2.0 (the build of
-commit f32d057, whose layout r22 rebuilt byte for byte), with each lane's
+commit 8ec15d3, whose layout the record run r23 rebuilt byte for byte), with each lane's
 cells in its own colour above its delay-line SRAM, and
 ``stap_pair_165_routed.png`` the pair built on it.
 ``stap_eco_routed.png`` is the ECO'd macro of r18, release 1.2, with the

@@ -462,8 +462,9 @@ the grade's budgets showed, and G3 and G4 are risks that the change itself
 carries.
 Each row names the fix and the test or run that covers it. Runs r21 and r23
 hold the grade's closure builds, run r22 the release runs of commit c7627c7,
-where G1 was not met, and run r23 the record run of commit 8ec15d3, where it
-is.
+where G1 was not met, run r23 the record run of commit 8ec15d3, where it
+is, and run r24 ``make signoff`` and ``make release`` from clean checkouts
+of commit ace1080, which rebuilt r23's layout and passed at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +496,8 @@ is.
        r22 (-0.016 ns at slow on 27 of 126 outputs, and the macro's early
        outputs 0.011 ns short of hold at fast). Met in r23's record run:
        pair setup +0.022 ns at slow, macro hold +0.006 ns at fast, skew
-       0.597 ns (Equuleus-STAP implementation plan, Budgets, Output budget).
+       0.597 ns (Equuleus-STAP implementation plan, Budgets, Output budget),
+       and the same in r24's ``make signoff`` and ``make release``.
    * - G2
      - serious
      - Chain and epoch outputs. At the specification's 2.6 ns on both sides

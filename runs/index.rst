@@ -267,11 +267,21 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 0 (kit deck)
      - 50,900 with 1,410 spares / ring 1,163 hold cells
      - 825,073
-
    * - r23 closure of the grade's early port registers, and the record run
      - d23771c to 8ec15d3 (record 3ff0823)
      - both levels to GDS, SIGNOFF PASS on both levels with an empty
        pending list (46.74 mW)
+     - +0.438 / +0.022
+     - 0
+     - +0.006 / +0.115
+     - 0
+     - 0 (kit deck)
+     - 51,393 with 1,395 spares / ring 1,038 hold cells
+     - 827,729
+   * - r24 release 2.0, make signoff and make release from clean checkouts
+     - ace1080
+     - both levels to GDS and hand-off views, SIGNOFF PASS on both levels
+       and at the release bars, final DEFs equal to r23's (46.74 mW)
      - +0.438 / +0.022
      - 0
      - +0.006 / +0.115
@@ -334,9 +344,13 @@ Records:
   (sign-off's reference for output hold, the pair's trunk, the epoch inputs'
   pin nets, the clock ECO as sign-off times it), and the record run that
   passed at both levels.
+- ``r24_release_2_0.rst``: release 2.0's ``make signoff`` and ``make
+  release`` from clean checkouts of commit ace1080, SIGNOFF PASS at both
+  levels and at the release bars, with the hand-off views' checksums.
 
 ``stap_165_routed.png`` is the routed macro of release 2.0 (the build of
-commit 8ec15d3, whose layout the record run r23 rebuilt byte for byte), with each lane's
+commit 8ec15d3, whose layout the record run r23 and the release runs r24
+rebuilt byte for byte), with each lane's
 cells in its own colour above its delay-line SRAM, and
 ``stap_pair_165_routed.png`` the pair built on it.
 ``stap_eco_routed.png`` is the ECO'd macro of r18, release 1.2, with the

@@ -110,6 +110,15 @@ Each timing model was written in a layout session with that corner's
 Liberty alone loaded, and from ``constraints/stap_views.sdc``, which sets no
 driving cell on the clock port.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit f63ffb0 with an empty HOME passed its
+12 steps in 12.9 minutes. Commit f63ffb0 makes it stop at once, naming the
+variable, when ``PDK_ROOT`` or ``FLOW_HOME`` is not set: a first try on
+fbdecaa with the whole environment cleared had failed only at the fill
+shadow bench's build, which could not find the kit's cell models.
+
 Excerpts
 --------
 

@@ -85,6 +85,12 @@ proc by_port {table port} {
     error "no entry for $port"
 }
 
+# Hold at an output, by sign-off's rule: its early arrival at the fast corner after the reference
+# register's early clock, less the constraints' hold uncertainty
+proc output_hold {port} {
+    expr {[port_arrival $port fast early] - $::reference_early - $::eco_hold_uncertainty}
+}
+
 # Room at an output: under the pair's limit, and under the macro's own budget, as sign-off
 # counts it from the reference register
 proc output_room {port} {
@@ -108,7 +114,7 @@ proc group_state {buffer} {
     foreach path [find_timing_paths -path_delay min -scenes fast -from $flops -to [all_outputs] \
             -group_path_count 64 -endpoint_path_count 1] {
         set port [get_ports [get_full_name [get_property $path endpoint]]]
-        set hold_out [expr {min($hold_out, [port_arrival $port fast early] - $::reference_early - $::eco_hold_uncertainty)}]
+        set hold_out [expr {min($hold_out, [output_hold $port])}]
         set room [expr {min($room, [output_room $port])}]
     }
     set hold_in 1.0
@@ -122,20 +128,20 @@ proc flop_slow_times {} {
     lmap time [dict values [rise_arrivals [flop_clock_pins] slow]] { if {abs($time) > 1e6} continue; set time }
 }
 
+proc cell_centre {name} {
+    set box [[$::block findInst $name] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
 proc centroid {pins} {
     set xs {}
     set ys {}
     foreach pin $pins {
-        set box [[$::block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+        lassign [cell_centre [get_full_name [get_cells -of_objects $pin]]] x y
+        lappend xs $x
+        lappend ys $y
     }
     list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-}
-
-proc cell_centre {name} {
-    set box [[$::block findInst $name] getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
 # SCORE
@@ -248,7 +254,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         foreach path [find_timing_paths -path_delay min -scenes fast -from $flops -to [all_outputs] \
                 -group_path_count 64 -endpoint_path_count 1] {
             set port [get_ports [get_full_name [get_property $path endpoint]]]
-            set hold [expr {[port_arrival $port fast early] - $::reference_early - $::eco_hold_uncertainty}]
+            set hold [output_hold $port]
             if {$hold >= $eco_hold_margin} continue
             set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
             set master [get_property $driver ref_name]
@@ -256,7 +262,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             if {$at <= 0} continue
             set smaller [lindex $output_sizes [expr {$at - 1}]]
             replace_cell $driver $smaller
-            set after [expr {[port_arrival $port fast early] - $::reference_early - $::eco_hold_uncertainty}]
+            set after [output_hold $port]
             set room [output_room $port]
             if {$room < $eco_setup_margin || $after <= $hold} {
                 replace_cell $driver $master

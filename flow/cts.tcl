@@ -424,6 +424,9 @@ detailed_placement
 # the gating above it, where one brings its latest flop nearer the mean. The few nets whose
 # estimate comes nearest are tried. In run r23's first layout, ten such banks held the latest
 # 34 flops 0.1 to 0.3 ns above the rest, and so set the skew over every flip-flop.
+proc leaf_latest {leaf} {
+    tcl::mathfunc::max {*}[flop_arrivals $leaf]
+}
 proc bank_latest {gate} {
     set times {}
     foreach net [subtree_nets [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]]] {
@@ -431,6 +434,42 @@ proc bank_latest {gate} {
     }
     if {![llength $times]} { return {} }
     tcl::mathfunc::max {*}$times
+}
+# Hangs a clock input on an earlier net of its own gating, where one brings the latest flop
+# behind it (as the command in measure reads it) nearer the mean plus offset, and returns the
+# net and that time. The nets whose estimate comes nearest are tried, as many as tries; the
+# input's own net, its own cell's nets, the SRAM and port clock nets and nets with eight loads
+# are left out, and no move may take the latest flop under 0.1 ns before the mean.
+proc hang_earlier {input latest mean offset tries measure} {
+    set parent [get_full_name [get_nets -of_objects $input]]
+    set own [get_cells -of_objects $input]
+    set below [expr {$latest - [get_property $input arrival_max_rise]}]
+    set ranked {}
+    foreach candidate [subtree_nets [domain_root $parent]] {
+        if {$candidate eq $parent || [regexp {^(ram|port)_clock_} $candidate]} continue
+        if {[llength [get_pins -of_objects [get_nets $candidate] -filter "direction == input"]] >= 8} continue
+        set driver [driver_of $candidate]
+        if {[llength $driver] != 1 || [get_cells -of_objects $driver] eq $own} continue
+        set guess [expr {[get_property $driver arrival_max_rise] + $below}]
+        if {$guess >= $latest - 0.03} continue
+        lappend ranked [list [expr {abs($guess - $mean - $offset)}] $candidate]
+    }
+    set best [list $latest $parent]
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
+        set candidate [lindex $candidate 1]
+        disconnect_pin $parent $input
+        connect_pin $candidate $input
+        estimate_parasitics -placement
+        set time [{*}$measure]
+        if {$time < [lindex $best 0] && $time > $mean - 0.1} { set best [list $time $candidate] }
+        disconnect_pin $candidate $input
+        connect_pin $parent $input
+    }
+    if {[lindex $best 1] ne $parent} {
+        disconnect_pin $parent $input
+        connect_pin [lindex $best 1] $input
+    }
+    return $best
 }
 estimate_parasitics -placement
 set times [flop_arrivals_all]
@@ -446,32 +485,8 @@ foreach inst [$block getInsts] {
     incr banks_late
     set input [get_pins $gate/CLK]
     set parent [get_full_name [get_nets -of_objects $input]]
-    set below [expr {$latest - [get_property $input arrival_max_rise]}]
-    set ranked {}
-    foreach candidate [subtree_nets [domain_root $parent]] {
-        if {$candidate eq $parent || [regexp {^(ram|port)_clock_} $candidate]} continue
-        if {[llength [get_pins -of_objects [get_nets $candidate] -filter "direction == input"]] >= 8} continue
-        set driver [driver_of $candidate]
-        if {[llength $driver] != 1} continue
-        set guess [expr {[get_property $driver arrival_max_rise] + $below}]
-        if {$guess >= $latest - 0.03} continue
-        lappend ranked [list [expr {abs($guess - $mean_arrival - 0.05)}] $candidate]
-    }
-    set best [list $latest $parent]
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
-        set candidate [lindex $candidate 1]
-        disconnect_pin $parent $input
-        connect_pin $candidate $input
-        estimate_parasitics -placement
-        set time [bank_latest $gate]
-        if {$time < [lindex $best 0] && $time > $mean_arrival - 0.1} { set best [list $time $candidate] }
-        disconnect_pin $candidate $input
-        connect_pin $parent $input
-    }
-    lassign $best time chosen
+    lassign [hang_earlier $input $latest $mean_arrival 0.05 4 [list bank_latest $gate]] time chosen
     if {$chosen ne $parent} {
-        disconnect_pin $parent $input
-        connect_pin $chosen $input
         incr banks_moved
         puts [format "Late bank: %s from %s to %s, %.3f to %.3f ns" $gate $parent $chosen $latest $time]
     }
@@ -503,33 +518,9 @@ set late_moved 0
 dict for {leaf cell} $late_leaves {
     set input [get_pins $cell/A]
     set parent [get_full_name [get_nets -of_objects $input]]
-    set latest [tcl::mathfunc::max {*}[flop_arrivals $leaf]]
-    set below [expr {$latest - [get_property $input arrival_max_rise]}]
-    set ranked {}
-    foreach candidate [subtree_nets [domain_root $parent]] {
-        if {$candidate in [list $parent $leaf] || [regexp {^(ram|port)_clock_} $candidate]} continue
-        if {[llength [get_pins -of_objects [get_nets $candidate] -filter "direction == input"]] >= 8} continue
-        set driver [driver_of $candidate]
-        if {[llength $driver] != 1 || [get_cells -of_objects $driver] eq [get_cells $cell]} continue
-        set guess [expr {[get_property $driver arrival_max_rise] + $below}]
-        if {$guess >= $latest - 0.03} continue
-        lappend ranked [list [expr {abs($guess - $mean_arrival)}] $candidate]
-    }
-    set best [list $latest $parent]
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
-        set candidate [lindex $candidate 1]
-        disconnect_pin $parent $input
-        connect_pin $candidate $input
-        estimate_parasitics -placement
-        set time [tcl::mathfunc::max {*}[flop_arrivals $leaf]]
-        if {$time < [lindex $best 0] && $time > $mean_arrival - 0.1} { set best [list $time $candidate] }
-        disconnect_pin $candidate $input
-        connect_pin $parent $input
-    }
-    lassign $best time chosen
+    set latest [leaf_latest $leaf]
+    lassign [hang_earlier $input $latest $mean_arrival 0 6 [list leaf_latest $leaf]] time chosen
     if {$chosen ne $parent} {
-        disconnect_pin $parent $input
-        connect_pin $chosen $input
         incr late_moved
         puts [format "Late leaf: %s from %s to %s, %.3f to %.3f ns" $leaf $parent $chosen $latest $time]
     }

@@ -119,6 +119,15 @@ variable, when ``PDK_ROOT`` or ``FLOW_HOME`` is not set: a first try on
 fbdecaa with the whole environment cleared had failed only at the fill
 shadow bench's build, which could not find the kit's cell models.
 
+Later flow changes
+------------------
+
+Commit fcf3529 joins two copies of code in the tree and clock ECO stages,
+with no change of behaviour intended. Rerun on ``make signoff``'s build, both
+stages wrote DEFs byte for byte equal to those above, so the layout of r24
+stands. On this layout no bank gate was late, so the late-bank move ran no
+trial, and one late leaf moved. ``make ci`` passed on that tree.
+
 Excerpts
 --------
 

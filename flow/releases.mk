@@ -4,10 +4,12 @@
 RELEASES_BUILD := build/releases
 RELEASE_1_1_COMMIT := 6045cc08b26595a5b9811a61c7d5322ee540b811
 RELEASE_1_2_COMMIT := 3dc50849d06d92d9a839e9d3d88cbf216e427749
+RELEASE_2_0_COMMIT := ace1080f7f72fc67ecfe56d74913c332fe40b606
 RELEASE_1_1_TREE := $(RELEASES_BUILD)/1.1/src
 RELEASE_1_2_TREE := $(RELEASES_BUILD)/1.2/src
+RELEASE_2_0_TREE := $(RELEASES_BUILD)/2.0/src
 
-.PHONY: release-1.1-rebuild release-1.2-rebuild signoff-1.1 signoff-1.2 release-1.1 release-1.2
+.PHONY: release-1.1-rebuild release-1.2-rebuild release-2.0-rebuild signoff-1.1 signoff-1.2 release-1.1 release-1.2
 
 # A tree at another commit or with local changes is made anew. Its build folder is kept, since
 # the stages' input stamps rerun whatever differs; remove build/releases/N to start from nothing.
@@ -37,6 +39,13 @@ release-1.2-rebuild:
 	cd $(RELEASE_1_2_TREE) && $(MAKE) eco-base
 	cd $(RELEASE_1_2_TREE) && $(MAKE) eco-gds
 	cd $(RELEASE_1_2_TREE) && sha256sum --check $(CURDIR)/releases/release_1_2_final_def.sha256
+
+# Release 2.0's routed macro and pair, the start of release 2.1's ECO.
+release-2.0-rebuild:
+	$(call release_tree,$(RELEASES_BUILD)/2.0,$(RELEASE_2_0_COMMIT))
+	cd $(RELEASE_2_0_TREE) && $(MAKE) gds views
+	cd $(RELEASE_2_0_TREE) && $(MAKE) pair-gds
+	cd $(RELEASE_2_0_TREE) && sha256sum --check $(CURDIR)/releases/release_2_0_final_def.sha256
 
 # SIGN-OFF AND RELEASE RUNS
 # Sign-off's lock check finds no copy of the specification's lock beside a release tree and

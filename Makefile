@@ -9,6 +9,7 @@ include flow/views.mk
 include flow/pair.mk
 include flow/handoff.mk
 include flow/releases.mk
+include flow/eco_source.mk
 
 .PHONY: help cases bench bench-sim model-test ci
 
@@ -50,6 +51,11 @@ help:
 	@echo "make release-1.2-rebuild   release 1.1's database and the ECO of release 1.2 from 1.2's commit in build/releases/1.2, checked"
 	@echo "make signoff-1.1 signoff-1.2  each release's own make signoff in its tree, after its rebuild"
 	@echo "make release-1.1 release-1.2  each release's own make release in its tree, after its sign-off"
+	@echo "make eco-source            release 2.1's patched copy of rtl, model, tb, tests and scripts in build/eco/src"
+	@echo "make eco-model-test eco-bench  the copy's model self-tests, and every case of the copy at TAPS 2, 3 and 4"
+	@echo "make eco-shadow eco-shadow-fault  the fill shadow monitor on the copy, and on its fault copies"
+	@echo "make eco-release-fault     the floor release cases on copies of the patched RTL with eco/faults/ applied"
+	@echo "make weakness-cases        release 2.0's held floor and its host workaround, and the same stimulus on the copy"
 	@echo "make ci                    what CI runs"
 	@echo "make flow-clean backend-clean pair-clean  remove the stages of the macro or the pair"
 

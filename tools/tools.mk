@@ -104,3 +104,15 @@ endef
 define check_views_run
 	python3 scripts/check_views.py --timer "$(PNR_EXE) -exit -no_splash -threads 1" --jobs 3 $(1)
 endef
+
+# Synthesis of a small patch onto the given cells alone, as the spares offer them
+PATCH_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# $(call patch_synth_run,OUT,TOP,FILES,CELLS)
+define patch_synth_run
+	@mkdir -p $(1)
+	python3 -c 'import re, sys; cells = re.findall(r"^\s*cell\s*\(\s*\"?(\w+)", open(sys.argv[1]).read(), re.M); \
+	    print("\n".join(c for c in cells if c not in sys.argv[2:]))' $(PATCH_LIB) $(4) > $(1)/dont_use.txt
+	$(SYNTH_EXE) --top $(2) --lib $(PATCH_LIB) $$(sed 's/^/--dont-use /' $(1)/dont_use.txt) --same-polarity \
+	    -o $(1)/$(2).v $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(1)/synth.log
+endef

@@ -10,6 +10,7 @@ include flow/pair.mk
 include flow/handoff.mk
 include flow/releases.mk
 include flow/eco_source.mk
+include flow/eco.mk
 
 .PHONY: help cases bench bench-sim model-test ci
 

@@ -11,8 +11,11 @@ read_corner_wire_values
 set_propagated_clock [all_clocks]
 
 # FILL
-# Plain fill cells only, because the decap cells break rule M1.b next to the rails.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Plain fill cells only, because the decap cells break rule M1.b next to the rails. A
+# metal-only ECO keeps the fill of its start.
+if {![info exists ::env(STAGE_KEEP_FILL)]} {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+}
 global_connect
 check_placement -verbose
 

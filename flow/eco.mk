@@ -1,0 +1,212 @@
+# Release 2.1 is a metal-only ECO on release 2.0's routed macro, which release-2.0-rebuild makes
+# in ace1080's own tree. Its stages write to $(ECO_OUT) and never into that tree.
+ECO_BUILD ?= build/eco
+ECO_SOURCE ?= $(ECO_BUILD)/src
+ECO_BASE_BUILD := $(RELEASES_BUILD)/2.0/build
+ECO_BASE := $(ECO_BASE_BUILD)/$(FLOW_TOP)/final/$(FLOW_TOP)
+ECO_BASE_CHAINS := $(ECO_BASE_BUILD)/$(FLOW_TOP)/place/scan_chains.rpt
+ECO_PAIR_BASE := $(ECO_BASE_BUILD)/$(PAIR_TOP)/final/$(PAIR_TOP)
+ECO_OUT := build/$(FLOW_TOP)_$(FLOW_GRADE)_eco
+ECO_PAIR_OUT := build/$(PAIR_TOP)_$(FLOW_GRADE)_eco
+ECO_VIEWS := $(ECO_OUT)/views
+ECO_DESIGN := designs/$(FLOW_TOP)_$(FLOW_GRADE)_eco.json
+ECO_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+ECO_PATCH_TOP := stap_floor_release
+ECO_PATCH_RTL := $(ECO_SOURCE)/rtl/$(ECO_PATCH_TOP).sv
+ECO_STDCELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+# The kinds of the spare clusters, and the plain flop that stands for their scan flop
+ECO_SPARE_CELLS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21o_1 \
+    sg13g2_buf_2 sg13g2_dfrbpq_1
+
+.PHONY: eco-base eco-synth eco-patch-synth eco-map eco-route eco-finish eco-gds eco-pictures eco-views \
+    eco-checks eco-equiv eco-scan-flush eco-scan-flush-fault eco-abstract eco-reset-x eco-pair \
+    eco-pair-gds eco-frozen-list eco-handoff eco-power-table eco-leaf-hold
+
+# BASE
+eco-base: release-2.0-rebuild
+
+# SYNTHESIS OF THE PATCHED RTL
+# The release's settings on the patched copy. Its netlist is sign-off's files.synth.
+eco-synth: $(ECO_OUT)/synth/$(FLOW_TOP).v
+
+$(ECO_OUT)/synth/files.f: FORCE
+	$(call flow_list,$(ECO_RTL))
+
+eco_synth_inputs := $(ECO_OUT)/synth/files.f $(ECO_BUILD)/src.log $(FLOW_SDC) tools/synth.tcl tools/tools.mk
+$(ECO_OUT)/synth/inputs.sha256: $(eco_synth_inputs) FORCE
+	$(call flow_stamp,$(eco_synth_inputs) $(ECO_RTL),taps=$(FLOW_TAPS) threads=$(FLOW_THREADS) gate_except="$(SYNTH_GATE_EXCEPT)" $(TOOL_VERSIONS))
+
+$(ECO_OUT)/synth/$(FLOW_TOP).v: $(ECO_OUT)/synth/inputs.sha256
+	$(call synth_run,$(ECO_OUT)/synth,$(FLOW_TOP),$(ECO_OUT)/synth/files.f,$(FLOW_SDC),$(FLOW_TAPS))
+
+# THE PATCH
+# The new module of one lane, synthesized onto the spares' kinds alone
+eco-patch-synth: $(ECO_OUT)/patch/$(ECO_PATCH_TOP).v
+
+eco_patch_inputs := $(ECO_BUILD)/src.log tools/tools.mk
+$(ECO_OUT)/patch/inputs.sha256: $(eco_patch_inputs) FORCE
+	$(call flow_stamp,$(eco_patch_inputs) $(ECO_PATCH_RTL),cells="$(ECO_SPARE_CELLS)" $(TOOL_VERSIONS))
+
+$(ECO_OUT)/patch/$(ECO_PATCH_TOP).v: $(ECO_OUT)/patch/inputs.sha256
+	$(call patch_synth_run,$(@D),$(ECO_PATCH_TOP),$(ECO_PATCH_RTL),$(ECO_SPARE_CELLS))
+
+# Mean clock arrival of each leaf of the base at the slow corner
+$(ECO_OUT)/map/arrivals.txt: scripts/eco_leaf_arrivals.tcl $(ECO_BASE).def
+	@mkdir -p $(@D)
+	$(call timing_run,scripts/eco_leaf_arrivals.tcl,$(@D)/arrivals.log,LEAF_CORNER=slow LEAF_TOP=$(FLOW_TOP) \
+	    LEAF_NETLIST=$(ECO_BASE_BUILD)/$(FLOW_TOP)/views/$(FLOW_TOP).v \
+	    LEAF_SPEF=$(ECO_BASE_BUILD)/$(FLOW_TOP)/views/$(FLOW_TOP)_slow.spef LEAF_SDC=$(FLOW_SDC) LEAF_OUT=$@,1)
+
+# The patch of each lane onto the nearest spares, with the clock, reset and scan hook-up
+eco-map: $(ECO_OUT)/map/edits.tcl
+
+eco_map_inputs := $(ECO_OUT)/patch/$(ECO_PATCH_TOP).v $(ECO_OUT)/synth/$(FLOW_TOP).v $(ECO_OUT)/map/arrivals.txt \
+    scripts/eco_map.py
+$(ECO_OUT)/map/inputs.sha256: $(eco_map_inputs) $(ECO_BASE).def FORCE
+	$(call flow_stamp,$(eco_map_inputs) $(ECO_BASE).def $(ECO_BASE).v $(ECO_BASE_CHAINS),)
+
+$(ECO_OUT)/map/edits.tcl: $(ECO_OUT)/map/inputs.sha256
+	python3 scripts/eco_map.py --netlist $(ECO_BASE).v --def $(ECO_BASE).def --lef $(ECO_STDCELL_LEF) \
+	    --chains $(ECO_BASE_CHAINS) --patch $(ECO_OUT)/patch/$(ECO_PATCH_TOP).v \
+	    --synth $(ECO_OUT)/synth/$(FLOW_TOP).v --arrivals $(ECO_OUT)/map/arrivals.txt --out $(@D)
+
+# ROUTING OF THE TOUCHED NETS
+eco-route: $(ECO_OUT)/route/route.odb
+
+eco_route_inputs := $(ECO_OUT)/map/edits.tcl flow/eco_route.tcl flow/backend.tcl $(FLOW_SDC) $(FLOW_SETTINGS)
+$(ECO_OUT)/route/inputs.sha256: $(eco_route_inputs) $(ECO_BASE).def FORCE
+	$(call flow_stamp,$(eco_route_inputs) $(ECO_OUT)/map/touched_nets.txt $(ECO_BASE).odb,threads=$(BACKEND_ROUTE_THREADS) $(TOOL_VERSIONS))
+
+eco_route_env := STAGE_OUT=$(ECO_OUT)/route STAGE_IN=$(ECO_BASE).odb STAGE_SDC=$(FLOW_SDC) \
+    STAGE_EDITS=$(ECO_OUT)/map/edits.tcl STAGE_TOUCHED=$(ECO_OUT)/map/touched_nets.txt \
+    STAGE_ROUTE_THREADS=$(BACKEND_ROUTE_THREADS)
+$(ECO_OUT)/route/route.odb: $(ECO_OUT)/route/inputs.sha256
+	$(call pnr_run,flow/eco_route.tcl,$(@D),$(eco_route_env))
+	@cat $(@D)/reports/summary.txt
+
+# CHECKS AND OUTPUTS
+# The release's own finishing stage, which keeps the fill of the start
+eco-finish: $(ECO_OUT)/final/$(FLOW_TOP).def
+
+eco_finish_inputs := $(ECO_OUT)/route/route.odb flow/finish.tcl flow/backend.tcl $(FLOW_SDC) $(FLOW_SETTINGS)
+$(ECO_OUT)/final/inputs.sha256: $(eco_finish_inputs) FORCE
+	$(call flow_stamp,$(eco_finish_inputs),$(TOOL_VERSIONS))
+
+eco_finish_env := STAGE_OUT=$(ECO_OUT)/final STAGE_IN=$(ECO_OUT)/route/route.odb STAGE_SDC=$(FLOW_SDC) \
+    STAGE_TOP=$(FLOW_TOP) STAGE_KEEP_FILL=1
+$(ECO_OUT)/final/$(FLOW_TOP).def: $(ECO_OUT)/final/inputs.sha256
+	$(call pnr_run,flow/finish.tcl,$(@D),$(eco_finish_env))
+	@cat $(@D)/reports/summary.txt
+
+eco-gds: $(ECO_OUT)/final/$(FLOW_TOP).gds
+
+$(ECO_OUT)/final/$(FLOW_TOP).gds: $(ECO_OUT)/final/$(FLOW_TOP).def
+	$(call gds_merge,$<,$(FLOW_TOP),$@)
+
+eco-pictures: $(ECO_OUT)/final/$(FLOW_TOP).def
+	PICTURE_DEF=$< PICTURE_OUT=$(ECO_OUT)/final PICTURE_MARK=$(ECO_OUT)/map/spares_used.txt \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/eco_picture.tcl > $(ECO_OUT)/final/picture.log 2>&1
+
+# VIEWS AND THEIR CHECKS
+eco_view_folders := VIEWS_BUILD=$(ECO_VIEWS) VIEWS_DATABASE=$(ECO_OUT)/final/$(FLOW_TOP).odb \
+    CLOCK_BUILD=$(ECO_OUT)/clock TREE_BUILD=$(ECO_OUT)/trees
+eco-views: $(ECO_OUT)/final/$(FLOW_TOP).def
+	$(MAKE) views $(eco_view_folders)
+
+eco-checks: eco-views
+	$(MAKE) check-views check-views-fault clock-report tree-report $(eco_view_folders)
+	$(MAKE) eco-scan-flush eco-scan-flush-fault eco-abstract eco-equiv eco-reset-x
+
+# Equivalence of the routed netlist with the patched RTL. The spares that the patch left unused
+# are taken out of a copy first, after a check that nothing that stays reads them.
+eco-equiv:
+	python3 scripts/strip_spares.py --netlist $(ECO_VIEWS)/$(FLOW_TOP).v --keep $(ECO_OUT)/map/spares_used.txt \
+	    --rename $(ECO_OUT)/map/registers.txt \
+	    --out $(ECO_VIEWS)/$(FLOW_TOP)_without_spares.v
+	$(call equiv_run,$(ECO_VIEWS)/equiv,$(FLOW_TOP),$(ECO_OUT)/synth/files.f,$(FLOW_TAPS),$(ECO_VIEWS)/$(FLOW_TOP)_without_spares.v,$(ECO_OUT)/synth/hints,$(FLOW_TOP)_place,scan_out)
+
+# The chains of release 2.0 with the used spare flops stitched in
+eco-scan-flush:
+	python3 scripts/scan_flush.py --netlist $(ECO_OUT)/final/$(FLOW_TOP).v \
+	    --chains $(ECO_OUT)/map/scan_chains.rpt --out $(CHECKS_BUILD)/eco_scan_flush
+
+eco-scan-flush-fault:
+	@mkdir -p $(CHECKS_BUILD)/eco_scan_flush_fault
+	status=0; python3 scripts/scan_flush.py --netlist $(ECO_OUT)/final/$(FLOW_TOP).v \
+	    --chains $(ECO_OUT)/map/scan_chains.rpt --out $(CHECKS_BUILD)/eco_scan_flush_fault --fault shut:0 \
+	    > $(CHECKS_BUILD)/eco_scan_flush_fault/result.txt || status=$$?; cat $(CHECKS_BUILD)/eco_scan_flush_fault/result.txt; \
+	test $$status -eq 1 && grep -q '^ERROR clock gate' $(CHECKS_BUILD)/eco_scan_flush_fault/result.txt \
+	    && echo "the shut clock gate was caught"
+
+eco-abstract:
+	python3 scripts/check_abstract.py --lef $(ECO_VIEWS)/$(FLOW_TOP).lef --final $(ECO_OUT)/final/$(FLOW_TOP).def \
+	    --pins-reference $(ABSTRACT_PINS)
+
+eco-reset-x: $(ECO_OUT)/synth/$(FLOW_TOP).v
+	scripts/reset_x.sh --netlist $(ECO_OUT)/synth/$(FLOW_TOP).v --out $(CHECKS_BUILD)/eco_reset_x_synth
+
+# THE PAIR
+# Release 2.0's pair as it stands, its GDS merged anew with the ECO'd macro's
+eco-pair-gds: $(ECO_PAIR_OUT)/final/$(PAIR_TOP).gds
+
+eco_pair_files := $(addprefix $(ECO_PAIR_OUT)/final/$(PAIR_TOP),.def .odb .v .spef)
+$(eco_pair_files): $(ECO_PAIR_OUT)/final/$(PAIR_TOP)%: $(ECO_PAIR_BASE)%
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_PAIR_OUT)/synth/$(PAIR_TOP).v: $(ECO_BASE_BUILD)/$(PAIR_TOP)/synth/$(PAIR_TOP).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco_pair_macro_copy := $(ECO_PAIR_OUT)/final/$(FLOW_TOP)_cells.gds
+$(ECO_PAIR_OUT)/final/$(PAIR_TOP).gds: GDS_LEFS += $(abspath $(ECO_VIEWS)/$(FLOW_TOP).lef)
+$(ECO_PAIR_OUT)/final/$(PAIR_TOP).gds: GDS_CELLS += $(abspath $(eco_pair_macro_copy))
+$(ECO_PAIR_OUT)/final/$(PAIR_TOP).gds: $(eco_pair_files) $(ECO_PAIR_OUT)/synth/$(PAIR_TOP).v \
+    $(ECO_OUT)/final/$(FLOW_TOP).gds $(ECO_VIEWS)/$(FLOW_TOP).lef
+	python3 scripts/strip_kit_cells.py --macro $(ECO_OUT)/final/$(FLOW_TOP).gds --kit $(pair_kit_gds) --out $(eco_pair_macro_copy)
+	$(call gds_merge,$(ECO_PAIR_OUT)/final/$(PAIR_TOP).def,$(PAIR_TOP),$@)
+
+eco_pair_folders := PAIR_BUILD=$(ECO_PAIR_OUT) PAIR_VIEWS=$(ECO_VIEWS) PAIR_MACRO_GDS=$(ECO_OUT)/final/$(FLOW_TOP).gds
+eco-pair: eco-views eco-pair-gds
+	$(MAKE) pair-ring-cost $(eco_pair_folders)
+	$(MAKE) flat-pair $(eco_view_folders) FLAT_PAIR_BUILD=$(ECO_PAIR_OUT)/flat \
+	    FLAT_PAIR_NETLIST=$(ECO_PAIR_OUT)/final/$(PAIR_TOP).v FLAT_PAIR_SPEF=$(ECO_PAIR_OUT)/final/$(PAIR_TOP).spef
+
+eco-power-table:
+	python3 scripts/power_table.py --tsv build/signoff/$(FLOW_TOP)_$(FLOW_GRADE)_eco/power/instances.tsv \
+	    --netlist $(ECO_OUT)/final/$(FLOW_TOP).v --top $(FLOW_TOP) --min-mw 0.1 \
+	    > build/signoff/$(FLOW_TOP)_$(FLOW_GRADE)_eco/power_table.rst
+	head -14 build/signoff/$(FLOW_TOP)_$(FLOW_GRADE)_eco/power_table.rst
+
+# FROZEN TABLE
+# The committed list of allowed changes must be the one that this ECO gives.
+eco-frozen-list: $(ECO_OUT)/map/edits.tcl
+	python3 scripts/eco_frozen.py --used $(ECO_OUT)/map/spares_used.txt --out $(ECO_OUT)/frozen_except.toml
+	diff -u signoff/$(FLOW_TOP)_$(FLOW_GRADE)_eco_frozen.toml $(ECO_OUT)/frozen_except.toml \
+	    || { echo "the ECO uses other spares than signoff/$(FLOW_TOP)_$(FLOW_GRADE)_eco_frozen.toml lists"; exit 1; }
+
+# HAND-OFF
+eco-handoff:
+	$(MAKE) eco-gds eco-views
+	$(MAKE) $(addprefix handoff-sdc-,$(HANDOFF_MODES)) eco-abstract $(eco_view_folders)
+	$(MAKE) eco-pair
+	rm -rf $(HANDOFF_BUILD) && mkdir -p $(HANDOFF_BUILD)
+	cp $(ECO_OUT)/final/$(FLOW_TOP).gds $(ECO_VIEWS)/$(FLOW_TOP).lef $(ECO_VIEWS)/$(FLOW_TOP).v $(HANDOFF_BUILD)/
+	cp $(foreach corner,$(VIEWS_CORNERS),$(ECO_VIEWS)/$(FLOW_TOP)_$(corner).lib $(ECO_VIEWS)/$(FLOW_TOP)_$(corner).spef) \
+	    $(HANDOFF_BUILD)/
+	cp $(foreach mode,$(HANDOFF_MODES),$(ECO_VIEWS)/modes/$(FLOW_TOP)_$(mode).sdc) $(HANDOFF_BUILD)/
+	cp $(ECO_PAIR_OUT)/final/$(PAIR_TOP).gds $(HANDOFF_BUILD)/
+	cd $(HANDOFF_BUILD) && sha256sum * > SHA256SUMS
+	@cat $(HANDOFF_BUILD)/SHA256SUMS
+
+# HOLD ON THE LEAVES THAT GAINED A SINK
+# Every flop on a clock leaf that took a spare flop, at the fast corner, in both modes
+eco-leaf-hold: $(addprefix eco-leaf-hold-,func shift)
+	@cat $(ECO_OUT)/leaf_hold/fast_func.txt $(ECO_OUT)/leaf_hold/fast_shift.txt
+	@! grep -q 'result fail' $(ECO_OUT)/leaf_hold/fast_func.txt $(ECO_OUT)/leaf_hold/fast_shift.txt
+
+eco-leaf-hold-%: $(ECO_VIEWS)/$(FLOW_TOP).v
+	@mkdir -p $(ECO_OUT)/leaf_hold
+	$(call timing_run,scripts/eco_leaf_hold.tcl,$(ECO_OUT)/leaf_hold/leaf_$*.log,LEAF_CORNER=fast LEAF_MODE=$* \
+	    LEAF_TOP=$(FLOW_TOP) LEAF_NETLIST=$(ECO_VIEWS)/$(FLOW_TOP).v LEAF_SPEF=$(ECO_VIEWS)/$(FLOW_TOP)_fast.spef \
+	    LEAF_SDC=constraints/$(FLOW_TOP)_$*.sdc LEAF_SPARES=$(ECO_OUT)/map/spares_used.txt LEAF_OUT=$(ECO_OUT)/leaf_hold,1)

@@ -148,6 +148,230 @@ The detector's three bits for sample n (det, blank, freeze) are written to the
 mask line in cycle 5 of slot n, so the write ends at edge t(n) + 6, six cycles
 after the sample is in the input register.
 
+Release 2.1
+~~~~~~~~~~~
+
+The rules above are those of releases 1.0 to 2.0, and the mainline's RTL,
+model and vectors keep them. They leave one weakness. An interferer that
+starts after the fill with a power over THRESH times the floor is detected on
+every sample, so blank(n) stays set and the floor is never updated again. The
+element then blanks and freezes the solver for good, although a steady
+interferer is the solver's work and not the blanker's. Release 2.1 takes a
+long run of samples whose floor is held as a change of the floor, not as a
+pulse, and lets the floor follow the power again. The rule of this section is
+release 2.1's alone. Its RTL, model and cases are patches that ``make
+eco-source`` applies to a copy of the mainline. The register map, the latency
+(K = 16 at TAPS 2 to 4) and the throughput are release 2.0's.
+
+A *tick* is the slot of a sample n with n mod 256 = 255. In every slot in
+which an element's detector runs:
+
+- fast = fill(n) or ``release_on``, and held = blank(n) and not fast.
+- Floor: when fast = 1 or blank(n) = 0,
+  F <- F + rshift(p(n) * 2^8 - F, s), with s = 2 when fast = 1 and
+  s = FLOOR_SHIFT + 1 otherwise. Otherwise F is kept.
+- Run count ``run_ticks`` (3 bits): cleared when held = 0, and incremented at
+  a tick when held = 1.
+- Release flag ``release_on``: at a tick it is loaded with held and
+  ``run_ticks`` = 4, taking held of this slot and ``run_ticks`` as it stood
+  before the slot.
+
+With ``release_on`` clear, fast is the fill flag and the floor update is
+release 2.0's. Det, blank and freeze, the post and freeze guards and the
+pulse counter are computed exactly as in release 2.0, from the floor in force.
+A release changes the floor alone.
+
+Runs and the trip
+^^^^^^^^^^^^^^^^^
+
+A run is a sequence of held samples. It ends at the first sample that is not
+held, which is a sample with blank clear (the floor is updated), a slot that
+fills or a slot with the release in force. A run that starts at sample a
+counts the ticks in it and trips at its fifth tick, sample d:
+
+  d = a + ((255 - a) mod 256) + 1024,   W(a) = d - a,   1,024 <= W(a) <= 1,279.
+
+W(a) is 1,024 for a run that starts at a tick and 1,279 for one that starts
+in the slot after a tick. A run of W(a) samples or fewer never trips and a
+run of W(a) + 1 samples trips at its last sample. So runs of 1,024 held
+samples or fewer never trip, and runs of 1,280 or more always do. A run that
+does not trip blanks exactly as in release 2.0. No vector of release 2.0
+holds a run that trips, and all of them pass on release 2.1 unchanged (run
+r25).
+
+``release_on`` is set in slot d and is in force for samples d + 1 to
+d + 256, which take the fast shift whether they are blanked or not. Slot
+d + 256 is the next tick, where the sample is not held, so ``release_on``
+falls there and ``run_ticks`` starts again from zero. An element that still
+blanks after the release starts a new run at sample d + 257, which can trip
+at d + 1536.
+
+Bound for a steady interferer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+As in the detection rule, T is the integer value of THRESH, 17 for 0x11
+(1.0625). Take an interferer of constant power p that holds the floor. From
+the trip on, each update takes the floor a quarter of the way to p (in power
+units), so after j updates the floor is at least p (1 - (3/4)^j), whatever it
+was before. A sample is detected only while p exceeds T / 16 times the floor,
+that is while (3/4)^j > (T - 16) / T. For T above 16 (1.0) the detections
+after the trip therefore end within
+
+  N(T) = ceil(ln(T / (T - 16)) / ln(4/3)) + 1
+
+samples, on samples d + 1 to d + N(T) at most. The one added covers the
+rounding of the floor. The element's blank is then clear from sample
+d + N(T) + POST_GUARD + 1 and its freeze from d + N(T) + FREEZE_GUARD + 1.
+With d <= a + 1279 the blank of a run that starts at sample a is clear from
+sample a + B at the latest, with
+
+  B = 1280 + N(T) + POST_GUARD,
+
+and the freeze from a + 1280 + N(T) + FREEZE_GUARD. ``out_blank`` follows
+L + TAPS - 1 samples later: with no other element blanking and no later
+detection for the look-ahead, the first clean output is at most
+a + 1279 + N(T) + POST_GUARD + L + TAPS, and the solver is free from slot
+a + 1279 + N(T) + max(POST_GUARD, FREEZE_GUARD) + L + TAPS at the latest.
+
+.. list-table:: Detection bound and B at POST_GUARD 4
+   :header-rows: 1
+
+   * - THRESH
+     - Threshold
+     - N(T)
+     - B
+   * - 0x11
+     - 1.0625
+     - 11
+     - 1,295
+   * - 0x14
+     - 1.25
+     - 7
+     - 1,291
+   * - 0x18
+     - 1.5
+     - 5
+     - 1,289
+   * - 0x20
+     - 2.0
+     - 4
+     - 1,288
+   * - 0x40 to 0xFF
+     - 4.0 to 15.94
+     - 2
+     - 1,286
+
+From a floor of zero, the farthest below any interferer, the model's
+self-tests find N(T) - 1 detections after the trip at every THRESH from 0x11
+to 0xFF (run r25).
+
+At THRESH 0x10 (1.0) or below the released floor settles at the interferer's
+mean power, detections recur on its noise alone and no bound exists. B is
+given only above 1.0.
+
+The bound covers unbroken runs. A noisy interferer that falls under the
+threshold for POST_GUARD + 1 samples in a row (five at the reset value) lets
+the floor update and ends the run before its fifth tick. The floor then
+creeps up through such samples with the slow shift, as in release 2.0, and
+no bound is given for it.
+
+W at 27.5 Msps
+^^^^^^^^^^^^^^
+
+W must exceed the held run of a DME pulse pair at the grade's 27.5 Msps. We
+take the case that gives the longest runs: THRESH 0x11 (1.0625), the lowest
+over 1.0, and POST_GUARD 255. A DME pulse is Gaussian and 3.5 us wide at half
+amplitude, so its amplitude has sigma = 3.5 / (2 sqrt(2 ln 2)) = 1.486 us.
+Clipping at full scale does not change which samples lie over the threshold,
+so a pulse of peak amplitude A, overloaded and clipped, stays over the
+threshold amplitude a_T for
+
+  2 sigma sqrt(2 ln(A / a_T)).
+
+With noise of 120 per rail the floor is 28,800, and a_T is
+sqrt(1.0625 x 28,800), about 175. Full scale is 2,895 in amplitude (2047 on
+both rails).
+
+- An X pair (pulses 12 us apart) 58 dB over full scale has A of about
+  2.3e6. Each pulse lies over the threshold for about 12.9 us, longer than
+  the spacing, so the pair makes one span of 12.9 + 12 = 24.9 us, 686
+  samples. With the post-guard the held run is about 941 samples, under
+  1,024.
+- A Y pair (36 us apart) at the same level leaves about 634 samples between
+  its two spans. The post-guard holds 255 of them and the floor is updated
+  on the rest, so each pulse makes a run of its own, about 611 samples.
+- An X pair's run passes 1,024 samples only about 101 dB over full scale at
+  this noise level.
+
+These figures are derived from the formula, not measured. The derivation
+takes noise alone under the pulse. At THRESH 0x11 a pulse that beats with a
+steady tone can pull the floor under the tone's own power, and the tone then
+holds the floor as any steady interferer does. Release 2.0 keeps such an
+element blanked for good, and release 2.1 trips its run (run r25).
+
+Two pairs whose spans of detection lie no more than POST_GUARD samples apart
+join into one run, which can pass W(a) and trip. The release then starts
+wherever the tick falls, which may be inside a pulse. The floor follows that
+pulse with the fast shift for up to 256 samples, so its later samples stop
+being detected once T / 16 times the floor exceeds their power, and they reach
+the combiner when the post-guard has run out. When the pulse ends within the
+release the floor falls back with the fast shift as well.
+
+Pulse across the deciding tick
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A pulse that lies across the tick d at which a new interferer's run trips does
+not stop the trip, and during the release the floor follows the pulse too. If
+the pulse ends in time for the fast shift to bring the floor back down before
+sample d + 256 (about 8 updates for a pulse 10 times the interferer's power),
+the floor returns to the interferer and the blanking ends with the post-guard
+after the pulse's last detection. Otherwise the floor is left above the
+interferer and falls back only with the slow shift, on samples that are not
+blanked. That takes about 2^(FLOOR_SHIFT + 1) times the natural logarithm of
+the ratio of the floor to the interferer's power, 590 updates for a ratio of
+10 at FLOOR_SHIFT 7. Meanwhile the interferer lies under the floor and is not
+blanked, and a pulse weaker than T / 16 times the floor is not detected.
+
+Fill, enables, LOOKAHEAD writes and reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- A slot that fills takes the fast shift anyway and is not held, so a run
+  starts no earlier than the first slot past the fill. A LOOKAHEAD write or a
+  re-enable restarts the fill and so ends a run.
+- ``run_ticks`` and ``release_on`` change only in slots in which the
+  detector runs. A disabled element keeps them with its floor, and its
+  re-enable restarts its fill, which ends the run.
+- A reset clears ``run_ticks`` and ``release_on``, and the floor restarts at
+  zero as in release 2.0.
+
+Readback and the solver
+^^^^^^^^^^^^^^^^^^^^^^^
+
+- FLOOR_HI and FLOOR_LO read the floor as it moves, the fast updates of a
+  release included, and change at edge t(n) + 6 as before.
+- PULSE_COUNT counts the rising edges of det as before. An interferer of
+  constant power is detected without a break from its start to its last
+  detection after the trip, so it counts once.
+- Once the blanking and the freeze have ended, the solver cancels the
+  interferer. At the reset MU_SHIFT, with L 32, THRESH 8.0 and POST_GUARD 4,
+  a tone of amplitude 1000 on all four elements in noise of 20 per rail must
+  fall by at least 29 dB at the output after a release. The fall is the
+  tone's power at element 0 against the mean of ``|y|^2`` / 16 over outputs
+  256 to 511 after the first clean output.
+
+Implementation
+^^^^^^^^^^^^^^
+
+Each lane adds five flops (``run_ticks``, ``release_on`` and a fast-floor
+register) in ``stap_floor_release``. The fast-floor register is loaded at
+every lane clock edge with the next value of the slot fill flag or
+``release_on``, and stands beside the fill flag. The floor adder's shift
+select is therefore driven by one register, as in release 2.0, and gains no
+logic in front of it. ``release_on`` changes only in cycle 5 of a slot, at
+least six cycles before the next floor update reads it. Release 2.1 is built
+as a metal-only ECO from release 2.0's spare cells, and the integration notes
+give what a chip needs for it.
+
 Delay and mask lines
 --------------------
 

@@ -7,9 +7,79 @@ TAPS 2, and the chip places two of them end to end as ``stap_pair``. Release
 takes it unchanged. Only the antenna figures of the abstract's pins changed,
 with the wiring behind them. Release 1.2 is a functional ECO on release 1.1's
 routed layout and keeps the same abstract. Release 2.0, the 165 MHz grade, is
-a new layout of release 1.2's function on that abstract. This note gives what
-the chip needs to place, power, clock and time the macro. The ports and the
-register map are in the Equuleus-STAP interface.
+a new layout of release 1.2's function on that abstract, and release 2.1
+changes one rule of the pulse detector by a metal-only ECO on release 2.0's
+layout. This note gives what the chip needs to place, power, clock and time
+the macro. The ports and the register map are in the Equuleus-STAP
+interface.
+
+Release 2.1
+-----------
+
+Release 2.1 mends the pulse detector's held floor. In releases 1.0 to 2.0 a
+steady interferer that starts after an element's fill with a power over
+THRESH times its floor keeps that element blanked and the solver frozen for
+good. In release 2.1 a run of held-floor samples that reaches its fifth tick
+gives the floor the fast shift for 256 samples, so the interferer is passed
+to the solver within a bound that the settings give (Equuleus-STAP
+implementation plan, Pulse detector, Release 2.1). Shorter runs, and so every
+pulse, blank as in release 2.0. The ports, register map, latency, clock
+period and port budgets are release 2.0's.
+
+Release 2.1 is a metal-only ECO on release 2.0's routed macro. Spare cells
+of release 2.0 are rewired in metal, and no cell is added, removed, moved or
+resized. The fill, the outline, the pins and the supply grid on TopMetal1
+and TopVia1 are kept. What this means for the chip:
+
+- A chip that has taken release 2.0's base layers takes release 2.1 with new
+  metal and via masks only, TopMetal1 and TopVia1 unchanged.
+- The abstract is unchanged. ``make eco-abstract`` holds release 2.1's LEF to
+  release 1.0's 241 pins and 548 shapes, as for release 2.0.
+- The netlist, parasitics, timing models and resolved constraints must be
+  taken from release 2.1's hand-off (``make eco-handoff``), because the
+  spare flops that the ECO uses are new sinks of the clock tree and every
+  touched net was routed again. Release 2.0's views do not describe this
+  layout.
+- The used spare flops are stitched into the scan chains of their lane, so
+  the chains are longer than release 2.0's. Test patterns must be generated
+  from release 2.1's netlist. The unused spares stay in reset with every
+  input tied low.
+- The pair's netlist, placement and wires are release 2.0's pair as it
+  stands. Only its GDS differs, since it is merged with release 2.1's macro,
+  and it is timed from release 2.1's models.
+
+Host workaround for releases 1.0 to 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A held floor shows at the ports as ``out_blank`` set for far longer than a
+pulse's blanking, with the element's FLOOR_HI and FLOOR_LO unchanged from
+one read to the next. The host can release it by a write of LOOKAHEAD with
+the value in force. Any LOOKAHEAD write clears every element's fill counter,
+so every floor takes the fast shift again during the fill and reaches the
+interferer's power before the element's samples enter. Writing the value in
+force keeps L, and with it the latency. The weights are kept.
+
+The outputs after the write are blanked for the fill, L + TAPS - 1 outputs in
+releases 1.2 and 2.0 and L + 2 TAPS - 2 in releases 1.0 and 1.1. A detection
+near the restart adds its post-guard. Run r25 plays the case on release
+2.0's model and RTL. The write at sample 3000, with L 128 and TAPS 2, gave
+the first clean output at 3134, and the solver committed updates again.
+
+ELEM_EN cannot restart element 0. A write of ELEM_EN with bit 0 clear is
+ignored as a whole and sets STATUS bit 1, so element 0 is never disabled and
+enabled again. Elements 1 to 3 can be restarted alone, at the cost of their
+own fill, by two writes that keep bit 0 set, the first clearing their bits
+and the second setting them. The two writes must reach different slots,
+because a disable and an enable between the same two slots do nothing. When
+element 0 holds its floor, only the LOOKAHEAD write releases it.
+
+Open for release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+- Release 2.1 has run on the RTL against the model (run r25). Its gate-level
+  bench and its sign-off at both levels (``stap_165_eco`` and
+  ``stap_pair_165_eco``) have not been recorded, so this note gives no
+  timing, power or clock figures for it, and no list of the changed layers.
 
 Release 2.0
 -----------

@@ -548,3 +548,161 @@ of commit ace1080, which rebuilt r23's layout and passed at both levels.
        r20, where both checksums matched. The releases' own sign-off runs
        were not repeated, and in a release tree the lock check reports the
        lock as not applicable (run r20).
+
+Release 2.1 floor release
+-------------------------
+
+Release 2.1 gives an element's floor the fast shift for 256 samples once a
+run of held-floor samples reaches its fifth tick, so that a steady interferer
+that starts after the fill reaches the solver. It is built as a metal-only
+ECO from release 2.0's spare cells. The plan was reviewed once in the same
+way, by reading only, and rows M1 to M3 are its findings. The minor rows are
+its smaller points, and the risk row is one that the change itself carries.
+Figures marked as worked out rest on the specification's rules, not on a
+run.
+
+Run r25 played the cases named below on release 2.1's patched RTL against
+its model (``make eco-bench`` at TAPS 2, 3 and 4, and
+``make eco-release-fault``), and the weakness cases on release 2.0 and on
+release 2.1 (``make weakness-cases``). All passed there. The gate-level
+bench and sign-off of ``stap_165_eco`` and ``stap_pair_165_eco`` take the
+floor release cases among their runs, and the checks named in the minor rows
+belong to release 2.1's ``make signoff``. Their record run has not been
+made, so no row is closed on the ECO'd netlist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 28 22 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - M1
+     - serious
+     - A run that counts detections misses the interferers it is for. A
+       tone of amplitude 600 in noise of 120 per rail at THRESH 8.0 falls
+       under the threshold on about 13% of its samples (worked out), so runs
+       of detections last about 8 samples and never reach W. The floor still
+       moves only after POST_GUARD + 1 samples in a row without a detection,
+       and the freeze needs 17. Release 2.0's model with this tone on all
+       four elements from sample 1200 blanked every output from 2000 to 4999
+       and committed no update.
+     - The run counts held samples (blank set, not filling, no release in
+       force), not detections, and ends only when the floor is updated.
+     - ``floor_release`` (tone steps on every element from just over the
+       threshold to full scale, at POST_GUARD 0, 4 and 255 and THRESH 0x11
+       and 0xFF) and ``floor_release_noise`` (a tone of 1500 in noise of 120
+       per rail at the reset THRESH and POST_GUARD 0, 4 and 255, then a
+       broadband noise step from 40 to 1400 per rail), whose trip samples,
+       detections and blanking the generator checks against the rule. On
+       release 2.0 the weakness cases reproduce the failure, and on release
+       2.1 the tones of 600, 1000 and 1500 trip at sample 2303, with first
+       clean outputs at 3407, 2438 and 2438. At 600 two elements break
+       their runs and their floors creep up as in release 2.0, which the
+       rule leaves unbounded. ``make eco-release-fault`` fails
+       ``floor_release_runs`` and ``floor_release_noise`` on a run that
+       trips at its fourth tick and on a release that is never cleared.
+       Run r25.
+   * - M2
+     - serious
+     - A W sized at release 1.x's rate and at full scale trips on real
+       pulses. At 27.5 Msps a pulse lasts 20% more samples than at
+       22.92 Msps, and a clipped X pair far over full scale holds one run of
+       several hundred samples with POST_GUARD 255 (worked out). A W of 129
+       to 256 samples would trip inside the pair, lift the floor towards the
+       pulse's power and let the rest of the pair into the combiner.
+     - W is derived at 27.5 Msps for clipped, overloaded X and Y pairs at
+       THRESH 0x11 and POST_GUARD 255. A run trips at its fifth tick (a
+       slot of a sample n with n mod 256 = 255), so W lies between 1,024
+       and 1,279 samples. B is stated from the top of that range
+       (Equuleus-STAP implementation plan, Pulse detector, Release 2.1).
+     - ``floor_release_runs``: held runs of 1,023, 1,024 and 1,025 samples
+       from a tick and of 1,278, 1,279 and 1,280 from the sample after one,
+       of which only the longest of each group trips, at its last sample.
+       Then X and Y pairs clipped at full scale at THRESH 0x11 and
+       POST_GUARD 255, whose longest held run must lie between 500 and
+       1,024 samples with no trip. The model's self-tests of W at 1,024 and
+       1,279 and of no trip at runs of W(a) samples. Run r25, where the
+       pairs run on a silent input, because at THRESH 0x11 a pulse that
+       beats with a steady tone pulls the floor under the tone's power,
+       which release 2.1 then releases as an interferer.
+   * - M3
+     - serious
+     - The workaround first planned for releases 1.0 to 2.0, an ELEM_EN
+       write to 0 and back, cannot restart element 0. An ELEM_EN write with
+       bit 0 clear is ignored as a whole and sets STATUS bit 1, so with all
+       four elements held the output stays blanked.
+     - The workaround is a LOOKAHEAD write of the value in force, which
+       clears every fill counter and restarts the fast floor at the cost of
+       the fill's blanked outputs. Writes that keep bit 0 set restart
+       elements 1 to 3 alone (Integration notes, Release 2.1, Host
+       workaround for releases 1.0 to 2.0).
+     - ``host_workaround`` on release 2.0's model and RTL: ELEM_EN 0xE is
+       refused with STATUS 0x0002, writes of 0x1 and 0xF leave element 0
+       held, and the LOOKAHEAD write at sample 3000 gives the first clean
+       output at 3134, after which the solver commits 927 updates. Run r25.
+   * - 
+     - minor
+     - A pulse that lies across the deciding tick on top of a new
+       interferer lifts the floor to the pulse's power, which at
+       FLOOR_SHIFT 7 takes about 420 samples to fall back with the slow
+       shift (worked out).
+     - The specification states both outcomes: a pulse that ends early in
+       the release, after which the fast shift brings the floor back, and
+       one that lasts past it, after which only the slow shift does.
+     - ``release_pulse_at_trip`` in ``floor_release_events`` (a flat pulse
+       over samples d - 20 to d + 20, where d is the trip, on a tone that
+       steps from 300 to 1200 at sample 600, in noise of 60 per rail,
+       THRESH 8.0, POST_GUARD 4): the run trips at its fifth tick, the
+       first clean output comes by d + 256 + POST_GUARD + L + TAPS and the
+       solver commits. Run r25. No case holds a pulse past the release.
+   * - 
+     - minor
+     - At THRESH 1.0 or below detections recur on noise alone after a
+       release, so no bound B exists.
+     - B and N(T) are stated only for THRESH above 0x10.
+     - The model's self-test of N(T) at every THRESH from 0x11 to 0xFF
+       (from a floor of zero, 10 detections after the trip at 0x11 and 1
+       from 0x40 up), and the generator's check of the detections after
+       each trip in ``floor_release`` and ``floor_release_events`` against
+       N(T). Run r25. No case runs at THRESH 0x10 or below.
+   * - 
+     - minor
+     - Bank gates already drive about eight flops, and a new clock stub
+       slows every flop on its leaf.
+     - Each spare flop takes a clock leaf with fanout to spare that
+       arrives near the mean, and every flop on such a leaf is checked for
+       hold at fast.
+     - ``make eco-leaf-hold`` (both modes at the fast corner), and sign-off's
+       hold check of ``stap_165_eco`` at every corner.
+   * - 
+     - minor
+     - The spares hold no lockup latch, so a spare flop stitched across two
+       clock branches could break the shift.
+     - Each spare flop is stitched within a chain segment of its own lane's
+       gated clock.
+     - ``make eco-scan-flush``, which shifts a pattern through release
+       2.0's chains with the used spare flops stitched in, and
+       ``make eco-scan-flush-fault``, in which a shut clock gate must be
+       caught.
+   * - 
+     - minor
+     - No diode can be added in a metal-only ECO.
+     - Antennas are repaired by jumpers.
+     - sign-off's antenna check of ``stap_165_eco``, and its frozen check,
+       which allows no added cell.
+   * - 
+     - risk
+     - A release meets a fill, a disable, a LOOKAHEAD write or a reset, or
+       an interferer reaches one element or one instance only.
+     - A fill ends a run, a disabled element keeps its run count and
+       release flag, a reset clears them, and each element and instance
+       counts its own run.
+     - ``floor_release_events`` (an interferer on one element, under a
+       pulse, at the end of a fill, across a disable, a LOOKAHEAD write and
+       a reset, and the solver's adaptation after a release, a fall of at
+       least 29 dB, 29.4 dB in run r25). ``pair_floor_release`` (one
+       instance hit) carries no generator check, so the bench matches it
+       against the model alone. Run r25.

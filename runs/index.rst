@@ -289,6 +289,20 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 0 (kit deck)
      - 51,393 with 1,395 spares / ring 1,038 hold cells
      - 827,729
+   * - r25 sustained interferer, release 2.0's held floor and its host
+       workaround, and release 2.1's floor release on the patched copy
+     - 79b1db5
+     - model and RTL benches only, no synthesis: ``make eco-bench`` 44 of
+       44 at TAPS 2 and 62 of 62 at TAPS 3 and 4; release 2.0's held floor
+       reproduced for three tones and its workaround passed, and the three
+       tones passed on release 2.1
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records:
 
@@ -347,6 +361,10 @@ Records:
 - ``r24_release_2_0.rst``: release 2.0's ``make signoff`` and ``make
   release`` from clean checkouts of commit ace1080, SIGNOFF PASS at both
   levels and at the release bars, with the hand-off views' checksums.
+- ``r25_sustained_interferer.rst``: the held floor of releases 1.0 to 2.0
+  under a steady interferer, the host's LOOKAHEAD workaround, and release
+  2.1's floor release on the patched RTL and model, with W, the detection
+  bound and the solver's adaptation after a release.
 
 ``stap_165_routed.png`` is the routed macro of release 2.0 (the build of
 commit 8ec15d3, whose layout the record run r23 and the release runs r24

@@ -293,7 +293,7 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
        workaround, and release 2.1's floor release on the patched copy
      - 79b1db5
      - model and RTL benches only, no synthesis: ``make eco-bench`` 44 of
-       44 at TAPS 2 and 62 of 62 at TAPS 3 and 4; release 2.0's held floor
+       44 at TAPS 2 and 62 of 62 at TAPS 3 and 4. Release 2.0's held floor
        reproduced for three tones and its workaround passed, and the three
        tones passed on release 2.1
      -

@@ -45,9 +45,14 @@ help:
 	@echo "make pair-ring-cost        hold cells of the pair's ring, with their area, power and delay"
 	@echo "make flat-pair             flat timing of the pair from the macro's netlist and parasitics"
 	@echo "make handoff               every hand-off view in build/handoff"
-	@echo "make signoff               the grade's layouts, the project's checks and the sign-off runs of stap_165 and stap_pair_165"
+	@echo "make signoff               release 2.0 rebuilt, release 2.1's ECO, the project's checks and the sign-off runs of stap_165_eco and stap_pair_165_eco"
 	@echo "make power-table           power by part, unit and register group from the macro's sign-off run"
-	@echo "make release               the hand-off views and the release runs, after make signoff"
+	@echo "make release               release 2.1's hand-off views and release runs, after make signoff"
+	@echo "make own-checks            the project's checks on the mainline's own layout of release 2.0"
+	@echo "make release-2.0-rebuild   release 2.0's macro and pair from its own commit in build/releases/2.0, checked"
+	@echo "make signoff-2.0 release-2.0  release 2.0's own make signoff and make release in its tree"
+	@echo "make eco-route eco-finish  release 2.1's ECO stages: patch, mapping onto spares, routing, finish"
+	@echo "make eco-leaf-hold         hold at fast of every flop on a clock leaf that took a spare flop"
 	@echo "make release-1.1-rebuild   release 1.1's final DEF from its own commit in build/releases/1.1, checked against releases/"
 	@echo "make release-1.2-rebuild   release 1.1's database and the ECO of release 1.2 from 1.2's commit in build/releases/1.2, checked"
 	@echo "make signoff-1.1 signoff-1.2  each release's own make signoff in its tree, after its rebuild"
@@ -81,7 +86,7 @@ ci:
 # SIGN-OFF
 # The macro runs first, because the pair's run needs the macro's pass. An own check that fails
 # stops the run unless signoff/pending lists it, under its target's name, as a miss.
-.PHONY: signoff own-checks power-table release
+.PHONY: signoff own-checks eco-own-checks power-table release
 # $(call own_check,TARGET)
 define own_check
 	$(MAKE) $(1) || { grep -q '^$(1) ' signoff/pending 2>/dev/null && echo "$(1) failed, a miss listed in signoff/pending"; }
@@ -106,10 +111,37 @@ own-checks: gds views
 	$(call own_check,synth-units)
 	$(call own_check,flat-pair)
 
-signoff: own-checks
-	signoff run signoff/$(FLOW_TOP)_$(FLOW_GRADE).toml -j 8 --out build/signoff/$(FLOW_TOP)_$(FLOW_GRADE)
-	$(MAKE) power-table
-	signoff run signoff/$(PAIR_TOP)_$(FLOW_GRADE).toml -j 8 --out build/signoff/$(PAIR_TOP)_$(FLOW_GRADE)
+# Release 2.1: release 2.0 rebuilt in its own tree, the ECO on it, the project's checks on the
+# ECO'd layout and the patched copy, then both levels.
+ECO_LEVEL := $(FLOW_TOP)_$(FLOW_GRADE)_eco
+ECO_PAIR_LEVEL := $(PAIR_TOP)_$(FLOW_GRADE)_eco
+
+eco-own-checks:
+	$(MAKE) eco-base
+	$(MAKE) eco-gds eco-views eco-pair-gds eco-pictures
+	$(call own_check,eco-frozen-list)
+	$(call own_check,eco-bench)
+	$(call own_check,eco-shadow-fault)
+	$(call own_check,eco-release-fault)
+	$(call own_check,weakness-cases)
+	$(call own_check,eco-scan-flush)
+	$(call own_check,eco-scan-flush-fault)
+	$(call own_check,eco-reset-x)
+	$(call own_check,eco-check-views)
+	$(call own_check,eco-check-views-fault)
+	$(call own_check,eco-abstract)
+	$(call own_check,eco-abstract-fault)
+	$(call own_check,eco-clock-report)
+	$(call own_check,eco-tree-report)
+	$(call own_check,eco-leaf-hold)
+	$(call own_check,eco-leaf-hold-fault)
+	$(call own_check,eco-equiv)
+	$(call own_check,eco-pair)
+
+signoff: eco-own-checks
+	signoff run signoff/$(ECO_LEVEL).toml -j 8 --out build/signoff/$(ECO_LEVEL)
+	$(MAKE) eco-power-table
+	signoff run signoff/$(ECO_PAIR_LEVEL).toml -j 8 --out build/signoff/$(ECO_PAIR_LEVEL)
 
 power-table:
 	python3 scripts/power_table.py --tsv build/signoff/$(FLOW_TOP)_$(FLOW_GRADE)/power/instances.tsv \
@@ -119,6 +151,6 @@ power-table:
 # RELEASE
 # Sign-off at its release bars, on the build of 'make signoff'. A release allows no row in
 # signoff/pending or tb/pending.
-release: handoff
-	signoff run signoff/$(FLOW_TOP)_$(FLOW_GRADE).toml -j 8 --release --out build/signoff/$(FLOW_TOP)_$(FLOW_GRADE)_release
-	signoff run signoff/$(PAIR_TOP)_$(FLOW_GRADE).toml -j 8 --release --out build/signoff/$(PAIR_TOP)_$(FLOW_GRADE)_release
+release: eco-handoff
+	signoff run signoff/$(ECO_LEVEL).toml -j 8 --release --out build/signoff/$(ECO_LEVEL)_release
+	signoff run signoff/$(ECO_PAIR_LEVEL).toml -j 8 --release --out build/signoff/$(ECO_PAIR_LEVEL)_release

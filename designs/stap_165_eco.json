@@ -46,18 +46,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=workload",
-      "+case=adaptation_readback",
-      "+case=fill_and_l_change",
-      "+case=directed",
-      "+case=lookahead",
-      "+case=enables",
-      "+case=guards",
-      "+case=resets",
-      "+case=floor_release",
-      "+case=floor_release_noise",
-      "+case=floor_release_runs",
-      "+case=floor_release_events"
+      "+case=workload +cases=build/eco/src/tests/cases",
+      "+case=adaptation_readback +cases=build/eco/src/tests/cases",
+      "+case=fill_and_l_change +cases=build/eco/src/tests/cases",
+      "+case=directed +cases=build/eco/src/tests/cases",
+      "+case=lookahead +cases=build/eco/src/tests/cases",
+      "+case=enables +cases=build/eco/src/tests/cases",
+      "+case=guards +cases=build/eco/src/tests/cases",
+      "+case=resets +cases=build/eco/src/tests/cases",
+      "+case=floor_release +cases=build/eco/src/tests/cases",
+      "+case=floor_release_noise +cases=build/eco/src/tests/cases",
+      "+case=floor_release_runs +cases=build/eco/src/tests/cases",
+      "+case=floor_release_events +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

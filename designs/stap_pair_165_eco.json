@@ -47,18 +47,18 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+case=chain",
-      "+case=reset",
-      "+case=workload",
-      "+case=lookahead",
-      "+case=staggered_lookahead",
-      "+case=disable_element",
-      "+case=gating_toggle",
-      "+case=fill_and_l_change",
-      "+case=preguard_limits",
-      "+case=adaptation_readback",
-      "+case=chain_corners",
-      "+case=floor_release"
+      "+case=chain +cases=build/eco/src/tests/cases",
+      "+case=reset +cases=build/eco/src/tests/cases",
+      "+case=workload +cases=build/eco/src/tests/cases",
+      "+case=lookahead +cases=build/eco/src/tests/cases",
+      "+case=staggered_lookahead +cases=build/eco/src/tests/cases",
+      "+case=disable_element +cases=build/eco/src/tests/cases",
+      "+case=gating_toggle +cases=build/eco/src/tests/cases",
+      "+case=fill_and_l_change +cases=build/eco/src/tests/cases",
+      "+case=preguard_limits +cases=build/eco/src/tests/cases",
+      "+case=adaptation_readback +cases=build/eco/src/tests/cases",
+      "+case=chain_corners +cases=build/eco/src/tests/cases",
+      "+case=floor_release +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

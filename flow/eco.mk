@@ -19,26 +19,28 @@ ECO_STDCELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 ECO_SPARE_CELLS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21o_1 \
     sg13g2_buf_2 sg13g2_dfrbpq_1
 
-.PHONY: eco-base eco-synth eco-patch-synth eco-map eco-route eco-finish eco-gds eco-pictures eco-views \
-    eco-checks eco-equiv eco-scan-flush eco-scan-flush-fault eco-abstract eco-reset-x eco-pair \
-    eco-pair-gds eco-frozen-list eco-handoff eco-power-table eco-leaf-hold
+.PHONY: eco-base eco-resynth eco-synth eco-patch-synth eco-map eco-route eco-finish eco-gds eco-pictures eco-views \
+    eco-equiv eco-scan-flush eco-scan-flush-fault eco-abstract eco-reset-x eco-pair \
+    eco-pair-gds eco-frozen-list eco-handoff eco-power-table eco-leaf-hold eco-leaf-hold-fault eco-check-views \
+    eco-check-views-fault eco-clock-report eco-tree-report eco-abstract-fault
 
 # BASE
 eco-base: release-2.0-rebuild
 
 # SYNTHESIS OF THE PATCHED RTL
-# The release's settings on the patched copy. Its netlist is sign-off's files.synth.
-eco-synth: $(ECO_OUT)/synth/$(FLOW_TOP).v
+# The whole patched copy with the release's settings, which the equivalence check of the patched
+# RTL takes for hints.
+eco-resynth: $(ECO_OUT)/resynth/$(FLOW_TOP).v
 
-$(ECO_OUT)/synth/files.f: FORCE
+$(ECO_OUT)/resynth/files.f: FORCE
 	$(call flow_list,$(ECO_RTL))
 
-eco_synth_inputs := $(ECO_OUT)/synth/files.f $(ECO_BUILD)/src.log $(FLOW_SDC) tools/synth.tcl tools/tools.mk
-$(ECO_OUT)/synth/inputs.sha256: $(eco_synth_inputs) FORCE
-	$(call flow_stamp,$(eco_synth_inputs) $(ECO_RTL),taps=$(FLOW_TAPS) threads=$(FLOW_THREADS) gate_except="$(SYNTH_GATE_EXCEPT)" $(TOOL_VERSIONS))
+eco_resynth_inputs := $(ECO_OUT)/resynth/files.f $(ECO_BUILD)/src.log $(FLOW_SDC) tools/synth.tcl tools/tools.mk
+$(ECO_OUT)/resynth/inputs.sha256: $(eco_resynth_inputs) FORCE
+	$(call flow_stamp,$(eco_resynth_inputs) $(ECO_RTL),taps=$(FLOW_TAPS) threads=$(FLOW_THREADS) gate_except="$(SYNTH_GATE_EXCEPT)" $(TOOL_VERSIONS))
 
-$(ECO_OUT)/synth/$(FLOW_TOP).v: $(ECO_OUT)/synth/inputs.sha256
-	$(call synth_run,$(ECO_OUT)/synth,$(FLOW_TOP),$(ECO_OUT)/synth/files.f,$(FLOW_SDC),$(FLOW_TAPS))
+$(ECO_OUT)/resynth/$(FLOW_TOP).v: $(ECO_OUT)/resynth/inputs.sha256
+	$(call synth_run,$(ECO_OUT)/resynth,$(FLOW_TOP),$(ECO_OUT)/resynth/files.f,$(FLOW_SDC),$(FLOW_TAPS))
 
 # THE PATCH
 # The new module of one lane, synthesized onto the spares' kinds alone
@@ -50,6 +52,18 @@ $(ECO_OUT)/patch/inputs.sha256: $(eco_patch_inputs) FORCE
 
 $(ECO_OUT)/patch/$(ECO_PATCH_TOP).v: $(ECO_OUT)/patch/inputs.sha256
 	$(call patch_synth_run,$(@D),$(ECO_PATCH_TOP),$(ECO_PATCH_RTL),$(ECO_SPARE_CELLS))
+
+# The ECO's synthesized netlist: release 2.0's with the patch of each lane in it, as the layout
+# takes it. It is sign-off's files.synth.
+eco-synth: $(ECO_OUT)/synth/$(FLOW_TOP).v
+
+eco_synth_inputs := $(ECO_OUT)/patch/$(ECO_PATCH_TOP).v scripts/eco_synth_netlist.py scripts/eco_map.py
+$(ECO_OUT)/synth/inputs.sha256: $(eco_synth_inputs) FORCE
+	$(call flow_stamp,$(eco_synth_inputs) $(ECO_BASE_BUILD)/$(FLOW_TOP)/synth/$(FLOW_TOP).v,)
+
+$(ECO_OUT)/synth/$(FLOW_TOP).v: $(ECO_OUT)/synth/inputs.sha256
+	python3 scripts/eco_synth_netlist.py --base $(ECO_BASE_BUILD)/$(FLOW_TOP)/synth/$(FLOW_TOP).v \
+	    --patch $(ECO_OUT)/patch/$(ECO_PATCH_TOP).v --out $@
 
 # Mean clock arrival of each leaf of the base at the slow corner
 $(ECO_OUT)/map/arrivals.txt: scripts/eco_leaf_arrivals.tcl $(ECO_BASE).def
@@ -114,10 +128,6 @@ eco_view_folders := VIEWS_BUILD=$(ECO_VIEWS) VIEWS_DATABASE=$(ECO_OUT)/final/$(F
 eco-views: $(ECO_OUT)/final/$(FLOW_TOP).def
 	$(MAKE) views $(eco_view_folders)
 
-eco-checks: eco-views
-	$(MAKE) check-views check-views-fault clock-report tree-report $(eco_view_folders)
-	$(MAKE) eco-scan-flush eco-scan-flush-fault eco-abstract eco-equiv eco-reset-x
-
 # Equivalence of the routed netlist with the patched RTL. The spares that the patch left unused
 # are taken out of a copy first, after a check that nothing that stays reads them.
 eco-equiv:
@@ -139,9 +149,8 @@ eco-scan-flush-fault:
 	test $$status -eq 1 && grep -q '^ERROR clock gate' $(CHECKS_BUILD)/eco_scan_flush_fault/result.txt \
 	    && echo "the shut clock gate was caught"
 
-eco-abstract:
-	python3 scripts/check_abstract.py --lef $(ECO_VIEWS)/$(FLOW_TOP).lef --final $(ECO_OUT)/final/$(FLOW_TOP).def \
-	    --pins-reference $(ABSTRACT_PINS)
+eco-abstract: eco-views
+	$(MAKE) check-abstract $(eco_view_folders) FLOW_BUILD=$(ECO_OUT)
 
 eco-reset-x: $(ECO_OUT)/synth/$(FLOW_TOP).v
 	scripts/reset_x.sh --netlist $(ECO_OUT)/synth/$(FLOW_TOP).v --out $(CHECKS_BUILD)/eco_reset_x_synth
@@ -166,9 +175,16 @@ $(ECO_PAIR_OUT)/final/$(PAIR_TOP).gds: $(eco_pair_files) $(ECO_PAIR_OUT)/synth/$
 	python3 scripts/strip_kit_cells.py --macro $(ECO_OUT)/final/$(FLOW_TOP).gds --kit $(pair_kit_gds) --out $(eco_pair_macro_copy)
 	$(call gds_merge,$(ECO_PAIR_OUT)/final/$(PAIR_TOP).def,$(PAIR_TOP),$@)
 
-eco_pair_folders := PAIR_BUILD=$(ECO_PAIR_OUT) PAIR_VIEWS=$(ECO_VIEWS) PAIR_MACRO_GDS=$(ECO_OUT)/final/$(FLOW_TOP).gds
+# The ring's hold cells and flat timing of the pair, from release 2.1's views. The pair's own
+# stages are never called here, since its layout is release 2.0's.
+eco_pair_views_env := STAGE_MACRO_LEF=$(ECO_VIEWS)/$(FLOW_TOP).lef STAGE_MACRO_LIB_SLOW=$(ECO_VIEWS)/$(FLOW_TOP)_slow.lib \
+    STAGE_MACRO_LIB_FAST=$(ECO_VIEWS)/$(FLOW_TOP)_fast.lib
 eco-pair: eco-views eco-pair-gds
-	$(MAKE) pair-ring-cost $(eco_pair_folders)
+	@mkdir -p $(ECO_PAIR_OUT)/ring
+	$(call timing_run,scripts/ring_cost.tcl,$(ECO_PAIR_OUT)/ring/ring_cost.log,RING_OUT=$(ECO_PAIR_OUT)/ring \
+	    RING_DATABASE=$(ECO_PAIR_OUT)/final/$(PAIR_TOP).odb RING_SDC=$(PAIR_SDC) \
+	    RING_SPEF=$(ECO_PAIR_OUT)/final/$(PAIR_TOP).spef $(eco_pair_views_env),2)
+	@cat $(ECO_PAIR_OUT)/ring/ring_cost.txt
 	$(MAKE) flat-pair $(eco_view_folders) FLAT_PAIR_BUILD=$(ECO_PAIR_OUT)/flat \
 	    FLAT_PAIR_NETLIST=$(ECO_PAIR_OUT)/final/$(PAIR_TOP).v FLAT_PAIR_SPEF=$(ECO_PAIR_OUT)/final/$(PAIR_TOP).spef
 
@@ -187,6 +203,7 @@ eco-frozen-list: $(ECO_OUT)/map/edits.tcl
 
 # HAND-OFF
 eco-handoff:
+	$(MAKE) eco-base
 	$(MAKE) eco-gds eco-views
 	$(MAKE) $(addprefix handoff-sdc-,$(HANDOFF_MODES)) eco-abstract $(eco_view_folders)
 	$(MAKE) eco-pair
@@ -201,12 +218,29 @@ eco-handoff:
 
 # HOLD ON THE LEAVES THAT GAINED A SINK
 # Every flop on a clock leaf that took a spare flop, at the fast corner, in both modes
+eco_leaf_env = LEAF_CORNER=fast LEAF_TOP=$(FLOW_TOP) LEAF_NETLIST=$(ECO_VIEWS)/$(FLOW_TOP).v \
+    LEAF_SPEF=$(ECO_VIEWS)/$(FLOW_TOP)_fast.spef LEAF_SPARES=$(ECO_OUT)/map/spares_used.txt
 eco-leaf-hold: $(addprefix eco-leaf-hold-,func shift)
 	@cat $(ECO_OUT)/leaf_hold/fast_func.txt $(ECO_OUT)/leaf_hold/fast_shift.txt
 	@! grep -q 'result fail' $(ECO_OUT)/leaf_hold/fast_func.txt $(ECO_OUT)/leaf_hold/fast_shift.txt
 
 eco-leaf-hold-%: $(ECO_VIEWS)/$(FLOW_TOP).v
 	@mkdir -p $(ECO_OUT)/leaf_hold
-	$(call timing_run,scripts/eco_leaf_hold.tcl,$(ECO_OUT)/leaf_hold/leaf_$*.log,LEAF_CORNER=fast LEAF_MODE=$* \
-	    LEAF_TOP=$(FLOW_TOP) LEAF_NETLIST=$(ECO_VIEWS)/$(FLOW_TOP).v LEAF_SPEF=$(ECO_VIEWS)/$(FLOW_TOP)_fast.spef \
-	    LEAF_SDC=constraints/$(FLOW_TOP)_$*.sdc LEAF_SPARES=$(ECO_OUT)/map/spares_used.txt LEAF_OUT=$(ECO_OUT)/leaf_hold,1)
+	$(call timing_run,scripts/eco_leaf_hold.tcl,$(ECO_OUT)/leaf_hold/leaf_$*.log,$(eco_leaf_env) LEAF_MODE=$* \
+	    LEAF_SDC=constraints/$(FLOW_TOP)_$*.sdc LEAF_OUT=$(ECO_OUT)/leaf_hold,1)
+
+# The check's own test: with 0.4 ns of hold uncertainty in place of 0.05 it must fail.
+eco-leaf-hold-fault: $(ECO_VIEWS)/$(FLOW_TOP).v
+	@mkdir -p $(ECO_OUT)/leaf_hold_fault
+	$(call timing_run,scripts/eco_leaf_hold.tcl,$(ECO_OUT)/leaf_hold_fault/leaf_func.log,$(eco_leaf_env) LEAF_MODE=func \
+	    LEAF_SDC=$(FLOW_SDC) LEAF_OUT=$(ECO_OUT)/leaf_hold_fault LEAF_HOLD_UNCERTAINTY=0.4,1)
+	cat $(ECO_OUT)/leaf_hold_fault/fast_func.txt
+	grep -q 'result fail' $(ECO_OUT)/leaf_hold_fault/fast_func.txt && echo "the short hold margin was caught"
+
+# THE RELEASE'S OWN CHECKS ON THE ECO'D LAYOUT
+# Release targets pointed at the ECO's folders
+eco-check-views eco-check-views-fault eco-clock-report eco-tree-report: eco-%: eco-views
+	$(MAKE) $* $(eco_view_folders)
+
+eco-abstract-fault: eco-views
+	$(MAKE) check-abstract-fault $(eco_view_folders) FLOW_BUILD=$(ECO_OUT)

@@ -9,7 +9,8 @@ RELEASE_1_1_TREE := $(RELEASES_BUILD)/1.1/src
 RELEASE_1_2_TREE := $(RELEASES_BUILD)/1.2/src
 RELEASE_2_0_TREE := $(RELEASES_BUILD)/2.0/src
 
-.PHONY: release-1.1-rebuild release-1.2-rebuild release-2.0-rebuild signoff-1.1 signoff-1.2 release-1.1 release-1.2
+.PHONY: release-1.1-rebuild release-1.2-rebuild release-2.0-rebuild signoff-1.1 signoff-1.2 signoff-2.0 \
+    release-1.1 release-1.2 release-2.0
 
 # A tree at another commit or with local changes is made anew. Its build folder is kept, since
 # the stages' input stamps rerun whatever differs; remove build/releases/N to start from nothing.
@@ -56,8 +57,14 @@ signoff-1.1: release-1.1-rebuild
 signoff-1.2: release-1.2-rebuild
 	cd $(RELEASE_1_2_TREE) && $(MAKE) signoff
 
+signoff-2.0: release-2.0-rebuild
+	cd $(RELEASE_2_0_TREE) && $(MAKE) signoff
+
 release-1.1: release-1.1-rebuild
 	cd $(RELEASE_1_1_TREE) && $(MAKE) release
 
 release-1.2: release-1.2-rebuild
 	cd $(RELEASE_1_2_TREE) && $(MAKE) release
+
+release-2.0: release-2.0-rebuild
+	cd $(RELEASE_2_0_TREE) && $(MAKE) release

@@ -14,6 +14,10 @@ read_spef $::env(LEAF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(LEAF_SDC)
 set_propagated_clock [all_clocks]
+# The check's own test asks for more hold margin than the constraints do.
+if {[info exists ::env(LEAF_HOLD_UNCERTAINTY)]} {
+    set_clock_uncertainty -hold $::env(LEAF_HOLD_UNCERTAINTY) [all_clocks]
+}
 
 # LEAVES THAT GAINED A SINK
 # Each spare flop that the ECO took hangs on a leaf of its lane's clock. Every flop on such a

@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+"""Write the synthesized netlist of the ECO: the base's netlist with each lane's patch in it."""
+
+import argparse
+import re
+import sys
+
+from eco_map import BUFFER, INSTANCE, Netlist, SEQUENTIAL, net_name
+
+
+def escaped(name):
+    return name if re.match(r"^[A-Za-z_][\w$]*$", name) else f"\\{name} "
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--base", required=True, help="synthesized netlist of the base release")
+    parser.add_argument("--patch", required=True, help="synthesized patch of one lane")
+    parser.add_argument("--instance", default="u_release", help="the patch's instance in each lane")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    base = Netlist(args.base)
+    patch = Netlist(args.patch)
+    text = open(args.base).read()
+    spans = {net_name(m.group(2)): (m.start(3), m.end(3)) for m in INSTANCE.finditer(text)
+             if m.group(1) not in ("module", "input", "output", "wire", "assign")}
+
+    def register(prefix, name):
+        for instance in base.cells:
+            if instance.split("$")[0] == prefix + name:
+                return instance
+        sys.exit(f"eco_synth_netlist: no register {prefix + name} in {args.base}")
+
+    def reaches_only(instance, target):
+        seen, pending = set(), [instance]
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for net in [n for p, n in base.cells[current][1].items() if p in ("X", "Y", "Q")]:
+                for load, pin in base.loads.get(net, []):
+                    if SEQUENTIAL.match(base.cells[load][0]):
+                        if (load, pin) != target:
+                            return False
+                    else:
+                        pending.append(load)
+        return True
+
+    moves = {}        # instance -> {pin: net}
+    wires = []
+    cells = []
+    for lane in range(4):
+        prefix = f"g_lane[{lane}].u_lane."
+        fill_flop = register(prefix, "slot_fill")
+        fill = base.cells[fill_flop][1]
+        ports = {"clk": fill["CLK"], "rst_n": fill["RESET_B"], "fill_next": fill["D"],
+                 "step_cycle": base.cells[register(prefix, "cycle[5]")][1]["Q"],
+                 "live": base.cells[register(prefix, "slot_live")][1]["Q"],
+                 "blank": base.cells[register(prefix, "u_detector.blank")][1]["Q"]}
+        for bit in range(8):
+            ports[f"write_ptr[{bit}]"] = base.cells[register(prefix, f"write_ptr[{bit}]")][1]["Q"]
+        inside = f"{prefix}{args.instance}."
+        local = {}
+        for net in set(n for cell, pins in patch.cells.values() for n in pins.values()):
+            local[net] = ports.get(net, inside + net)
+            if net not in ports:
+                wires.append(local[net])
+        for name, (cell, pins) in patch.cells.items():
+            connections = ",\n".join(f"    .{pin}({escaped(local[net])})" for pin, net in pins.items())
+            cells.append(f"  {cell} {escaped(inside + name)} (\n{connections}\n  );\n")
+
+        # Every load of the fill flag takes the fast flag but the fill register's own hold path,
+        # which is found through buffers and inverters and takes the plain flag, or its complement
+        # from an inverter of the patch, as in the layout.
+        keep = []
+        pending = [(fill["Q"], 0)]
+        while pending:
+            net, parity = pending.pop()
+            for instance, pin in base.loads.get(net, []):
+                cell = base.cells[instance][0]
+                if BUFFER.match(cell):
+                    pending.append((base.output_net(instance), parity ^ cell.startswith("sg13g2_inv")))
+                elif not SEQUENTIAL.match(cell) and reaches_only(instance, (fill_flop, "D")):
+                    keep.append((instance, pin, net, parity))
+        if not keep:
+            sys.exit(f"eco_synth_netlist: lane {lane}: no hold path of the fill register found")
+        for instance, pin in base.loads[fill["Q"]]:
+            moves.setdefault(instance, {})[pin] = local["fast"]
+        for instance, pin, net, parity in keep:
+            if parity:
+                inverted = inside + "fill_n"
+                if inverted not in wires:
+                    wires.append(inverted)
+                    cells.append(f"  sg13g2_inv_1 {escaped(inside + 'fill_inverter')} (\n"
+                                 f"    .A({escaped(fill['Q'])}),\n    .Y({escaped(inverted)})\n  );\n")
+                moves.setdefault(instance, {})[pin] = inverted
+            else:
+                moves.setdefault(instance, {})[pin] = fill["Q"]
+
+    pieces = []
+    last = 0
+    for instance in sorted(moves, key=lambda name: spans[name][0]):
+        start, end = spans[instance]
+        body = text[start:end]
+        for pin, net in moves[instance].items():
+            body, count = re.subn(rf"(\.{pin}\s*\()\s*(\\\S+\s|[^()\s]+)\s*(\))",
+                                  lambda m: m.group(1) + escaped(net) + m.group(3), body)
+            if count != 1:
+                sys.exit(f"eco_synth_netlist: pin {pin} of {instance} found {count} times")
+        pieces += [text[last:start], body]
+        last = end
+    pieces.append(text[last:])
+    text = "".join(pieces)
+    declarations = "".join(f"  wire {escaped(net)};\n" for net in wires)
+    first = next(m.start() for m in INSTANCE.finditer(text)
+                 if m.group(1) not in ("module", "input", "output", "wire", "assign"))
+    text = text[:first] + declarations + text[first:]
+    position = text.rindex("endmodule")
+    text = text[:position] + "".join(cells) + text[position:]
+    open(args.out, "w").write(text)
+    print(f"{len(cells)} patch cells in 4 lanes, {sum(len(pins) for pins in moves.values())} pins moved to the fast flag")
+
+
+if __name__ == "__main__":
+    main()

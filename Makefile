@@ -136,12 +136,14 @@ eco-own-checks:
 	$(call own_check,eco-leaf-hold)
 	$(call own_check,eco-leaf-hold-fault)
 	$(call own_check,eco-equiv)
+	$(call own_check,eco-equiv-fault)
 	$(call own_check,eco-pair)
 
+# SIGNOFF_FLAGS=--record renews the figures of runs/signoff.csv.
 signoff: eco-own-checks
-	signoff run signoff/$(ECO_LEVEL).toml -j 8 --out build/signoff/$(ECO_LEVEL)
+	signoff run signoff/$(ECO_LEVEL).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_LEVEL)
 	$(MAKE) eco-power-table
-	signoff run signoff/$(ECO_PAIR_LEVEL).toml -j 8 --out build/signoff/$(ECO_PAIR_LEVEL)
+	signoff run signoff/$(ECO_PAIR_LEVEL).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_PAIR_LEVEL)
 
 power-table:
 	python3 scripts/power_table.py --tsv build/signoff/$(FLOW_TOP)_$(FLOW_GRADE)/power/instances.tsv \

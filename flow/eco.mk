@@ -20,7 +20,7 @@ ECO_SPARE_CELLS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xor2_1 sg13g
     sg13g2_buf_2 sg13g2_dfrbpq_1
 
 .PHONY: eco-base eco-resynth eco-synth eco-patch-synth eco-map eco-route eco-finish eco-gds eco-pictures eco-views \
-    eco-equiv eco-scan-flush eco-scan-flush-fault eco-abstract eco-reset-x eco-pair \
+    eco-equiv eco-equiv-fault eco-equiv-fault-run eco-equiv-rtl eco-scan-flush eco-scan-flush-fault eco-abstract eco-reset-x eco-pair \
     eco-pair-gds eco-frozen-list eco-handoff eco-power-table eco-leaf-hold eco-leaf-hold-fault eco-check-views \
     eco-check-views-fault eco-clock-report eco-tree-report eco-abstract-fault
 
@@ -128,13 +128,33 @@ eco_view_folders := VIEWS_BUILD=$(ECO_VIEWS) VIEWS_DATABASE=$(ECO_OUT)/final/$(F
 eco-views: $(ECO_OUT)/final/$(FLOW_TOP).def
 	$(MAKE) views $(eco_view_folders)
 
-# Equivalence of the routed netlist with the patched RTL. The spares that the patch left unused
-# are taken out of a copy first, after a check that nothing that stays reads them.
-eco-equiv:
+# Equivalence of the routed netlist with the ECO's synthesized netlist. The spares that the patch
+# left unused are taken out of a copy first, after a check that nothing that stays reads them,
+# and the used spare flops take the names of the registers they stand for.
+eco-equiv: $(ECO_OUT)/resynth/files.f
 	python3 scripts/strip_spares.py --netlist $(ECO_VIEWS)/$(FLOW_TOP).v --keep $(ECO_OUT)/map/spares_used.txt \
-	    --rename $(ECO_OUT)/map/registers.txt \
-	    --out $(ECO_VIEWS)/$(FLOW_TOP)_without_spares.v
-	$(call equiv_run,$(ECO_VIEWS)/equiv,$(FLOW_TOP),$(ECO_OUT)/synth/files.f,$(FLOW_TAPS),$(ECO_VIEWS)/$(FLOW_TOP)_without_spares.v,$(ECO_OUT)/synth/hints,$(FLOW_TOP)_place,scan_out)
+	    --rename $(ECO_OUT)/map/registers.txt --out $(ECO_VIEWS)/$(FLOW_TOP)_without_spares.v
+	$(call equiv_netlists_run,$(ECO_VIEWS)/equiv,$(FLOW_TOP),$(ECO_OUT)/resynth/files.f,$(FLOW_TAPS),$(ECO_OUT)/synth/$(FLOW_TOP).v,$(ECO_VIEWS)/$(FLOW_TOP)_without_spares.v,$(FLOW_TOP)_eco,scan_out)
+
+# The check's own test: a copy of the netlist with one gate of the patch, the first used spare
+# NOR2, turned into a NAND2 must not pass, and the checker must name that spare as a suspect.
+eco-equiv-fault: $(ECO_OUT)/resynth/files.f
+	@mkdir -p $(ECO_VIEWS)/equiv_fault_input
+	spare=$$(awk '/_nor2_/ {print $$1; exit}' $(ECO_OUT)/map/spares_used.txt); test -n "$$spare"; \
+	sed -E "s/^( *)sg13g2_nor2_1 $$spare /\1sg13g2_nand2_1 $$spare /" $(ECO_VIEWS)/$(FLOW_TOP)_without_spares.v \
+	    > $(ECO_VIEWS)/equiv_fault_input/$(FLOW_TOP).v; \
+	! cmp -s $(ECO_VIEWS)/$(FLOW_TOP)_without_spares.v $(ECO_VIEWS)/equiv_fault_input/$(FLOW_TOP).v
+	! $(MAKE) eco-equiv-fault-run
+	spare=$$(awk '/_nor2_/ {print $$1; exit}' $(ECO_OUT)/map/spares_used.txt); \
+	grep "suspect: $$spare " $(ECO_VIEWS)/equiv_fault/equiv.log && echo "the changed gate was caught"
+
+eco-equiv-fault-run:
+	$(call equiv_netlists_run,$(ECO_VIEWS)/equiv_fault,$(FLOW_TOP),$(ECO_OUT)/resynth/files.f,$(FLOW_TAPS),$(ECO_OUT)/synth/$(FLOW_TOP).v,$(ECO_VIEWS)/equiv_fault_input/$(FLOW_TOP).v,$(FLOW_TOP)_eco,scan_out)
+
+# Equivalence of the ECO's synthesized netlist with the patched RTL, guided by the stages of the
+# whole patched copy's synthesis
+eco-equiv-rtl: $(ECO_OUT)/resynth/$(FLOW_TOP).v $(ECO_OUT)/synth/$(FLOW_TOP).v
+	$(call equiv_run,$(ECO_OUT)/synth/equiv,$(FLOW_TOP),$(ECO_OUT)/resynth/files.f,$(FLOW_TAPS),$(ECO_OUT)/synth/$(FLOW_TOP).v,$(ECO_OUT)/resynth/hints,$(FLOW_TOP),)
 
 # The chains of release 2.0 with the used spare flops stitched in
 eco-scan-flush:

@@ -29,15 +29,21 @@ function_checks() {
         exit 1
     fi
 }
-step "function checks of stap_165"
-function_checks signoff/stap_165.toml lock,design,bench,coverage,mutants build/ci/stap_function
-step "function checks of stap_pair_165"
-function_checks signoff/stap_pair_165.toml lock,design,bench,coverage,mutants build/ci/pair_function
+# Release 2.1's copy: the patches applied, its vectors written and the locked cases unchanged
+step "patched copy of release 2.1"
+make eco-model-test
+step "function checks of stap_165_eco"
+function_checks signoff/stap_165_eco.toml lock,design,bench,coverage,mutants build/ci/stap_eco_function
+step "function checks of stap_pair_165_eco"
+function_checks signoff/stap_pair_165_eco.toml lock,design,bench,coverage,mutants build/ci/pair_eco_function
 
-# FILL SHADOW MONITOR
-# It must pass every macro case and stop late_enable on each faulty copy.
-step "fill shadow monitor and its faults"
-make shadow-fault
+# FILL SHADOW MONITOR AND FLOOR RELEASE FAULTS
+# The monitor must pass every macro case of the copy and stop late_enable on each faulty copy,
+# and each floor release fault must fail a release case.
+step "fill shadow monitor and its faults on the copy"
+make eco-shadow-fault
+step "floor release faults"
+make eco-release-fault
 
 # LAYOUT THROUGH PLACEMENT
 step "flow through detailed placement"

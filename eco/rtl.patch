@@ -1,7 +1,7 @@
 diff -ruN a/rtl/stap_floor_release.sv b/rtl/stap_floor_release.sv
 --- a/rtl/stap_floor_release.sv
 +++ b/rtl/stap_floor_release.sv
-@@ -0,0 +1,51 @@
+@@ -0,0 +1,52 @@
 +// Release of a held noise floor after a long held-floor run.
 +module stap_floor_release (
 +  input  logic       clk,
@@ -9,7 +9,8 @@ diff -ruN a/rtl/stap_floor_release.sv b/rtl/stap_floor_release.sv
 +  input  logic       step_cycle,   // cycle 5 of a slot
 +  input  logic       live,         // the element runs in this slot
 +  input  logic [7:0] write_ptr,    // n + 1 mod 256 in cycle 5 of slot n
-+  input  logic       fill_next,    // the slot fill flag as loaded at this edge
++  input  logic       fill_stage,   // cycle 4 of a slot
++  input  logic       blk_fill,     // fill flag of the slot from the centre
 +  input  logic       blank,        // blank(n), loaded in cycle 4
 +  output logic       fast          // the floor updates with the fast shift
 +);
@@ -27,14 +28,14 @@ diff -ruN a/rtl/stap_floor_release.sv b/rtl/stap_floor_release.sv
 +  assign tick = write_ptr == 8'd0;
 +  assign held = blank & ~fast;
 +
-+  // The fast flag is a register beside the fill flag, so that the floor's adder sees no
-+  // more logic on its select than in release 2.0. The release flag changes only at a
-+  // floor stage, six or more cycles before the next one reads the flag.
++  // The fast flag is loaded beside the slot's fill flag, so that the floor's adder sees no
++  // more logic on its select than in release 2.0. The release flag changes only at a floor
++  // stage, after the fill stage of its slot.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n)
 +      fast <= 1'b0;
-+    else
-+      fast <= fill_next | release_on;
++    else if (fill_stage)
++      fast <= blk_fill | release_on;
 +  end
 +
 +  // RUN AND RELEASE
@@ -56,7 +57,7 @@ diff -ruN a/rtl/stap_floor_release.sv b/rtl/stap_floor_release.sv
 diff -ruN a/rtl/stap_lane.sv b/rtl/stap_lane.sv
 --- a/rtl/stap_lane.sv
 +++ b/rtl/stap_lane.sv
-@@ -277,6 +277,19 @@
+@@ -277,6 +277,20 @@
    logic blank;
    logic freeze;
    logic slot_fill;
@@ -69,14 +70,15 @@ diff -ruN a/rtl/stap_lane.sv b/rtl/stap_lane.sv
 +    .step_cycle (cycle[5]),
 +    .live       (slot_live),
 +    .write_ptr  (write_ptr),
-+    .fill_next  (cycle[4] ? blk_fill : slot_fill),
++    .fill_stage (cycle[4]),
++    .blk_fill   (blk_fill),
 +    .blank      (blank),
 +    .fast       (floor_fast)
 +  );
  
    stap_detector u_detector (
      .clk              (lane_clk),
-@@ -289,7 +302,7 @@
+@@ -289,7 +303,7 @@
      .detect_stage     (detect_step),
      .floor_stage      (enter_step),
      .power            (power),

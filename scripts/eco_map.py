@@ -26,6 +26,11 @@ PORT_CLOCK = "port_clock_"
 ARRIVAL_WINDOW = 0.15
 
 
+def stored_inverted(register):
+    """A register that resets to 1 sits inverted in a flop with a clear."""
+    return re.search(r"\$_DFFE?_[PN][PN]1[PN]?_$", register) is not None
+
+
 def net_name(text):
     return text.strip().lstrip("\\").strip()
 
@@ -142,6 +147,33 @@ class Mapper:
         self.report = []
         self.fanout = collections.Counter({net: len(loads) for net, loads in self.base.loads.items()})
 
+    def port_registers(self):
+        """Flops whose output reaches an output port, or whose data input comes from an input
+        port, through buffers and inverters alone."""
+        found = set()
+        for port, direction in self.base.ports.items():
+            if direction == "output":
+                net = port
+                while net in self.base.driver:
+                    instance, pin = self.base.driver[net]
+                    cell = self.base.cells[instance][0]
+                    if SEQUENTIAL.match(cell):
+                        found.add(instance)
+                        break
+                    if not BUFFER.match(cell):
+                        break
+                    net = self.base.cells[instance][1]["A"]
+            else:
+                pending = [port]
+                while pending:
+                    for instance, pin in self.base.loads.get(pending.pop(), []):
+                        cell = self.base.cells[instance][0]
+                        if SEQUENTIAL.match(cell) and pin == "D":
+                            found.add(instance)
+                        elif BUFFER.match(cell):
+                            pending.append(self.base.output_net(instance))
+        return found
+
     def position(self, instance):
         return self.positions[instance]
 
@@ -202,6 +234,8 @@ class Mapper:
         for net, (instance, pin) in self.base.driver.items():
             if not re.match(pattern, net) or net in exclude or self.fanout[net] >= MAX_FANOUT:
                 continue
+            if net in self.port_nets:
+                continue
             if instance not in self.positions:
                 continue
             d = distance(self.position(instance), point)
@@ -219,7 +253,8 @@ class Mapper:
 
     def map_lane(self, lane, clock_root):
         prefix = f"g_lane[{lane}].u_lane."
-        registers = {"step_cycle": "cycle[5]", "live": "slot_live", "blank": "u_detector.blank"}
+        registers = {"fill_stage": "cycle[4]", "step_cycle": "cycle[5]", "live": "slot_live",
+                     "blank": "u_detector.blank"}
         registers.update({f"write_ptr[{bit}]": f"write_ptr[{bit}]" for bit in range(8)})
         port_nets = {}
         anchors = {}
@@ -229,45 +264,35 @@ class Mapper:
             anchors[port] = self.position(instance)
         fill_flop = self.register(prefix, "slot_fill")
         fill_root = self.base.cells[fill_flop][1]["Q"]
-        port_nets["fill_next"] = self.base.cells[fill_flop][1]["D"]
-        anchors["fill_next"] = self.position(fill_flop)
 
-        # Loads of the fill tree that keep the plain fill: its own hold path and the scan chain
-        keep = []
+        # The centre's fill flag of the lane. A register that resets to 1 is stored inverted, so
+        # the patch then reads it through a spare inverter of its own.
+        source = self.register("", f"u_mask_line.blk_fill[{lane}]")
+        source_inverted = stored_inverted(source)
+        port_nets["blk_fill"] = (f"eco_blk_fill_{lane}" if source_inverted
+                                 else self.base.cells[source][1]["Q"])
+        anchors["blk_fill"] = self.position(self.base.driver[self.base.cells[fill_flop][1]["D"]][0])
+
+        # Loads of the fill tree in the floor's cone, found through buffers and inverters with
+        # their inversion. They move to the fast flag. The tree keeps its other loads (the fill
+        # register's hold path, the chain, a chain-end port), and where the fill register is a
+        # port register its own net is never touched.
+        floor = []
         for net, parity in self.leaf_nets(fill_root):
             for instance, pin in self.base.loads.get(net, []):
                 cell = self.base.cells[instance][0]
                 if BUFFER.match(cell) and not instance.startswith("spare_"):
-                    if self.base.output_net(instance) in self.base.ports:
-                        keep.append((instance, pin, net, parity))
                     continue
                 if pin == "SCD" or (not SEQUENTIAL.match(cell)
                                     and self.reaches_only(instance, {(fill_flop, "D")})):
-                    keep.append((instance, pin, net, parity))
-        fast_loads = [(instance, pin) for instance, pin in self.base.loads[fill_root]
-                      if not any(k[0] == instance and k[1] == pin for k in keep)]
-        anchors["fast"] = centre(self.position(instance) for instance, pin in fast_loads)
-
-        # The hold path and the chain keep the plain fill. A load behind an odd count of inverters
-        # takes it from the spare inverter nearest the fill register, so that the register drives a
-        # short wire, mapped ahead of the patch.
-        inverted = None
-        for instance, pin, net, parity in keep:
-            if net == fill_root and parity == 0:
-                continue
-            if parity:
-                if inverted is None:
-                    inverter = self.take_spare("inv", self.position(fill_flop))
-                    self.used[(lane, "fill_inverter")] = inverter
-                    inverted = f"eco_fill_n_{lane}"
-                    self.new_nets.append(inverted)
-                    self.move(inverter, "A", fill_root)
-                    self.move(inverter, "Y", inverted)
-                    self.report.append(f"lane {lane} fill inverter -> {inverter}")
-                self.move(instance, pin, inverted)
-            else:
-                self.move(instance, pin, fill_root)
-            self.report.append(f"lane {lane} keeps plain fill on {instance}/{pin} (parity {parity})")
+                    self.report.append(f"lane {lane} keeps plain fill on {instance}/{pin} (parity {parity})")
+                    continue
+                if SEQUENTIAL.match(cell) and not cell.startswith("sg13g2_slgcp"):
+                    sys.exit(f"eco_map: the fill tree of lane {lane} reaches {instance}/{pin}")
+                if net == fill_root and fill_flop in self.port_flops:
+                    sys.exit(f"eco_map: {instance}/{pin} of the floor's cone sits on a port register's net")
+                floor.append((instance, pin, parity))
+        anchors["fast"] = centre(self.position(instance) for instance, pin, parity in floor)
 
         # Patch cells onto spares, placed next to what they connect
         cells = self.patch.cells
@@ -314,6 +339,15 @@ class Mapper:
                     lane_net[net] = f"eco_{net.replace('[', '_').replace(']', '').replace('$', '_').strip('_')}_{lane}"
                     self.new_nets.append(lane_net[net])
 
+        if source_inverted:
+            readers = [local[name] for name, (cell, pins) in cells.items() if "blk_fill" in pins.values()]
+            inverter = self.take_spare("inv", centre(self.position(reader) for reader in readers))
+            self.used[(lane, "blk_fill_inverter")] = inverter
+            self.new_nets.append(port_nets["blk_fill"])
+            self.move(inverter, "A", self.base.cells[source][1]["Q"])
+            self.move(inverter, "Y", port_nets["blk_fill"])
+            self.report.append(f"lane {lane} blk_fill inverter -> {inverter}")
+
         # Connections of every mapped cell
         for name, (cell, pins) in cells.items():
             spare = local[name]
@@ -330,10 +364,21 @@ class Mapper:
                 self.stitch(lane, spare, point)
             self.report.append(f"lane {lane} {name} {cell} -> {spare} at {point[0]:.1f} {point[1]:.1f}")
 
-        # The floor logic takes the fast flag
-        for instance, pin in fast_loads:
-            self.move(instance, pin, lane_net["fast"])
-        self.report.append(f"lane {lane} fast drives {len(fast_loads)} loads of {fill_root}")
+        # The floor's loads take the fast flag through a spare buffer, or its complement through a
+        # spare inverter, each next to their loads.
+        for parity, kind in ((0, "buf"), (1, "inv")):
+            loads = [(instance, pin) for instance, pin, bit in floor if bit == parity]
+            if not loads:
+                continue
+            driver = self.take_spare(kind, centre(self.position(instance) for instance, pin in loads))
+            self.used[(lane, f"fast_{kind}")] = driver
+            branch = f"eco_floor_fast_{kind}_{lane}"
+            self.new_nets.append(branch)
+            self.move(driver, "A", lane_net["fast"])
+            self.move(driver, "X" if kind == "buf" else "Y", branch)
+            for instance, pin in loads:
+                self.move(instance, pin, branch)
+            self.report.append(f"lane {lane} fast {kind} {driver} drives {len(loads)} loads of the floor's cone")
 
     def clock_leaf(self, leaves, point):
         """Nearest leaf with fanout to spare whose flops arrive near the mean."""
@@ -353,6 +398,8 @@ class Mapper:
             for index in range(len(elements) - 1):
                 first, second = elements[index], elements[index + 1]
                 if first[0] != "flop" or second[0] != "flop" or first[2] != gate or second[2] != gate:
+                    continue
+                if first[1] in self.port_flops or second[1] in self.port_flops:
                     continue
                 if second[1] not in self.base.cells or first[1] not in self.base.cells:
                     continue
@@ -410,6 +457,9 @@ def main():
     args = parser.parse_args()
 
     mapper = Mapper(args)
+    mapper.port_flops = mapper.port_registers()
+    mapper.port_nets = {net for flop in mapper.port_flops for pin, net in mapper.base.cells[flop][1].items()
+                        if pin not in ("VDD", "VSS")}
     mapper.instance_path = args.instance
     mapper.arrival = {}
     for line in open(args.arrivals):
@@ -426,6 +476,10 @@ def main():
     for lane in range(4):
         gate = mapper.base.cells[f"g_lane[{lane}].u_lane.u_clock_gate.u_gate"]
         mapper.map_lane(lane, gate[1]["GCLK"])
+    # The port registers' nets are never touched.
+    hit = sorted(mapper.touched & mapper.port_nets)
+    if hit:
+        sys.exit(f"eco_map: the patch touches nets of port registers: {hit[:5]}")
     mapper.write(f"{args.out}/edits.tcl", f"{args.out}/touched_nets.txt", f"{args.out}/spares_used.txt",
                  f"{args.out}/scan_chains.rpt")
     kinds = collections.Counter(re.match(r"spare_c\d+_(\w+?)_\d+$", s).group(1) for s in mapper.used.values())
@@ -434,6 +488,7 @@ def main():
         for kind in sorted(mapper.spares):
             out.write(f"spares {kind} used {kinds[kind]} of {len(mapper.spares[kind])}\n")
         out.write(f"nets touched {len(mapper.touched)}\n")
+        out.write(f"port registers {len(mapper.port_flops)}, none of their {len(mapper.port_nets)} nets touched\n")
     print(open(f"{args.out}/map.rpt").read().split("spares", 1)[1].join(["spares", ""]))
 
 

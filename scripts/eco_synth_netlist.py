@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from eco_map import BUFFER, INSTANCE, Netlist, SEQUENTIAL, net_name
+from eco_map import BUFFER, INSTANCE, Netlist, SEQUENTIAL, net_name, stored_inverted
 
 
 def escaped(name):
@@ -55,13 +55,22 @@ def main():
         prefix = f"g_lane[{lane}].u_lane."
         fill_flop = register(prefix, "slot_fill")
         fill = base.cells[fill_flop][1]
-        ports = {"clk": fill["CLK"], "rst_n": fill["RESET_B"], "fill_next": fill["D"],
+        ports = {"clk": fill["CLK"], "rst_n": fill["RESET_B"],
+                 "fill_stage": base.cells[register(prefix, "cycle[4]")][1]["Q"],
                  "step_cycle": base.cells[register(prefix, "cycle[5]")][1]["Q"],
                  "live": base.cells[register(prefix, "slot_live")][1]["Q"],
                  "blank": base.cells[register(prefix, "u_detector.blank")][1]["Q"]}
         for bit in range(8):
             ports[f"write_ptr[{bit}]"] = base.cells[register(prefix, f"write_ptr[{bit}]")][1]["Q"]
         inside = f"{prefix}{args.instance}."
+        source = register("", f"u_mask_line.blk_fill[{lane}]")
+        if stored_inverted(source):
+            ports["blk_fill"] = inside + "blk_fill"
+            wires.append(ports["blk_fill"])
+            cells.append(f"  sg13g2_inv_1 {escaped(inside + 'blk_fill_inverter')} (\n"
+                         f"    .A({escaped(base.cells[source][1]['Q'])}),\n    .Y({escaped(ports['blk_fill'])})\n  );\n")
+        else:
+            ports["blk_fill"] = base.cells[source][1]["Q"]
         local = {}
         for net in set(n for cell, pins in patch.cells.values() for n in pins.values()):
             local[net] = ports.get(net, inside + net)
@@ -71,10 +80,10 @@ def main():
             connections = ",\n".join(f"    .{pin}({escaped(local[net])})" for pin, net in pins.items())
             cells.append(f"  {cell} {escaped(inside + name)} (\n{connections}\n  );\n")
 
-        # Every load of the fill flag takes the fast flag but the fill register's own hold path,
-        # which is found through buffers and inverters and takes the plain flag, or its complement
-        # from an inverter of the patch, as in the layout.
-        keep = []
+        # The loads of the fill flag in the floor's cone, through buffers and inverters, take the
+        # fast flag through a buffer, or its complement through an inverter, as in the layout. The
+        # fill register's hold path keeps the plain flag.
+        floor = []
         pending = [(fill["Q"], 0)]
         while pending:
             net, parity = pending.pop()
@@ -82,22 +91,23 @@ def main():
                 cell = base.cells[instance][0]
                 if BUFFER.match(cell):
                     pending.append((base.output_net(instance), parity ^ cell.startswith("sg13g2_inv")))
-                elif not SEQUENTIAL.match(cell) and reaches_only(instance, (fill_flop, "D")):
-                    keep.append((instance, pin, net, parity))
-        if not keep:
-            sys.exit(f"eco_synth_netlist: lane {lane}: no hold path of the fill register found")
-        for instance, pin in base.loads[fill["Q"]]:
-            moves.setdefault(instance, {})[pin] = local["fast"]
-        for instance, pin, net, parity in keep:
-            if parity:
-                inverted = inside + "fill_n"
-                if inverted not in wires:
-                    wires.append(inverted)
-                    cells.append(f"  sg13g2_inv_1 {escaped(inside + 'fill_inverter')} (\n"
-                                 f"    .A({escaped(fill['Q'])}),\n    .Y({escaped(inverted)})\n  );\n")
-                moves.setdefault(instance, {})[pin] = inverted
-            else:
-                moves.setdefault(instance, {})[pin] = fill["Q"]
+                elif SEQUENTIAL.match(cell) and not cell.startswith("sg13g2_slgcp"):
+                    continue
+                elif not reaches_only(instance, (fill_flop, "D")):
+                    floor.append((instance, pin, parity))
+        if not floor:
+            sys.exit(f"eco_synth_netlist: lane {lane}: no load of the fill flag in the floor's cone")
+        for parity, cell, name, output in ((0, "sg13g2_buf_2", "fast_buffer", "X"),
+                                           (1, "sg13g2_inv_1", "fast_inverter", "Y")):
+            loads = [(instance, pin) for instance, pin, bit in floor if bit == parity]
+            if not loads:
+                continue
+            branch = inside + name + "_out"
+            wires.append(branch)
+            cells.append(f"  {cell} {escaped(inside + name)} (\n"
+                         f"    .A({escaped(local['fast'])}),\n    .{output}({escaped(branch)})\n  );\n")
+            for instance, pin in loads:
+                moves.setdefault(instance, {})[pin] = branch
 
     pieces = []
     last = 0
@@ -120,7 +130,7 @@ def main():
     position = text.rindex("endmodule")
     text = text[:position] + "".join(cells) + text[position:]
     open(args.out, "w").write(text)
-    print(f"{len(cells)} patch cells in 4 lanes, {sum(len(pins) for pins in moves.values())} pins moved to the fast flag")
+    print(f"{len(cells)} cells of the patch in 4 lanes, {sum(len(pins) for pins in moves.values())} pins moved to the fast flag")
 
 
 if __name__ == "__main__":

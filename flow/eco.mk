@@ -22,7 +22,7 @@ ECO_SPARE_CELLS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xor2_1 sg13g
 .PHONY: eco-base eco-resynth eco-synth eco-patch-synth eco-map eco-route eco-finish eco-gds eco-pictures eco-views \
     eco-equiv eco-equiv-fault eco-equiv-fault-run eco-equiv-rtl eco-scan-flush eco-scan-flush-fault eco-abstract eco-reset-x eco-pair \
     eco-pair-gds eco-frozen-list eco-handoff eco-power-table eco-leaf-hold eco-leaf-hold-fault eco-check-views \
-    eco-check-views-fault eco-clock-report eco-tree-report eco-abstract-fault
+    eco-check-views-fault eco-clock-report eco-tree-report eco-abstract-fault eco-layers
 
 # BASE
 eco-base: release-2.0-rebuild
@@ -269,3 +269,9 @@ eco-check-views eco-check-views-fault eco-clock-report eco-tree-report: eco-%: e
 
 eco-abstract-fault: eco-views
 	$(MAKE) check-abstract-fault $(eco_view_folders) FLOW_BUILD=$(ECO_OUT)
+
+# MASKS
+# The routing and via layers whose shapes differ from release 2.0's routed macro
+eco-layers: $(ECO_OUT)/final/$(FLOW_TOP).def
+	python3 scripts/eco_layers.py --start $(ECO_BASE).def --final $< \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef | tee $(ECO_OUT)/final/layers.txt

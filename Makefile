@@ -61,6 +61,7 @@ help:
 	@echo "make eco-model-test eco-bench  the copy's model self-tests, and every case of the copy at TAPS 2, 3 and 4"
 	@echo "make eco-shadow eco-shadow-fault  the fill shadow monitor on the copy, and on its fault copies"
 	@echo "make eco-release-fault     the floor release cases on copies of the patched RTL with eco/faults/ applied"
+	@echo "make eco-release-mutants   every mutant of the floor release on its own copy of the patched RTL, killed or listed as equivalent"
 	@echo "make weakness-cases        release 2.0's held floor and its host workaround, and the same stimulus on the copy"
 	@echo "make ci                    what CI runs"
 	@echo "make flow-clean backend-clean pair-clean  remove the stages of the macro or the pair"

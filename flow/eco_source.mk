@@ -2,6 +2,7 @@ ECO_BUILD := build/eco
 ECO_SOURCE := $(ECO_BUILD)/src
 
 .PHONY: eco-source eco-model-test eco-bench eco-shadow eco-shadow-fault eco-release-fault
+.PHONY: eco-release-mutants
 
 # PATCHED COPY
 # The tracked files of the locked folders, every patch of eco/ applied in name order, and the
@@ -90,6 +91,12 @@ eco-release-fault: $(ECO_BUILD)/src.log
 	    grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $$copy/bench.log || \
 	        { echo "$$patch was not caught"; exit 1; }; \
 	done
+
+# FLOOR RELEASE MUTANTS
+# Every mutant of the new module and of the lane's new connections, each on its own copy of
+# the patched RTL. A survivor must be listed with its reason in eco/mutants_equivalent.txt.
+eco-release-mutants: $(ECO_BUILD)/src.log
+	python3 scripts/release_mutants.py --tree $(ECO_SOURCE) --out $(ECO_BUILD)/mutants
 
 # RELEASE 2.0'S HELD FLOOR
 # The sustained interferer on the locked model and RTL, where the release rule must fail as

@@ -327,7 +327,7 @@ def trace_clock(root, cells, kinds, sinks, outputs):
         for name, pin in sinks.get(net, []):
             kind = kinds[name]
             cell = cells[name][0]
-            if kind in REGISTER_CLOCK and pin in REGISTER_CLOCK[kind]:
+            if (kind in REGISTER_CLOCK and pin in REGISTER_CLOCK[kind]) or (kind == "spare" and pin == "CLK"):
                 if name in registers:
                     fail(f"register {name} has two clock pins on the tree")
                 registers[name] = driver
@@ -471,6 +471,11 @@ def main():
         if kind in REGISTER_CLOCK:
             units[name] = unit_of(name, kind)
             groups[name] = group_of(name, kind)
+    # A spare flop that an ECO took is a clock sink, charged to the spares.
+    for name in clocked:
+        if kinds[name] == "spare":
+            units[name] = SPARES
+            groups[name] = SPARES
 
     # A clock cell's power is shared by the number of register clock pins below
     # it, so a leaf buffer over two units is charged by its fanout in each.

@@ -119,7 +119,7 @@ ECO_PAIR_LEVEL := $(PAIR_TOP)_$(FLOW_GRADE)_eco
 
 eco-own-checks:
 	$(MAKE) eco-base
-	$(MAKE) eco-gds eco-views eco-pair-gds eco-pictures
+	$(MAKE) eco-gds eco-views eco-pair-gds eco-pictures eco-layers
 	$(call own_check,eco-frozen-list)
 	$(call own_check,eco-bench)
 	$(call own_check,eco-shadow-fault)

@@ -303,6 +303,17 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      -
      -
      -
+   * - r27 release 2.1, record run of stap_165_eco and stap_pair_165_eco
+     - 85b37f4
+     - release 2.0 rebuilt, metal-only ECO on 140 spares, both levels to
+       GDS, SIGNOFF PASS on both with ``--record`` (47.02 mW)
+     - +0.188 / +0.021
+     - 0
+     - +0.008 / +0.115
+     - 0
+     - 0 (kit deck)
+     - 51,393 with 1,395 spares, 140 used / ring 1,038 hold cells
+     - 827,729
 
 Records:
 
@@ -365,13 +376,18 @@ Records:
   under a steady interferer, the host's LOOKAHEAD workaround, and release
   2.1's floor release on the patched RTL and model, with W, the detection
   bound and the solver's adaptation after a release.
+- ``r27_release_2_1_record.rst``: release 2.1's record run on a clean
+  build, with the own checks, the frozen figures and the figures beside
+  release 2.0's.
 
 ``stap_165_routed.png`` is the routed macro of release 2.0 (the build of
 commit 8ec15d3, whose layout the record run r23 and the release runs r24
 rebuilt byte for byte), with each lane's
 cells in its own colour above its delay-line SRAM, and
 ``stap_pair_165_routed.png`` the pair built on it.
-``stap_eco_routed.png`` is the ECO'd macro of r18, release 1.2, with the
+``stap_165_eco_spares.png`` is release 2.1's routed macro (r27's layout)
+with the 140 used spares and the nets that the patch added in yellow, and
+the standard cells in grey. ``stap_eco_routed.png`` is the ECO'd macro of r18, release 1.2, with the
 patch's cells in green above the mask SRAM and the spare clusters in teal.
 ``stap_routed.png`` is the routed macro of r17, release 1.1.
 ``stap_pair_routed.png`` is the pair of r17 with its top straps hidden, the

@@ -33,6 +33,23 @@ stap_165,setup_slack_ns,0.438122
 stap_165,synth_cells,43254
 stap_165,timed_endpoints,35313
 stap_165,wire_length_um,2.5348e+06
+stap_165_eco,bench_clocks_per_output,6
+stap_165_eco,bench_latency_excess_clocks,16
+stap_165_eco,bench_reference_latency_excess_clocks,16
+stap_165_eco,cell_area_um2,827729
+stap_165_eco,core_area_um2,1.68178e+06
+stap_165_eco,die_area_um2,1.72728e+06
+stap_165_eco,excepted_endpoints,11186
+stap_165_eco,exceptions,12
+stap_165_eco,hold_slack_ns,0.007882
+stap_165_eco,latency_excess_spread_clocks,0
+stap_165_eco,max_delays_ns,36
+stap_165_eco,period_ns,6.0606
+stap_165_eco,power_mw,47.0236
+stap_165_eco,setup_slack_ns,0.188018
+stap_165_eco,synth_cells,43394
+stap_165_eco,timed_endpoints,35433
+stap_165_eco,wire_length_um,2.55902e+06
 stap_eco,bench_clocks_per_output,6
 stap_eco,bench_latency_excess_clocks,16
 stap_eco,bench_reference_latency_excess_clocks,16
@@ -78,6 +95,20 @@ stap_pair_165,setup_slack_ns,0.022208
 stap_pair_165,synth_cells,2
 stap_pair_165,timed_endpoints,848
 stap_pair_165,wire_length_um,40593.2
+stap_pair_165_eco,bench_latency_excess_clocks,16
+stap_pair_165_eco,cell_area_um2,22251.8
+stap_pair_165_eco,core_area_um2,3.72284e+06
+stap_pair_165_eco,die_area_um2,3.76383e+06
+stap_pair_165_eco,excepted_endpoints,16
+stap_pair_165_eco,exceptions,8
+stap_pair_165_eco,hold_slack_ns,0.114885
+stap_pair_165_eco,max_delays_ns,23
+stap_pair_165_eco,period_ns,6.0606
+stap_pair_165_eco,power_mw,96.3679
+stap_pair_165_eco,setup_slack_ns,0.021368
+stap_pair_165_eco,synth_cells,2
+stap_pair_165_eco,timed_endpoints,848
+stap_pair_165_eco,wire_length_um,40593.2
 stap_pair_eco,bench_latency_excess_clocks,16
 stap_pair_eco,cell_area_um2,22395.1
 stap_pair_eco,core_area_um2,3.72284e+06

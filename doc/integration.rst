@@ -73,13 +73,21 @@ and the second setting them. The two writes must reach different slots,
 because a disable and an enable between the same two slots do nothing. When
 element 0 holds its floor, only the LOOKAHEAD write releases it.
 
-Open for release 2.1
-~~~~~~~~~~~~~~~~~~~~
+Release 2.1's figures
+~~~~~~~~~~~~~~~~~~~~~
 
-- Release 2.1 has run on the RTL against the model (run r25). Its gate-level
-  bench and its sign-off at both levels (``stap_165_eco`` and
-  ``stap_pair_165_eco``) have not been recorded, so this note gives no
-  timing, power or clock figures for it, and no list of the changed layers.
+Sign-off's record run r27 gave SIGNOFF PASS on ``stap_165_eco`` and
+``stap_pair_165_eco``. The figures that integration needs are release
+2.0's within a few picoseconds, but for the macro's setup margin:
+
+- setup +0.188 ns at slow (release 2.0: +0.438), on the lanes' floor
+  adders, which stay inside the macro;
+- hold +0.008 ns at fast, skew 0.598 ns, mean insertion 1.900 ns at slow;
+- the output registers 0.106 to 0.365 ns ahead of the mean arrival at slow,
+  as in release 2.0, and the pair's setup +0.021 ns and hold +0.115 ns from
+  release 2.1's models;
+- 47.02 mW on the workload at typical, and 96.37 mW for the pair;
+- the changed masks Metal1 to Metal5 and Via1 to Via4.
 
 Release 2.0
 -----------
@@ -275,10 +283,13 @@ clock tree. A later fix that uses the spares needs new metal masks only.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the mainline's layout, release 2.0's,
-and collects them in ``build/handoff`` with a list of their SHA-256 sums
-(``SHA256SUMS``). ``make release`` runs it and then the release runs of
-``stap_165`` and ``stap_pair_165``.
+``make eco-handoff`` builds the views of release 2.1's ECO'd layout and
+collects them in ``build/handoff`` with a list of their SHA-256 sums
+(``SHA256SUMS``): the GDS, LEF, netlist, Liberty and SPEF at three corners,
+the resolved constraints of both modes and the pair's GDS. ``make release``
+runs it and then the release runs of ``stap_165_eco`` and
+``stap_pair_165_eco``. ``make handoff`` still builds the same views of the
+mainline's own layout, release 2.0's.
 
 Release 1.2's views were built by the ``make release`` of its own commit,
 from the ECO'd layout (``make eco-handoff`` there), and were checked through

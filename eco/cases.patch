@@ -58,7 +58,7 @@
  
      def pulse(self, centre, amplitude, **options):
          self.original.pulse(centre, amplitude, **options)
-@@ -1471,6 +1484,562 @@
+@@ -1471,6 +1484,689 @@
                       (case_reset_midtraffic, 1))
  
  
@@ -94,8 +94,8 @@
 +    return math.ceil(math.log(thresh / (thresh - 16)) / math.log(4 / 3)) + 1
 +
 +
-+def release_settings(post, thresh, extra=()):
-+    return ([(LOOKAHEAD, RELEASE_LOOKAHEAD)] + every_element(POST_GUARD, post)
++def release_settings(post, thresh, extra=(), lookahead=RELEASE_LOOKAHEAD):
++    return ([(LOOKAHEAD, lookahead)] + every_element(POST_GUARD, post)
 +            + every_element(THRESH, thresh) + list(extra))
 +
 +
@@ -353,6 +353,41 @@
 +    return case
 +
 +
++def release_tick_in_fill(case):
++    # A LOOKAHEAD write at L 255 restarts the fill so that a tick lies among
++    # its last samples, and the interferer comes on before that tick. The
++    # fill's fast shift does not reach it at THRESH 0x11, so the element
++    # blanks across the tick, but the tick is not one of the run's ticks.
++    scene = case.scene(3203, noise=0)
++    lookahead = 255
++    first, t = start(case, release_settings(0, 0x11, lookahead=lookahead))
++    clear = 2
++    case.write_at(t(clear) - 2, LOOKAHEAD, lookahead)
++    begin = fill_done(case, clear, lookahead)
++    tick = next_phase(begin - 4, TICK)
++    assert tick < begin, (tick, begin)
++    stepped_tone(scene, [(0, 300), (begin - 4, 1200)], 0.0191)
++    trip = expect_trip(case, t, range(4), begin)
++
++    def check(run):
++        slot = run.slot(t(tick))
++        expect(run, "the fill flags in the tick's slot", slot["fill"], [True] * 4)
++        expect(run, "the blank bits in the tick's slot",
++               [bits[1] for bits in slot["bits"]], [True] * 4)
++        for n in range(clear, begin):
++            if run.slot(t(n))["run"] != [0] * 4:
++                run.fail(f"a run counted in slot {n} of the fill")
++        expect(run, "the fill flags in the first slot past the fill",
++               run.slot(t(begin))["fill"], [False] * 4)
++    case.verify(check)
++    until = trip + model.DEPTH + 64
++    expect_clear_after(case, t, range(4), trip, 0x11, 0,
++                       model.ELEMENT_RESET[FREEZE_GUARD], until)
++    case.stream(scene, first, until)
++    case.reads(t(until) + 6, DETECTOR)
++    return case
++
++
 +def release_one_element(case):
 +    # An interferer on element 1 alone. Only its floor is released, and the
 +    # outputs are blanked while it alone blanks.
@@ -583,14 +618,106 @@
 +    return case
 +
 +
++def release_enable_at_tick(case):
++    # Element 1 is disabled after the fourth tick of its run and enabled again
++    # by a write that lands in the slot of the next tick, after that slot's
++    # enable was taken. The element does not run in that slot, so nothing
++    # trips there. After the refill its floor is in the slow shift up to the
++    # next tick, where FLOOR_HI and FLOOR_LO are read.
++    scene = case.scene(3310, noise=40)
++    scene.tone(300, 0.0191, gains=(1, 0, 1, 1))
++    lookahead = 128
++    post = 4
++    first, t = start(case, release_settings(post, 0x80, lookahead=lookahead))
++    begin = TICK
++    stepped_tone(scene, [(0, 300), (begin, 1200)], 0.0191, gains=(0, 1, 0, 0))
++    off = begin + 3 * model.DEPTH + 8
++    on = trip_sample(begin)
++    case.write_at(t(off) - 2, ELEM_EN, 0xD)
++    case.write_at(t(on) + 2, ELEM_EN, 0xF)
++    refilled = fill_done(case, on + 1, lookahead)
++    tick = on + model.DEPTH
++    read = tick - 40
++    case.reads(t(read), [element_register(1, FLOOR_HI), element_register(1, FLOOR_LO)])
++    until = tick + 8
++    expect_no_trip(case, t, range(4), 0, until - 1)
++
++    def check(run):
++        expect(run, "element 1's run count after its fourth tick",
++               run.slot(t(off - 1))["run"][1], TRIP_TICKS)
++        for n in range(off, on + 1):
++            slot = run.slot(t(n))
++            expect(run, f"element 1's enable in slot {n}", slot["enable"][1], False)
++            expect(run, f"element 1's run count in slot {n}, disabled", slot["run"][1],
++                   TRIP_TICKS)
++        filling = [n for n in range(on, tick + 1) if run.slot(t(n))["fill"][1]]
++        expect(run, "element 1's fill after the enable", filling,
++               list(range(on + 1, refilled)))
++        expect(run, "element 1's run count after the enable",
++               run.slot(t(on + 1))["run"][1], 0)
++        detected = [n for n in range(on + 1, tick) if run.slot(t(n))["bits"][1][0]]
++        if not detected or detected[-1] >= on + 1 + detection_bound(0x80):
++            run.fail(f"element 1's detections after the enable are {detected}")
++        for n in range(detected[-1] + post + 1, tick + 1):
++            if run.slot(t(n))["bits"][1][1]:
++                run.fail(f"element 1 blanks sample {n} after the refill")
++    case.verify(check)
++    case.stream(scene, first, until)
++    case.reads(t(until) + 6, DETECTOR + [ELEM_EN])
++    return case
++
++
++def release_reset_in_release(case):
++    # A reset between the deciding tick and the next one ends the release.
++    # After it the fill of L 128 ends at sample 128 and the floor takes the
++    # slow shift from there, so FLOOR_HI and FLOOR_LO are read before sample 255.
++    scene = case.scene(3311, noise=40)
++    lookahead = 128
++    post = 4
++    settings = release_settings(post, 0x80, lookahead=lookahead)
++    first, t = start(case, settings)
++    begin = TICK
++    stepped_tone(scene, [(0, 300), (begin, 1200)], 0.0191)
++    trip = expect_trip(case, t, range(4), begin, window=False)
++    cut = trip + 24
++    case.stream(scene, first, cut)
++    edge = case.reset(t(cut) + 3)
++    again = configure(case, edge + 2, settings)
++
++    def u(k):
++        return again + 6 * k
++    count = model.DEPTH + 8
++    case.stream(scene, again, count, start=cut)
++    read = TICK - 40
++    case.reads(u(read), [element_register(e, offset) for e in range(4)
++                         for offset in (FLOOR_HI, FLOOR_LO)])
++    expect_no_trip(case, u, range(4), 0, count - 1)
++    refilled = fill_done(case, 0, lookahead)
++
++    def check(run):
++        for n in range(trip, cut):
++            expect(run, f"the release in slot {n}", run.slot(t(n))["release"], [True] * 4)
++        for n in range(count):
++            slot = run.slot(u(n))
++            expect(run, f"the fill flags in slot {n} after the reset", slot["fill"],
++                   [n < refilled] * 4)
++        for n in range(refilled, count):
++            if any(bits[1] for bits in run.slot(u(n))["bits"]):
++                run.fail(f"sample {n} after the reset is blanked")
++    case.verify(check)
++    case.reads(u(count) + 6, DETECTOR)
++    return case
++
++
 +def case_floor_release_runs(case):
-+    return in_sequence(case, release_run_lengths, release_dme)
++    return in_sequence(case, release_run_lengths, release_dme, release_tick_in_fill)
 +
 +
 +def case_floor_release_events(case):
 +    return in_sequence(case, release_one_element, release_in_pulse, release_in_fill,
 +                       release_enable, release_lookahead_write, release_reset,
-+                       release_pulse_at_trip, release_adaptation)
++                       release_pulse_at_trip, release_adaptation, release_enable_at_tick,
++                       release_reset_in_release)
 +
 +
 +# The sign-off bench takes twelve runs, so these play locked cases in pairs to
@@ -621,7 +748,7 @@
  CASE_BUILDERS = [case_smoke, case_workload, case_lookahead_32,
                   case_lookahead_255, case_staggered_lookahead,
                   case_disable_element, case_gating_toggle,
-@@ -1486,7 +2055,11 @@
+@@ -1486,7 +2182,11 @@
                   case_pair_staggered_lookahead, case_pair_disable_element,
                   case_pair_gating_toggle, case_pair_fill_and_l_change,
                   case_pair_preguard_limits, case_pair_adaptation_readback,

@@ -36,10 +36,10 @@ of these, to save the pair's build. A mutant is killed when a case ends with
 ``BENCH FAIL``. A failed build, a case without a verdict or a run over
 30 minutes is an error.
 
-Commands
---------
+First run
+---------
 
-On the tree of commit 85b37f4 with this change::
+On the tree of commit 85b37f4 with the script::
 
     make eco-release-mutants
     python3 scripts/release_mutants.py --out build/eco/mutants_survivors \
@@ -99,8 +99,8 @@ Seven survivors are equivalent and are now listed with their reasons in
      - samples are at least six edges apart, so every input holds from
        cycle 5 to cycle 6
 
-Four survivors change the function, so the cases are too weak for them. We
-have not changed ``eco/cases.patch``. Each needs one more release event:
+Four survivors change the function, so the cases were too weak for them.
+Each needed one more release event:
 
 .. list-table::
    :header-rows: 1
@@ -134,8 +134,8 @@ alone with the equivalence list in place::
 
     11 mutants: 0 killed, 7 equivalent, 4 survived, 0 errors in 353 s
 
-The script exited with 1, so ``make eco-release-mutants`` fails until the
-four are killed, and it is left failing as a listed miss.
+The script exited with 1, so ``make eco-release-mutants`` failed on that
+tree. The events below were added for the four.
 
 Weakened case list
 ------------------
@@ -160,13 +160,178 @@ mutant, with exit 2::
 The bench's log there reads ``ERROR: edge 0: missing vector files in
 tests/cases/no_such_case/``.
 
+Added events
+------------
+
+``eco/cases.patch`` now appends three builders to two sequences. Every
+builder of a sequence starts from its own reset, so the vectors of the
+earlier builders are unchanged (their stimulus lines are a prefix of the new
+files), and the other cases are written as before. ``release_settings`` takes
+the look-ahead as an option, with 32 as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Builder
+     - Sequence
+     - Event
+     - Checks on the model's trace
+   * - release_tick_in_fill
+     - floor_release_runs
+     - L 255 from the start and a LOOKAHEAD write landing in slot 2, so
+       the fill covers slots 2 to 256 and tick 255 is its second last slot.
+       The tone on every element steps from 300 to 1,200 at sample 253, at
+       THRESH 0x11 and POST_GUARD 0.
+     - every element fills and blanks at tick 255, no run is counted in
+       the fill, the run from 257 trips at 1,535 (not at 1,279) with the
+       256 released samples, then the detection bound and the guards after
+       it
+   * - release_enable_at_tick
+     - floor_release_events
+     - L 128, noise 40, the step on element 1 alone from tick 255 (THRESH
+       0x80, POST_GUARD 4). ELEM_EN 0xD lands before slot 1,031, after the
+       fourth tick, and ELEM_EN 0xF is taken two edges after the take of
+       tick 1,279. FLOOR_HI and FLOOR_LO of element 1 are read at slot
+       1,495.
+     - run count 4 before the disable, kept with the element off up to slot
+       1,279, fill in slots 1,280 to 1,407 only, run count 0 after the
+       enable, detections end within the bound and no blanking after the
+       post-guard, no release anywhere
+   * - release_reset_in_release
+     - floor_release_events
+     - L 128, noise 40, the step on every element from tick 255. The run
+       trips at 1,279 and a reset follows sample 1,302. The same settings are
+       written again, and the FLOOR_HI and FLOOR_LO of all four elements are
+       read at sample 215 after the reset.
+     - all four trip at 1,279 and are released up to the reset, fill flags
+       set in samples 0 to 127 after it and clear after, no blanking from
+       sample 128 on, no release in the 264 samples after the reset
+
+Each check raises ``CaseError`` when the trace does not follow the rule, as
+in the other builders. The floor reads fall where the survivors keep the
+fast shift and the rule does not: from the end of the refill to tick 1,535
+for keep_23_left and stuck1_live, and from sample 128 to 255 after the reset
+for stuck1_rst_n. Noise of 40 per rail makes the fast and slow floors differ
+at the reads.
+
+The runs grow as follows (``make eco-source``, edges of each case):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Before
+     - After
+   * - floor_release_runs
+     - 90,819
+     - 102,068
+   * - floor_release_events
+     - 104,569
+     - 123,516
+   * - stap total
+     - 864,123
+     - 894,317
+
+Second run
+----------
+
+Before the full run, the four survivors were run on a scratch copy of
+``build/eco/src`` with the new generator and vectors, on the two changed
+cases only::
+
+    python3 scripts/release_mutants.py --tree build/eco/dev \
+        --out build/eco/mutants_dev --equivalent /dev/null \
+        --cases floor_release_runs floor_release_events \
+        --only keep_23_left stuck1_live keep_25_left stuck1_rst_n
+
+    baseline passes in 16 s
+    4 mutants: 4 killed, 0 equivalent, 0 survived, 0 errors in 66 s
+
+Each failed first at its own event. keep_23_left and stuck1_live read a
+different floor at the read of release_enable_at_tick::
+
+    ERROR: edge 113585: chain byte 795: cfg_out valid 1 start 0 data 86, expected start 0 data f0
+
+stuck1_rst_n at the read after the reset in release_reset_in_release::
+
+    ERROR: edge 123149: chain byte 927: cfg_out valid 1 start 0 data 1f, expected start 0 data 4e
+
+and keep_25_left trips a tick early in release_tick_in_fill, where its
+outputs come back unblanked before the rule's::
+
+    ERROR: edge 100130: output 16639 (taken at 100113): out_i fffe out_q 0002 out_blank 0, expected 0000 0000 1
+
+Then, on the tree of commit 935fc6b with this change::
+
+    make eco-source
+    make eco-bench
+    make eco-release-fault
+    make eco-release-mutants
+
+The last three ran under ``taskset -c 0-3``. ``make eco-source`` rebuilt the copy in 58 s (``locked cases unchanged:
+35``). ``make eco-bench`` passed in 2 min 46 s: the model's 20 self-tests,
+44 of 44 cases at TAPS 2 at 6.0606 ns, and 62 of 62 at TAPS 3 and 4.
+``make eco-release-fault`` passed in 35 s. Both fault copies (release_early
+and release_kept) failed floor_release_runs and floor_release_noise
+(``0 passed, 2 failed``) as they must.
+
+The first ``make eco-release-mutants`` stopped after 20 min 49 s, with 66
+killed and 4 equivalent so far (the four former survivors among the killed).
+Another make run had rebuilt ``build/eco/src`` meanwhile, because a new
+commit changed ``scripts/power_table.py``, one of the copy's inputs. The
+script then failed to copy the missing ``tb/``::
+
+    FileNotFoundError: [Errno 2] No such file or directory: '/work/main/build/eco/src/tb'
+    make: *** [flow/eco_source.mk:99: eco-release-mutants] Error 1
+
+The rebuilt copy has the same vectors (``stap total edges 894317``,
+``locked cases unchanged: 35``). The target was run again on it, on the tree
+of commit c49dec5 with this change, whose new commits touch neither the
+RTL, the model nor the cases. It exited with 0 after 19 min 42 s (71 min of CPU)::
+
+    baseline passes in 42 s
+    98 mutants: 91 killed, 7 equivalent, 0 survived, 0 errors in 1181 s
+
+floor_release killed 84, floor_release_runs killed keep_25_left, negate_33,
+keep_48_right and lane_289_cycle_3, and floor_release_events killed
+keep_23_left, stuck1_live and stuck1_rst_n. negate_33 and lane_289_cycle_3
+now fail first in floor_release_runs because release_tick_in_fill runs
+before floor_release_events. The seven equivalent mutants are those listed
+above, and ``eco/mutants_equivalent.txt`` is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Killed
+     - Equivalent
+     - Survived
+     - Time
+   * - First, empty equivalence list
+     - 87
+     - 0
+     - 11
+     - 24 min 29 s
+   * - First, the eleven again with the list
+     - 0
+     - 7
+     - 4
+     - 353 s
+   * - Second, with the added events
+     - 91
+     - 7
+     - 0
+     - 19 min 42 s
+
 Not checked
 -----------
 
 - The equivalence reasons are argued from the RTL and the interface rules.
   No formal proof was run for them.
-- Only TAPS 2 at 6.0606 ns was run. The cases at TAPS 3 and 4 and the
-  gate-level netlist were not used.
-- pair_floor_release ran only on the 11 mutants that passed the lane cases.
+- The mutants ran only at TAPS 2 at 6.0606 ns. The new events passed on the
+  unchanged RTL at TAPS 3 and 4, but the mutants were not run there.
+- The gate-level netlist was not simulated with the longer runs, so their
+  time at gate level (floor_release_events now 123,516 edges) is not known.
+- pair_floor_release ran only on the mutants that passed the lane cases.
 - A mutant that fails to build, or a case without a verdict, has not been
   seen in a run, since no mutant hit either.

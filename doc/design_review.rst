@@ -564,11 +564,15 @@ run.
 Run r25 played the cases named below on release 2.1's patched RTL against
 its model (``make eco-bench`` at TAPS 2, 3 and 4, and
 ``make eco-release-fault``), and the weakness cases on release 2.0 and on
-release 2.1 (``make weakness-cases``). All passed there. The gate-level
-bench and sign-off of ``stap_165_eco`` and ``stap_pair_165_eco`` take the
-floor release cases among their runs, and the checks named in the minor rows
-belong to release 2.1's ``make signoff``. Their record run has not been
-made, so no row is closed on the ECO'd netlist yet.
+release 2.1 (``make weakness-cases``). All passed there. Record run r27
+then ran them on the ECO'd netlist: sign-off's gate-level simulation of
+``stap_165_eco`` and ``stap_pair_165_eco`` at 6.0606 ns passed all twelve
+runs at each level, which hold every floor release case, and every check of
+release 2.1's ``make signoff`` named in the minor rows passed. The own draw
+of every mutant of the new module (run r26) left none surviving once three
+events were added to ``floor_release_runs`` and ``floor_release_events``;
+those events ran on the RTL in r26 and on the ECO'd netlist in the release
+runs r28.
 
 .. list-table::
    :header-rows: 1
@@ -675,8 +679,9 @@ made, so no row is closed on the ECO'd netlist yet.
      - Each spare flop takes a clock leaf with fanout to spare that
        arrives near the mean, and every flop on such a leaf is checked for
        hold at fast.
-     - ``make eco-leaf-hold`` (both modes at the fast corner), and sign-off's
-       hold check of ``stap_165_eco`` at every corner.
+     - ``make eco-leaf-hold`` (both modes at the fast corner): worst
+       +0.141 ns on the 11 leaves that took a spare flop, in r27. Sign-off's
+       hold check of ``stap_165_eco`` at every corner: +0.008 ns at fast.
    * - 
      - minor
      - The spares hold no lockup latch, so a spare flop stitched across two
@@ -692,7 +697,8 @@ made, so no row is closed on the ECO'd netlist yet.
      - No diode can be added in a metal-only ECO.
      - Antennas are repaired by jumpers.
      - sign-off's antenna check of ``stap_165_eco``, and its frozen check,
-       which allows no added cell.
+       which allows no added cell (r27: both passed, no cell added, removed,
+       resized or moved).
    * - 
      - risk
      - A release meets a fill, a disable, a LOOKAHEAD write or a reset, or

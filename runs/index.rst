@@ -303,10 +303,34 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      -
      -
      -
+   * - r26 own mutant draw of the floor release
+     - dd3c4d3
+     - RTL only, every mutant of the new module at TAPS 2: 98 mutants, 91
+       killed, 7 equivalent with reasons, none surviving (four survived
+       the first draw at 935fc6b, before three events joined the cases)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - r27 release 2.1, record run of stap_165_eco and stap_pair_165_eco
      - 85b37f4
      - release 2.0 rebuilt, metal-only ECO on 140 spares, both levels to
        GDS, SIGNOFF PASS on both with ``--record`` (47.02 mW)
+     - +0.188 / +0.021
+     - 0
+     - +0.008 / +0.115
+     - 0
+     - 0 (kit deck)
+     - 51,393 with 1,395 spares, 140 used / ring 1,038 hold cells
+     - 827,729
+   * - r28 release 2.1, make signoff and make release from clean checkouts
+     - dd3c4d3
+     - release 2.0 rebuilt and checked, the ECO, both levels to GDS and
+       hand-off views, SIGNOFF PASS on both levels and at the release bars,
+       final DEFs equal to r27's (47.02 mW)
      - +0.188 / +0.021
      - 0
      - +0.008 / +0.115
@@ -376,9 +400,15 @@ Records:
   under a steady interferer, the host's LOOKAHEAD workaround, and release
   2.1's floor release on the patched RTL and model, with W, the detection
   bound and the solver's adaptation after a release.
+- ``r26_release_mutants.rst``: the own draw of mutants of release 2.1's
+  floor release, the survivors of its first draw and the events that kill
+  them.
 - ``r27_release_2_1_record.rst``: release 2.1's record run on a clean
   build, with the own checks, the frozen figures and the figures beside
   release 2.0's.
+- ``r28_release_2_1.rst``: release 2.1's ``make signoff`` and ``make
+  release`` from clean checkouts of commit dd3c4d3, SIGNOFF PASS at both
+  levels and at the release bars, with the hand-off views' checksums.
 
 ``stap_165_routed.png`` is the routed macro of release 2.0 (the build of
 commit 8ec15d3, whose layout the record run r23 and the release runs r24

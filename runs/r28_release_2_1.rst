@@ -88,3 +88,16 @@ Not run
 - ``make eco-release-mutants`` (run r26) and release 2.0's own sign-off and
   release runs in its rebuilt tree (``make signoff-2.0``, ``release-2.0``).
 - The kit's extra DRC rules and its density rules, as in every release.
+
+Later flow changes
+------------------
+
+After r28, ``scripts/eco_map.py`` lost an unused import and an unused list,
+and ``scripts/eco_synth_netlist.py`` now declares the patch's nets in sorted
+order. It had taken them from a Python set, whose order follows the
+interpreter's hash seed, so the ECO's synthesized netlist of each build
+listed its wire declarations in another order (r28's two clones and the
+development build differed so, with the same lines once sorted). Rerun on
+the development build, the mapping wrote the same edits (``edits.tcl``
+unchanged), the routed DEF stayed 93ef597d..., two runs with different hash
+seeds wrote the same netlist, and ``make eco-equiv`` passed.

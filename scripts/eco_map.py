@@ -3,7 +3,6 @@
 
 import argparse
 import collections
-import math
 import re
 import sys
 
@@ -310,7 +309,7 @@ class Mapper:
                     if pin == "CLK" or pin == "RESET_B":
                         continue
                     points += [p for p in net_points.get(net, [])]
-                    for other, (other_cell, other_pins) in cells.items():
+                    for other, (_, other_pins) in cells.items():
                         if other != name and local[other] and net in other_pins.values():
                             points.append(self.position(local[other]))
                 target = centre(points) if points else start
@@ -326,8 +325,6 @@ class Mapper:
                 lane_net[port] = port_nets[port]
         lane_net["fast"] = f"eco_floor_fast_{lane}"
         self.new_nets.append(lane_net["fast"])
-        flop_points = [self.position(local[name]) for name, (cell, pins) in cells.items()
-                       if SPARE_KIND[cell] == "sdff"]
         clock_leaves = [net for net, parity in self.leaf_nets(clock_root)
                         if parity == 0 and not net.startswith(PORT_CLOCK)
                         and any(SEQUENTIAL.match(self.base.cells[i][0])

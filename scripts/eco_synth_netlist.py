@@ -72,7 +72,7 @@ def main():
         else:
             ports["blk_fill"] = base.cells[source][1]["Q"]
         local = {}
-        for net in set(n for cell, pins in patch.cells.values() for n in pins.values()):
+        for net in sorted(set(n for cell, pins in patch.cells.values() for n in pins.values())):
             local[net] = ports.get(net, inside + net)
             if net not in ports:
                 wires.append(local[net])

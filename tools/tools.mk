@@ -120,16 +120,17 @@ endef
 # Equivalence of two gate-level netlists, the golden one a synthesized netlist. The SRAMs are
 # boxes as the RTL's reference gives them; outputs that the layout adds are taken off both.
 tools_close := )
+# $(call equiv_ports_off,PORTS): sed options that turn these outputs into wires
+equiv_ports_off = $(foreach port,$(1),-e 's/, *$(port)\$(tools_close);/$(tools_close);/' -e '/^ +$(port),$$/d' \
+    -e 's/^ *output (\[[0-9]+:[0-9]+\] )?$(port);/ wire \1$(port);/')
 # $(call equiv_netlists_run,FOLDER,TOP,FILE_LIST,TAPS,GOLDEN,CANDIDATE,JOB,REMOVED_OUTPUTS)
 define equiv_netlists_run
 	rm -rf $(1) && mkdir -p $(1)/inputs
 	$(SYNTH_EXE) ref --top $(2) -G TAPS=$(4) $(addprefix --lib ,$(EQUIV_LIBS)) -f $(3) -o $(1)/ref.v \
 	    --findings $(1)/findings.txt > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 	cp $(1)/ref.v.boxes $(1)/inputs/
-	sed -E $(foreach port,$(8),-e 's/, *$(port)\$(tools_close);/$(tools_close);/' -e '/^ +$(port),$$/d' \
-	    -e 's/^ *output (\[[0-9]+:[0-9]+\] )?$(port);/ wire \1$(port);/') $(5) > $(1)/inputs/golden.v
-	sed -E $(foreach port,$(8),-e 's/, *$(port)\$(tools_close);/$(tools_close);/' -e '/^ +$(port),$$/d' \
-	    -e 's/^ *output (\[[0-9]+:[0-9]+\] )?$(port);/ wire \1$(port);/') $(6) > $(1)/inputs/net.v
+	sed -E $(call equiv_ports_off,$(8)) $(5) > $(1)/inputs/golden.v
+	sed -E $(call equiv_ports_off,$(8)) $(6) > $(1)/inputs/net.v
 	sed -e 's|@TOP@|$(2)|g' -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" tools/eqcheck/$(7).yaml > $(1)/job.yaml
 	cd $$(realpath $(1)) && { $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	    echo "equivalence exit $$status after $$SECONDS s" | tee -a equiv.log; exit $$status; }

@@ -138,15 +138,15 @@ eco-equiv: $(ECO_OUT)/resynth/files.f
 
 # The check's own test: a copy of the netlist with one gate of the patch, the first used spare
 # NOR2, turned into a NAND2 must not pass, and the checker must name that spare as a suspect.
+eco_fault_spare = $(shell awk '/_nor2_/ {print $$1; exit}' $(ECO_OUT)/map/spares_used.txt)
 eco-equiv-fault: $(ECO_OUT)/resynth/files.f
 	@mkdir -p $(ECO_VIEWS)/equiv_fault_input
-	spare=$$(awk '/_nor2_/ {print $$1; exit}' $(ECO_OUT)/map/spares_used.txt); test -n "$$spare"; \
-	sed -E "s/^( *)sg13g2_nor2_1 $$spare /\1sg13g2_nand2_1 $$spare /" $(ECO_VIEWS)/$(FLOW_TOP)_without_spares.v \
-	    > $(ECO_VIEWS)/equiv_fault_input/$(FLOW_TOP).v; \
+	test -n "$(eco_fault_spare)"
+	sed -E "s/^( *)sg13g2_nor2_1 $(eco_fault_spare) /\1sg13g2_nand2_1 $(eco_fault_spare) /" \
+	    $(ECO_VIEWS)/$(FLOW_TOP)_without_spares.v > $(ECO_VIEWS)/equiv_fault_input/$(FLOW_TOP).v
 	! cmp -s $(ECO_VIEWS)/$(FLOW_TOP)_without_spares.v $(ECO_VIEWS)/equiv_fault_input/$(FLOW_TOP).v
 	! $(MAKE) eco-equiv-fault-run
-	spare=$$(awk '/_nor2_/ {print $$1; exit}' $(ECO_OUT)/map/spares_used.txt); \
-	grep "suspect: $$spare " $(ECO_VIEWS)/equiv_fault/equiv.log && echo "the changed gate was caught"
+	grep "suspect: $(eco_fault_spare) " $(ECO_VIEWS)/equiv_fault/equiv.log && echo "the changed gate was caught"
 
 eco-equiv-fault-run:
 	$(call equiv_netlists_run,$(ECO_VIEWS)/equiv_fault,$(FLOW_TOP),$(ECO_OUT)/resynth/files.f,$(FLOW_TAPS),$(ECO_OUT)/synth/$(FLOW_TOP).v,$(ECO_VIEWS)/equiv_fault_input/$(FLOW_TOP).v,$(FLOW_TOP)_eco,scan_out)

@@ -74,6 +74,63 @@ class Netlist:
         cell, pins = self.cells[name]
         return next(net for pin, net in pins.items() if pin in OUTPUT_PINS)
 
+    def register(self, prefix, name):
+        """Instance of the register whose name, less the synthesis suffix, is prefix + name."""
+        wanted = prefix + name
+        for instance in self.cells:
+            if instance.split("$")[0] == wanted:
+                return instance
+        sys.exit(f"no register {wanted} in the netlist")
+
+    def leaf_nets(self, root):
+        """Nets below root through buffers and inverters, with their inversion parity."""
+        found = []
+        pending = [(root, 0)]
+        while pending:
+            net, parity = pending.pop()
+            found.append((net, parity))
+            for instance, pin in self.loads.get(net, []):
+                cell = self.cells[instance][0]
+                if BUFFER.match(cell) and not instance.startswith("spare_") \
+                        and self.output_net(instance) not in self.ports:
+                    pending.append((self.output_net(instance), parity ^ cell.startswith("sg13g2_inv")))
+        return found
+
+    def reaches_only(self, instance, targets):
+        """Every register pin in the forward cone of instance is one of targets."""
+        seen = set()
+        pending = [instance]
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for net in [n for p, n in self.cells[current][1].items() if p in OUTPUT_PINS]:
+                for load, pin in self.loads.get(net, []):
+                    if SEQUENTIAL.match(self.cells[load][0]):
+                        if (load, pin) not in targets:
+                            return False
+                    else:
+                        pending.append(load)
+        return True
+
+    def output_tree(self, register):
+        """Loads of a register's output through buffers and inverters, with their net and
+        inversion, split into the rest and those that keep the register's own value (its hold
+        path and scan inputs)."""
+        others, own = [], []
+        for net, parity in self.leaf_nets(self.cells[register][1]["Q"]):
+            for instance, pin in self.loads.get(net, []):
+                cell = self.cells[instance][0]
+                if BUFFER.match(cell) and not instance.startswith("spare_"):
+                    continue
+                if pin == "SCD" or (not SEQUENTIAL.match(cell)
+                                    and self.reaches_only(instance, {(register, "D")})):
+                    own.append((instance, pin, net, parity))
+                else:
+                    others.append((instance, pin, net, parity))
+        return others, own
+
 
 def read_positions(def_path, lef_paths):
     sizes = {}
@@ -176,14 +233,6 @@ class Mapper:
     def position(self, instance):
         return self.positions[instance]
 
-    def register(self, prefix, name):
-        """Instance of the register whose name, less the synthesis suffix, is prefix + name."""
-        wanted = prefix + name
-        for instance in self.base.cells:
-            if instance.split("$")[0] == wanted:
-                return instance
-        sys.exit(f"eco_map: no register {wanted} in the layout")
-
     def move(self, instance, pin, net):
         cell, pins = self.base.cells[instance]
         old = pins.get(pin)
@@ -194,38 +243,6 @@ class Mapper:
             self.touched.add(net)
             self.fanout[net] += 1
         self.moves.append((instance, pin, net))
-
-    def leaf_nets(self, root):
-        """Nets below root through buffers and inverters, with their inversion parity."""
-        found = []
-        pending = [(root, 0)]
-        while pending:
-            net, parity = pending.pop()
-            found.append((net, parity))
-            for instance, pin in self.base.loads.get(net, []):
-                cell = self.base.cells[instance][0]
-                if BUFFER.match(cell) and not instance.startswith("spare_") \
-                        and self.base.output_net(instance) not in self.base.ports:
-                    pending.append((self.base.output_net(instance), parity ^ cell.startswith("sg13g2_inv")))
-        return found
-
-    def reaches_only(self, instance, targets):
-        """Every register pin in the forward cone of instance is one of targets."""
-        seen = set()
-        pending = [instance]
-        while pending:
-            current = pending.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for net in [n for p, n in self.base.cells[current][1].items() if p in OUTPUT_PINS]:
-                for load, pin in self.base.loads.get(net, []):
-                    if SEQUENTIAL.match(self.base.cells[load][0]):
-                        if (load, pin) not in targets:
-                            return False
-                    else:
-                        pending.append(load)
-        return True
 
     def nearest_net(self, pattern, point, exclude=()):
         """Nearest driver of a net named like pattern with fanout to spare."""
@@ -258,15 +275,15 @@ class Mapper:
         port_nets = {}
         anchors = {}
         for port, register in registers.items():
-            instance = self.register(prefix, register)
+            instance = self.base.register(prefix, register)
             port_nets[port] = self.base.cells[instance][1]["Q"]
             anchors[port] = self.position(instance)
-        fill_flop = self.register(prefix, "slot_fill")
+        fill_flop = self.base.register(prefix, "slot_fill")
         fill_root = self.base.cells[fill_flop][1]["Q"]
 
         # The centre's fill flag of the lane. A register that resets to 1 is stored inverted, so
         # the patch then reads it through a spare inverter of its own.
-        source = self.register("", f"u_mask_line.blk_fill[{lane}]")
+        source = self.base.register("", f"u_mask_line.blk_fill[{lane}]")
         source_inverted = stored_inverted(source)
         port_nets["blk_fill"] = (f"eco_blk_fill_{lane}" if source_inverted
                                  else self.base.cells[source][1]["Q"])
@@ -277,20 +294,16 @@ class Mapper:
         # register's hold path, the chain, a chain-end port), and where the fill register is a
         # port register its own net is never touched.
         floor = []
-        for net, parity in self.leaf_nets(fill_root):
-            for instance, pin in self.base.loads.get(net, []):
-                cell = self.base.cells[instance][0]
-                if BUFFER.match(cell) and not instance.startswith("spare_"):
-                    continue
-                if pin == "SCD" or (not SEQUENTIAL.match(cell)
-                                    and self.reaches_only(instance, {(fill_flop, "D")})):
-                    self.report.append(f"lane {lane} keeps plain fill on {instance}/{pin} (parity {parity})")
-                    continue
-                if SEQUENTIAL.match(cell) and not cell.startswith("sg13g2_slgcp"):
-                    sys.exit(f"eco_map: the fill tree of lane {lane} reaches {instance}/{pin}")
-                if net == fill_root and fill_flop in self.port_flops:
-                    sys.exit(f"eco_map: {instance}/{pin} of the floor's cone sits on a port register's net")
-                floor.append((instance, pin, parity))
+        others, own = self.base.output_tree(fill_flop)
+        for instance, pin, net, parity in own:
+            self.report.append(f"lane {lane} keeps plain fill on {instance}/{pin} (parity {parity})")
+        for instance, pin, net, parity in others:
+            cell = self.base.cells[instance][0]
+            if SEQUENTIAL.match(cell) and not cell.startswith("sg13g2_slgcp"):
+                sys.exit(f"eco_map: the fill tree of lane {lane} reaches {instance}/{pin}")
+            if net == fill_root and fill_flop in self.port_flops:
+                sys.exit(f"eco_map: {instance}/{pin} of the floor's cone sits on a port register's net")
+            floor.append((instance, pin, parity))
         anchors["fast"] = centre(self.position(instance) for instance, pin, parity in floor)
 
         # Patch cells onto spares, placed next to what they connect
@@ -325,7 +338,7 @@ class Mapper:
                 lane_net[port] = port_nets[port]
         lane_net["fast"] = f"eco_floor_fast_{lane}"
         self.new_nets.append(lane_net["fast"])
-        clock_leaves = [net for net, parity in self.leaf_nets(clock_root)
+        clock_leaves = [net for net, parity in self.base.leaf_nets(clock_root)
                         if parity == 0 and not net.startswith(PORT_CLOCK)
                         and any(SEQUENTIAL.match(self.base.cells[i][0])
                                                and not self.base.cells[i][0].startswith("sg13g2_slgcp")

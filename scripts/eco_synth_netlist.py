@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from eco_map import BUFFER, INSTANCE, Netlist, SEQUENTIAL, net_name, stored_inverted
+from eco_map import INSTANCE, Netlist, SEQUENTIAL, net_name, stored_inverted
 
 
 def escaped(name):
@@ -26,44 +26,22 @@ def main():
     spans = {net_name(m.group(2)): (m.start(3), m.end(3)) for m in INSTANCE.finditer(text)
              if m.group(1) not in ("module", "input", "output", "wire", "assign")}
 
-    def register(prefix, name):
-        for instance in base.cells:
-            if instance.split("$")[0] == prefix + name:
-                return instance
-        sys.exit(f"eco_synth_netlist: no register {prefix + name} in {args.base}")
-
-    def reaches_only(instance, target):
-        seen, pending = set(), [instance]
-        while pending:
-            current = pending.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for net in [n for p, n in base.cells[current][1].items() if p in ("X", "Y", "Q")]:
-                for load, pin in base.loads.get(net, []):
-                    if SEQUENTIAL.match(base.cells[load][0]):
-                        if (load, pin) != target:
-                            return False
-                    else:
-                        pending.append(load)
-        return True
-
     moves = {}        # instance -> {pin: net}
     wires = []
     cells = []
     for lane in range(4):
         prefix = f"g_lane[{lane}].u_lane."
-        fill_flop = register(prefix, "slot_fill")
+        fill_flop = base.register(prefix, "slot_fill")
         fill = base.cells[fill_flop][1]
         ports = {"clk": fill["CLK"], "rst_n": fill["RESET_B"],
-                 "fill_stage": base.cells[register(prefix, "cycle[4]")][1]["Q"],
-                 "step_cycle": base.cells[register(prefix, "cycle[5]")][1]["Q"],
-                 "live": base.cells[register(prefix, "slot_live")][1]["Q"],
-                 "blank": base.cells[register(prefix, "u_detector.blank")][1]["Q"]}
+                 "fill_stage": base.cells[base.register(prefix, "cycle[4]")][1]["Q"],
+                 "step_cycle": base.cells[base.register(prefix, "cycle[5]")][1]["Q"],
+                 "live": base.cells[base.register(prefix, "slot_live")][1]["Q"],
+                 "blank": base.cells[base.register(prefix, "u_detector.blank")][1]["Q"]}
         for bit in range(8):
-            ports[f"write_ptr[{bit}]"] = base.cells[register(prefix, f"write_ptr[{bit}]")][1]["Q"]
+            ports[f"write_ptr[{bit}]"] = base.cells[base.register(prefix, f"write_ptr[{bit}]")][1]["Q"]
         inside = f"{prefix}{args.instance}."
-        source = register("", f"u_mask_line.blk_fill[{lane}]")
+        source = base.register("", f"u_mask_line.blk_fill[{lane}]")
         if stored_inverted(source):
             ports["blk_fill"] = inside + "blk_fill"
             wires.append(ports["blk_fill"])
@@ -83,18 +61,9 @@ def main():
         # The loads of the fill flag in the floor's cone, through buffers and inverters, take the
         # fast flag through a buffer, or its complement through an inverter, as in the layout. The
         # fill register's hold path keeps the plain flag.
-        floor = []
-        pending = [(fill["Q"], 0)]
-        while pending:
-            net, parity = pending.pop()
-            for instance, pin in base.loads.get(net, []):
-                cell = base.cells[instance][0]
-                if BUFFER.match(cell):
-                    pending.append((base.output_net(instance), parity ^ cell.startswith("sg13g2_inv")))
-                elif SEQUENTIAL.match(cell) and not cell.startswith("sg13g2_slgcp"):
-                    continue
-                elif not reaches_only(instance, (fill_flop, "D")):
-                    floor.append((instance, pin, parity))
+        floor = [(instance, pin, parity) for instance, pin, net, parity in base.output_tree(fill_flop)[0]
+                 if not SEQUENTIAL.match(base.cells[instance][0])
+                 or base.cells[instance][0].startswith("sg13g2_slgcp")]
         if not floor:
             sys.exit(f"eco_synth_netlist: lane {lane}: no load of the fill flag in the floor's cone")
         for parity, cell, name, output in ((0, "sg13g2_buf_2", "fast_buffer", "X"),

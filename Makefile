@@ -63,6 +63,8 @@ help:
 	@echo "make eco-release-fault     the floor release cases on copies of the patched RTL with eco/faults/ applied"
 	@echo "make eco-release-mutants   every mutant of the floor release on its own copy of the patched RTL, killed or listed as equivalent"
 	@echo "make weakness-cases        release 2.0's held floor and its host workaround, and the same stimulus on the copy"
+	@echo "make eco-adaptation-spread  the solver's fall after a release over 2,016 noise realizations at TAPS 2, 3 and 4, on the copy's model"
+	@echo "make eco-floor-zero         detections after a trip from a floor of zero at every THRESH over 1.0, on the copy's model"
 	@echo "make ci                    what CI runs"
 	@echo "make flow-clean backend-clean pair-clean  remove the stages of the macro or the pair"
 

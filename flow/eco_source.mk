@@ -105,3 +105,19 @@ eco-release-mutants: $(ECO_BUILD)/src.log
 weakness-cases: $(ECO_BUILD)/src.log
 	python3 scripts/weakness_cases.py --release 2.0 --out build/weakness/2.0
 	python3 scripts/weakness_cases.py --release 2.1 --tree $(ECO_SOURCE) --out build/weakness/2.1
+
+# MEASUREMENTS ON THE PATCHED MODEL
+# The solver's fall after a release over many noise realizations, tone frequencies and phase
+# patterns at TAPS 2, 3 and 4, and the detections after a trip from a floor of zero at every
+# THRESH over 1.0. Figures for the run records; neither is part of make signoff.
+.PHONY: eco-adaptation-spread eco-floor-zero
+eco-adaptation-spread: $(ECO_BUILD)/src.log
+	set -e; for taps in 2 3 4; do \
+	    python3 scripts/adaptation_spread.py $(ECO_SOURCE)/model --taps $$taps --seeds 84 --jobs 8 \
+	        > $(ECO_BUILD)/adaptation_spread_taps$$taps.log; \
+	    tail -4 $(ECO_BUILD)/adaptation_spread_taps$$taps.log; \
+	done
+
+eco-floor-zero: $(ECO_BUILD)/src.log
+	python3 scripts/release_floor_zero.py $(ECO_SOURCE)/model > $(ECO_BUILD)/floor_zero.log
+	grep -v '^  count' $(ECO_BUILD)/floor_zero.log

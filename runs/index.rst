@@ -338,6 +338,20 @@ ideal clocks at the slow corner before it. Cell area excludes the SRAMs.
      - 0 (kit deck)
      - 51,393 with 1,395 spares, 140 used / ring 1,038 hold cells
      - 827,729
+   * - r29 release 2.1's model, figures behind the specification's text
+     - b6c7720
+     - model only, no synthesis: the solver's fall after a release over
+       2,016 noise realizations at each of TAPS 2, 3 and 4 (mean 30.00,
+       30.26 and 30.28 dB, 0.29 dB rms, lowest 29.11 dB), and detections
+       after a trip from a floor of zero (N(T) reached at THRESH 0x15 by
+       power 1 and 2, never passed)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records:
 
@@ -409,6 +423,10 @@ Records:
 - ``r28_release_2_1.rst``: release 2.1's ``make signoff`` and ``make
   release`` from clean checkouts of commit dd3c4d3, SIGNOFF PASS at both
   levels and at the release bars, with the hand-off views' checksums.
+- ``r29_release_2_1_figures.rst``: the solver's fall after a release over
+  2,016 noise realizations at each TAPS, and the detections after a trip
+  from a floor of zero, on release 2.1's model, behind the specification's
+  Release 2.1 text.
 
 ``stap_165_routed.png`` is the routed macro of release 2.0 (the build of
 commit 8ec15d3, whose layout the record run r23 and the release runs r24

@@ -30,7 +30,7 @@ set_output_delay {*}$outside -min 0.0 $outputs
 
 # CHAIN AND EPOCH
 # The pair meets the rest of the chip with the specified budget. Across the abutment the
-# instances' own constraints split the period, 3.24 ns on the input side and 1.44 ns on the
+# instances' own constraints split the period, 3.24 ns on the input side and 0.92 ns on the
 # output side.
 set chain_inputs [get_ports {cfg_in_data[*] cfg_in_start cfg_in_valid epoch_in[*]}]
 set chain_outputs [get_ports {cfg_out_data[*] cfg_out_start cfg_out_valid epoch_out[*]}]

@@ -668,10 +668,14 @@ runs r28.
        release, so no bound B exists.
      - B and N(T) are stated only for THRESH above 0x10.
      - The model's self-test of N(T) at every THRESH from 0x11 to 0xFF
-       (from a floor of zero, 10 detections after the trip at 0x11 and 1
-       from 0x40 up), and the generator's check of the detections after
-       each trip in ``floor_release`` and ``floor_release_events`` against
-       N(T). Run r25. No case runs at THRESH 0x10 or below.
+       with one interferer of amplitude 1,000 (from a floor of zero, 10
+       detections after the trip at 0x11 and 1 from 0x40 up), and the
+       generator's check of the detections after each trip in
+       ``floor_release`` and ``floor_release_events`` against N(T). Run
+       r25. From a floor of zero an interferer of power 1 or 2 reaches
+       N(T) at THRESH 0x15, and none of powers 1, 2 and 10^6 passes N(T)
+       at any THRESH from 0x11 to 0xFF (run r29). No case runs at THRESH
+       0x10 or below.
    * - 
      - minor
      - Bank gates already drive about eight flops, and a new clock stub
@@ -708,7 +712,9 @@ runs r28.
        counts its own run.
      - ``floor_release_events`` (an interferer on one element, under a
        pulse, at the end of a fill, across a disable, a LOOKAHEAD write and
-       a reset, and the solver's adaptation after a release, a fall of at
-       least 29 dB, 29.4 dB in run r25). ``pair_floor_release`` (one
+       a reset, and the solver's adaptation after a release, held to a fall
+       of at least 29 dB on the case's one realization of the noise, 29.4 dB
+       in run r25; over realizations the fall averages 30 dB and varies by
+       about 0.3 dB rms, run r29). ``pair_floor_release`` (one
        instance hit) carries no generator check, so the bench matches it
        against the model alone. Run r25.

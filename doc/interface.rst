@@ -25,7 +25,8 @@ Ports
      - 1
      - in
      - north
-     - the only clock, 137.5 MHz in function, 25 MHz in scan shift
+     - the only clock, 165 MHz in function (137.5 MHz in releases 1.x), 25 MHz
+       in scan shift
    * - ``core_rst_n``
      - 1
      - in

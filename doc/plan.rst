@@ -5,7 +5,7 @@ Equuleus-STAP (``stap``) is a hard macro in IHP SG13G2 that blanks DME and
 TACAN pulses ahead of the correlators and combines four antenna elements with
 a space-time adaptive beamformer. Each element delivers complex 12-bit samples
 one every six cycles of ``core_clk``: 27.5 Msps at 165 MHz (6.0606 ns) in
-release 2.0, and 22.92 Msps at 137.5 MHz (7.2727 ns) in releases 1.x.
+releases 2.0 and 2.1, and 22.92 Msps at 137.5 MHz (7.2727 ns) in releases 1.x.
 The chip places two instances end to end in a strip between the front-end
 decimators and the correlator bank, one for L1/E1 (``u_l1``, west) and one for
 L5/E5a (``u_l5``, east). We sign off the macro and the abutted pair
@@ -261,9 +261,8 @@ a + 1279 + N(T) + max(POST_GUARD, FREEZE_GUARD) + L + TAPS at the latest.
      - 2
      - 1,286
 
-From a floor of zero, the farthest below any interferer, the model's
-self-tests find N(T) - 1 detections after the trip at every THRESH from 0x11
-to 0xFF (run r25).
+N(T) can be reached: from a floor of zero, an interferer of power 1 at
+THRESH 0x15 is detected on all six samples after the trip.
 
 At THRESH 0x10 (1.0) or below the released floor settles at the interferer's
 mean power, detections recur on its noise alone and no bound exists. B is
@@ -354,10 +353,13 @@ Readback and the solver
   detection after the trip, so it counts once.
 - Once the blanking and the freeze have ended, the solver cancels the
   interferer. At the reset MU_SHIFT, with L 32, THRESH 8.0 and POST_GUARD 4,
-  a tone of amplitude 1000 on all four elements in noise of 20 per rail must
-  fall by at least 29 dB at the output after a release. The fall is the
-  tone's power at element 0 against the mean of ``|y|^2`` / 16 over outputs
-  256 to 511 after the first clean output.
+  a tone of amplitude 1000 on all four elements, at any frequency and with
+  any phases between the elements, in noise of 20 per rail falls at the
+  output after a release by 30 dB on average over realizations of the noise
+  (30.3 dB at TAPS 3 and 4), and varies by about 0.3 dB rms between them, so
+  a single realization can fall a little short of 29 dB (run r29). The fall
+  is the tone's power at element 0 against the mean of ``|y|^2`` / 16 over
+  outputs 256 to 511 after the first clean output.
 
 Implementation
 ^^^^^^^^^^^^^^
@@ -587,6 +589,8 @@ For even m, with the energy
 and lg = floor(log2 E), or 0 when E = 0, the step exponent is
 
   r = max(MU_SHIFT + lg - 22, -8).
+
+MU_SHIFT is the value that slot m uses.
 
 For each element and tap the gradient g = y(m) * conj(u_e(m-k)) (29 bits,
 I and Q) gives the accumulator step
@@ -1157,8 +1161,8 @@ Clocking
 ``core_clk`` enters at the north centre. A trunk runs east and west to the
 lane clock gates and to the centre. Targets over the flip-flops are an
 insertion delay of at most 2.7 ns and a skew of at most 0.6 ns at every
-corner, which lets the chip feed both instances from one trunk. Release 2.0
-runs the clock at 6.0606 ns (165 MHz).
+corner, which lets the chip feed both instances from one trunk. Releases 2.0
+and 2.1 run the clock at 6.0606 ns (165 MHz).
 
 Each lane gate is placed at the centroid of the cells that it clocks and is
 fixed there before the tree is built. In release 1.x each lane gate stood

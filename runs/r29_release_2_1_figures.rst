@@ -114,7 +114,13 @@ The script exits 1 when a count passes N(T) or no trip from a floor of zero
 is seen. It did so on two bad inputs: a copy of it whose N(T) dropped the
 added one (``interferer (1, 0) THRESH 0x15: 6 detections, over N(T) = 5``)
 and release 2.0's model, which has no release (``no trip at 1279 from a
-floor of zero``).
+floor of zero``). After the run the script took its block, feed, run length
+and N(T) from the patched self-tests and generator in place of its own
+copies; its output on the patched model is byte-identical to this run's, the
+shortened N(T) fails as before, and release 2.0's model, which lacks those
+helpers, now stops it with ``no floor release in this model's generator and
+self-tests`` (exit 1). ``adaptation_spread.py`` loads the model once per
+process; its output at TAPS 2 is byte-identical to this run's.
 
 Read, not run
 -------------

@@ -55,9 +55,7 @@ def phases_of(pattern, rng):
 
 
 def one_run(job):
-    model_dir, taps, frequency, pattern, seed = job
-    if gen is None:
-        load(model_dir)
+    taps, frequency, pattern, seed = job
     model = gen.model
     case = gen.Case(f"spread_{seed}", taps=taps)
     scene = case.scene(seed, noise=NOISE)
@@ -113,9 +111,9 @@ def main():
     for frequency in FREQUENCIES:
         for pattern in PATTERNS:
             for _ in range(args.seeds):
-                jobs.append((model_dir, args.taps, frequency, pattern, seed))
+                jobs.append((args.taps, frequency, pattern, seed))
                 seed += 1
-    with Pool(args.jobs) as pool:
+    with Pool(args.jobs, initializer=load, initargs=(model_dir,)) as pool:
         results = pool.map(one_run, jobs, chunksize=1)
 
     print(f"TAPS {args.taps}, {len(results)} runs, tone {AMPLITUDE}, "

@@ -17,17 +17,12 @@ floor of zero, and 0 otherwise. It is a measurement for a run record.
 Usage: release_floor_zero.py MODEL_DIR [I,Q ...]
 """
 
-import math
 import os
 import pickle
 import sys
 
 START = 255
 DEFAULT_INTERFERERS = [(1, 0), (1, 1), (1000, 0)]
-
-
-def bound(thresh):
-    return math.ceil(math.log(thresh / (thresh - 16)) / math.log(4 / 3)) + 1
 
 
 def main():
@@ -37,33 +32,26 @@ def main():
     model_dir = os.path.abspath(sys.argv[1])
     sys.path.insert(0, model_dir)
     import gen_cases as gen
-    import stap_model as model
+    import test_rules as rules
+
+    # the patched generator's bound and the patched self-tests' block and feed
+    if not all(hasattr(rules, name) for name in ("constant_block", "feed", "run_length")) \
+            or not hasattr(gen, "detection_bound"):
+        print(f"{model_dir}: no floor release in this model's generator and self-tests")
+        return 1
+    bound = gen.detection_bound
 
     interferers = DEFAULT_INTERFERERS
     if len(sys.argv) > 2:
         interferers = [tuple(int(v) for v in arg.split(",")) for arg in sys.argv[2:]]
 
-    def feed(block, value, count):
-        for _ in range(count):
-            n = len(block.takes)
-            take = 6 * n
-            block.takes.append(take)
-            block.slot(n, take, [value] * 4)
-            for edge in range(take + 1, take + 7):
-                block.apply_changes(edge)
-
     status = 0
-    trip = START + 1024
+    trip = START + rules.run_length(START)
     for interferer in interferers:
         power = interferer[0] ** 2 + interferer[1] ** 2
-        block = model.Stap(model.DEFAULT_TAPS, 1)
-        block.regs[gen.LOOKAHEAD] = 32
-        for e in range(4):
-            block.regs[gen.element_register(e, gen.THRESH)] = 0x11
-            block.regs[gen.element_register(e, gen.POST_GUARD)] = 0
-        block.trace = []
-        feed(block, (0, 0), START)
-        feed(block, interferer, trip - START + 1)
+        block = rules.constant_block(0x11)
+        rules.feed(block, (0, 0), START)
+        rules.feed(block, interferer, trip - START + 1)
         record = block.trace[trip]
         if not record.get("release", [False])[0] or record["floor"][0] != 0:
             print(f"interferer {interferer}: no trip at {trip} from a floor of zero")
@@ -79,23 +67,24 @@ def main():
             copy = pickle.loads(snapshot)
             for e in range(4):
                 copy.regs[gen.element_register(e, gen.THRESH)] = thresh
-            feed(copy, interferer, 40)
+            rules.feed(copy, interferer, 40)
             detected = [j + 1 for j, slot in enumerate(copy.trace)
                         if slot["bits"][0][0]]
             count = len(detected)
+            limit = bound(thresh)
             if detected != list(range(1, count + 1)):
                 print(f"interferer {interferer} THRESH {thresh:#04x}: "
                       f"detections not contiguous after the trip: {detected}")
                 status = 1
-            if count > bound(thresh):
+            if count > limit:
                 print(f"interferer {interferer} THRESH {thresh:#04x}: "
-                      f"{count} detections, over N(T) = {bound(thresh)}")
+                      f"{count} detections, over N(T) = {limit}")
                 status = 1
-            if count == bound(thresh):
+            if count == limit:
                 reached.append(thresh)
-            elif count < bound(thresh):
+            elif count < limit:
                 short.append(thresh)
-            counts.append(f"{thresh:#04x}:{count}/{bound(thresh)}")
+            counts.append(f"{thresh:#04x}:{count}/{limit}")
             if thresh == 0x15:
                 floors = [slot["floor"][0] for slot in copy.trace[:8]]
                 print(f"interferer {interferer} power {power} THRESH 0x15: "
